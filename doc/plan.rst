@@ -1,0 +1,432 @@
+.. ---------------------------------------------------------------
+.. plan.rst  Minivet-SDP design specification
+.. ---------------------------------------------------------------
+
+==================================
+Minivet-SDP design specification
+==================================
+
+Minivet-SDP is a streak-mode star detector for the star trackers of agile satellites. It sits
+between a 2,048 x 2,048 star-camera sensor at 20 frames per second and the tracker's processor.
+During a slew every star smears into a short streak. The chip correlates each pixel along the
+streak that the gyro rate predicts, finds the connected regions of the thresholded response and
+sends one 64-bit record for each, with the region's flux, size, a blend flag and the centroid of
+the streak's midpoint in 1/16 pixel.
+
+The chip is built in IHP SG13G2 as one flat level, ``minivet``, with a core clock of 100 MHz,
+twelve SRAM macros, about 30,000 standard cells and 72 pads. The pins, the registers and the
+record format are given in the Minivet-SDP interface description. This document gives the
+function exactly enough for the reference model (``model/``) to be written from it, and then the
+implementation: pipeline, memories, clocking, floorplan, power grid and budgets.
+
+1 Parameters
+============
+
+The kernel height K (``KERNEL_ROWS`` in ``rtl/minivet_pkg.sv``) sets the size of the chip. It is
+9, and may be set from 7 to 9. The half height is KH = (K - 1) / 2. The main figures are listed
+below.
+
+.. table:: Main parameters
+
+   ================================ ================ =====================================
+   Parameter                        Value at K = 9   Rule
+   ================================ ================ =====================================
+   Kernel rows                      9                K
+   Line buffers                     8                K - 1
+   Vertical streak reach            8 rows           K - 1
+   Horizontal streak reach          16 columns       lane window of 17 columns
+   Searched rows of a frame         4 to H - 5       KH to H - 1 - KH
+   Searched columns of a line       8 to W - 9       a border of 8 columns
+   Labels                           254              1 to 254
+   ================================ ================ =====================================
+
+2 Function
+==========
+
+2.1 Background
+--------------
+
+The pixels of a frame are numbered n = 0, 1, 2 and so on in arrival order. The numbering runs on
+across line ends, so a line starts with the background of the line before. The background of
+pixel n is the mean of the 32 pixels n - 56 to n - 25::
+
+    B(n) = (p(n-56) + ... + p(n-25)) >> 5
+    d(n) = p(n) - B(n)                      signed, 13 bits
+
+The 24-pixel gap keeps a streak's own pixels out of its background. Pixels with an index below 0
+are taken as equal to the frame's first pixel p(0), so the window starts filled with it.
+
+2.2 Kernel response
+-------------------
+
+Kernel lane j (0 to K - 1) covers frame row yc - KH + j of a response centred on row yc, so lane
+0 is the top row. Each lane has an active offset pair, start s(j) and end e(j), each 0 to 16. A
+lane is on when s(j) <= e(j). The response sum and the response are::
+
+    S(yc, xc)    = sum over lanes j that are on, of sum over o = s(j) .. e(j), of d(yc - KH + j, xc - 8 + o)
+    resp(yc, xc) = min(max(S >>> SCALE, 0), 4095)
+
+S fits in 22 bits signed, since its magnitude is below 9 x 17 x 4,095. SCALE is the active scale
+shift (0 to 15) and >>> is the arithmetic shift. A response exists only in the searched area,
+rows KH to H - 1 - KH and columns 8 to W - 9, where the whole window lies inside the frame.
+Elsewhere it is taken as 0. When every lane is off, the frame has no responses.
+
+A pixel is foreground when it is in the searched area, its response is at least the active
+threshold and the response is not 0.
+
+2.3 Peaks
+---------
+
+A foreground pixel is a peak candidate when none of its eight neighbours has a strictly larger
+response. Neighbours outside the searched area count as 0. A candidate run is a horizontal run of
+candidates in one row. Each candidate run adds one to its region's peak sum, less the number of
+candidate runs of the row above that touch it in the 8-connected sense (their columns meet the
+run's columns widened by one at each end). The peak sum of a region is therefore the Euler number
+of its candidates, which is one for each plateau without a hole, whatever the plateau's shape. It
+is kept as a signed 6-bit value that saturates at -32 and +31. A region is a blend when its peak
+sum is above 1.
+
+2.4 Regions and records
+-----------------------
+
+A region is an 8-connected set of foreground pixels of one frame. Its record holds the sums below,
+each saturating at its largest value. Any saturation, including a peak sum of +31, sets the
+record's overflow flag.
+
+.. table:: Region sums
+
+   ========== ====== ==========================================
+   Sum        Bits   Content
+   ========== ====== ==========================================
+   flux       22     sum of resp
+   X          33     sum of resp x column
+   Y          33     sum of resp x row
+   pixels     10     number of pixels
+   peak sum   6      signed, as in section 2.3
+   ========== ====== ==========================================
+
+The record layout is given in the interface description. The centroid is min(floor(16 X / flux),
+32,767), and likewise for Y, in unsigned 11.4 format. Since the response is correlated along the
+predicted streak, the centroid lies at the streak's midpoint.
+
+2.5 Closure and record order
+----------------------------
+
+Let r be the last row of a region and e its rightmost column in row r. The region closes when the
+labeling scan of row r + 1 has passed column e + 1, which is the closure position (r + 1, e + 2).
+Records of a frame leave in the order of their closure positions, by row and then by column.
+After the last searched row of each frame, one row of zero responses is run through peak
+detection and labeling, so a region in the last searched row closes too.
+
+2.6 Labels and drops
+--------------------
+
+Regions are tracked with 8-bit labels. Label 0 is background, label 255 marks a dropped run, and
+labels 1 to 254 are in use. A new region takes the lowest free label. The rules for drops are:
+
+- A run that touches no labeled region and finds no free label is dropped. DROP_COUNT counts it
+  once and STATUS.drop is set.
+- A run that touches only dropped runs is dropped without being counted again.
+- A run that touches a labeled region and a dropped run joins the region, whose record then has
+  the overflow flag set.
+- A closing region that finds the closed-label queue full is dropped, counted and flagged.
+
+A closed region's label is freed once its entry has been read for the record. A label that a
+merge linked away is freed when the scan of row y - 1 has passed its last run in row y - 2,
+whether that run was touched or not, provided that no run of row y - 1 carries it and no label in
+use links to it.
+
+2.7 Record latency
+------------------
+
+The record latency is counted from the ``pix_clk`` edge that samples the reference pixel at the
+pins to the ``rec_clk`` edge that samples the record's last byte, in core cycles, rounded up. It
+is at most 80 cycles for a record that meets no other, that is, with no other record queued or
+being sent between its reference pixel and its start.
+
+The reference pixel is the last pixel that the closure of the region needs, the last-arriving
+pixel that feeds the response at (r + 2, e + 2). Let jl be the lowest lane that is on. Then:
+
+- inside the searched area, it is pixel (r + 2 - KH + jl, e + 2 - 8 + e(jl));
+- where e + 2 > W - 9, it is the last pixel of input row r + 2 - KH + jl, whose line end closes
+  the region;
+- where r + 2 > H - 1 - KH, it is the last pixel of the frame.
+
+3 Pipeline
+==========
+
+The units are listed below in data-flow order, with their planned cell counts at K = 9. The
+measured counts are in section 11.
+
+.. table:: Processing units
+
+   ============== ============================================================== =======
+   Unit           Function                                                       Cells
+   ============== ============================================================== =======
+   pix_if         capture at ``pix_clk``, line and frame markers, 32 x 15 FIFO   1,500
+   bg_sub         running 32-pixel window, mean, subtraction                     1,800
+   linebuf        write packing, row rotation, 8 line buffers, read registers    1,400
+   kernel_lane    9 lanes, each an 18-pixel window and one running sum           12,000
+   kernel_sum     partial sums, final sum, scale shift, clamp, threshold         1,500
+   resp_buf       response and label memories, read and write registers            600
+   nms            3 x 3 window, peak candidates, elastic buffer of 16            1,400
+   labeler        8-connected run labeling, run accumulators, merges, closure    5,000
+   region_table   two 256 x 64 memories, scheduler, entry cache, queues          2,200
+   record_out     closed-label queue, two radix-4 dividers, serializer           2,000
+   spi_regs       SPI slave, register sets, status, counters, interrupt          1,800
+   ============== ============================================================== =======
+
+3.1 Pixel path
+--------------
+
+Pixels are captured at the ``pix_clk`` pad and written with their line and frame markers into an
+asynchronous FIFO of 32 entries with Gray-coded pointers. The core side reads one entry a cycle.
+Line and frame ends travel through the FIFO as markers, so the pipeline drains at every line end
+and needs no knowledge of the frame size.
+
+The background unit keeps the window sum and subtracts the mean. Row y is written into line
+buffer y mod (K - 1), two 16-bit values a word, once every two pixels. Each line buffer feeds a
+fixed kernel lane, and the offset pairs are rotated onto the lanes instead of the data, which
+keeps every read bus point to point. The lowest lane that is on takes the live pixels from the
+write bus, and the buffered lanes read ahead by 16 minus that lane's end offset, so a response is
+formed as soon as its last pixel arrives.
+
+Each lane keeps its 17-column window in a shift register and one running sum. On each pixel the
+value entering at the end offset is added and the value leaving at the start offset is
+subtracted, in one cycle. Only the line-buffer writes, the lane windows and the running sums
+advance on the pixel strobe. Their registers are clock gated by it. Every later stage runs each
+cycle with a valid bit.
+
+3.2 Region path
+---------------
+
+The response and label memories hold, for each column, the response of row y - 1, a flag saying
+whether a neighbour in row y - 2 is larger, the label of row y - 2 and its candidate flag. Even
+and odd columns are in two macros. Peak detection works on a 3 x 3 window and feeds an elastic
+buffer of 16 entries ahead of the labeler.
+
+The labeler scans row y - 1 one column a cycle against the label row y - 2. Each run keeps its
+sums in flip-flops, each closing in one cycle. The x moment uses a running prefix sum, so no
+multiplier sits in the per-pixel loop. The entry of each run of the row above is read once when
+that run starts and kept in a cache, across successive joins in the row. At a run end the run is
+folded into its region with one write. A write bypass covers an entry read while its update is
+pending. When a run joins two regions, the later one is linked to the earlier one and their
+entries are added. Link writes wait in a queue of 8 and use table cycles that the scan leaves
+free. The labeler holds only for a merge chain that needs a second read, or while the link queue
+is full. The elastic buffer and the pixel FIFO take up the hold.
+
+Closed labels wait in a queue of 16 ahead of the two dividers. The dividers give two quotient
+bits a cycle and run while the first four bytes are sent, since the centroid is sent last.
+
+4 Memories
+==========
+
+The twelve macros are listed below.
+
+.. table:: Macros
+
+   ============= ================================== ===== ==================================================
+   Group         Macro                              Count Use
+   ============= ================================== ===== ==================================================
+   Line buffers  RM_IHPSG13_2P_1024x32_c2_bm_bist   8     one row each, two 16-bit values a word, A writes,
+                                                          B reads
+   Response      RM_IHPSG13_2P_1024x32_c2_bm_bist   2     even and odd columns, response and label rows
+   Region table  RM_IHPSG13_1P_256x64_c2_bm_bist    2     one 128-bit entry per label, both at one address
+   ============= ================================== ===== ==================================================
+
+Every macro sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1, ties off the BIST
+ports, sets the bit masks to all ones and holds the enables low in test mode. Read data are
+registered at the pins in the cycle after the read. A line buffer is read once every two pixels
+and written once every two pixels, and reads stay ahead of writes, so no word is read and written
+in one cycle.
+
+The response word holds the response of row y - 1 in bits 11 to 0, the larger-neighbour flag in
+bit 12, the label of row y - 2 in bits 20 to 13 and its candidate flag in bit 21. A region-table
+entry holds flux (22 bits), the x and y sums (33 each), the pixel count (10), the peak sum (6),
+the merge link (8), the last row modulo 4 (2), the rightmost column in the last row (11) and the
+state (2), 127 bits in all.
+
+5 Clocks, resets and modes
+==========================
+
+The clocks are listed below by their constraint names.
+
+.. table:: Clocks
+
+   ========== ======================================= ===================== ====================================
+   Clock      Source                                  Period                Contents
+   ========== ======================================= ===================== ====================================
+   clk        pad ``clk``                             10 ns (40 ns shift)   processing, memories, registers
+   pix_clk    pad ``pix_clk``, asynchronous           11.111 ns minimum     capture, FIFO write side
+   spi_sclk   pad ``spi_sclk``, asynchronous          50 ns minimum         SPI shift logic, command holding
+   rec_div    ``clk`` divided by 2 in a register      20 ns                 record serializer
+   rec_clk    generated on output port ``rec_clk``    20 ns                 forwarded record clock
+   ========== ======================================= ===================== ====================================
+
+Record bytes leave on rising edges of ``rec_div``. The ``rec_clk`` pad is driven by a register
+clocked on the falling edge of ``clk``, which copies the inverse of the divider register, so
+``rec_clk`` rises 15 ns after each byte is launched. The input pad's slower falling edge moves
+the copy later by up to 2.3 ns, which the slow-corner timing shows.
+
+``rst_n`` is asserted asynchronously and released through two-flop synchronizers in the ``clk``
+and ``pix_clk`` domains. The SPI shift logic has no synchronizer on ``spi_sclk``, which stops
+between transfers. It is cleared while ``spi_cs_n`` is high or ``rst_n`` is low. A completed
+command, its data and its request toggle stay in holding registers that only ``rst_n`` clears, so
+the core side always sees a stable request. Reads return through a toggle that is synchronized
+back into ``spi_sclk`` during the dummy clocks.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, and a
+clock mux behind a wrapper replaces ``pix_clk``, ``spi_sclk`` and ``rec_div`` by ``clk`` at
+25 MHz. Eight chains enter on ``pix_data[7:0]`` and leave on ``rec_data[7:0]`` through output
+muxes in the RTL. Scan flops are swapped in after the floorplan and stitched by location after
+global placement. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable tied
+to ``scan_en``.
+
+6 Floorplan
+===========
+
+The die is square. Until RTL freeze a trial core of 2,680 um a side is used. At freeze the
+outline is set from the measured cell and macro area so that they fill 53% of the core. The core
+is surrounded by a power ring on TopMetal1 and TopMetal2, the 180 um pad ring and the seal ring.
+
+The macro field forms three columns, and data flow from west to east. Macros in R0 have their
+pins on the bottom edge and macros in MX on the top edge, so each pair faces its channel::
+
+     North pads (clk, rst_n, test_mode, scan_en)
+     +--------+------------+------------+-------+--------------+
+     | west   | LB0 (R0)   | LB1 (R0)   |       | RESP_E (R0)  |
+     | strip  |== channel 1: lanes 0-3 ==|       |== channel A ==|  peak detection
+     |        | LB2 (MX)   | LB3 (MX)   | live  | RESP_O (MX)  |
+     | pix_if |            |            | lane, |              |
+     | bg_sub | LB4 (R0)   | LB5 (R0)   | final | RT0 (R0)     |
+     | write  |== channel 2: lanes 4-7 ==| sum   |== channel B ==|  labeler, table, records
+     | bus    | LB6 (MX)   | LB7 (MX)   |       | RT1 (MX)     |  east pads
+     +--------+------------+------------+-------+--------------+
+     South pads (SPI), spi_regs in the south strip
+
+The floorplan script allows only R0 and MX and fails on any other orientation, because the
+macro abstract allows more. Each read register is placed within 50 um of its macro's data pins.
+The live lane and the final adder sit at the east end of the line-buffer field between the two
+channels. The pixel capture registers are clustered at the ``pix_clk`` pad, with under 0.85 ns
+of clock insertion, and the record output registers at the ``rec_clk`` pad.
+
+7 Power grid
+============
+
+The core ring on TopMetal1 and TopMetal2 is fed from the 20 core supply pads. TopMetal2 carries
+horizontal straps and TopMetal1 vertical straps over the whole core, and Metal1 follows the rows.
+Every macro gets Metal5 straps across its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``),
+connected up to TopMetal1. Signals use Metal1 to Metal5, and TopMetal1 only in the tracks that the
+straps leave. TopMetal2 carries power only. Static drop is held within 3% on each rail, fed at the
+supply pads alone. The level is flat, so the whole 3% belongs to it.
+
+8 Bus plan
+==========
+
+Every bus that crosses the macro field has a route, layers and pipeline stations, which the
+Minivet-SDP bus plan gives. Each station is one register stage and is counted in the latency
+table of section 9.
+
+9 Budgets
+=========
+
+9.1 Record latency
+------------------
+
+The latency of section 2.7 is counted below for a record that meets no other.
+
+.. table:: Latency budget
+
+   ========================================================== ========
+   Step                                                       Cycles
+   ========================================================== ========
+   Pad, capture, FIFO write, pointer synchronizer, FIFO read  7
+   Background subtraction                                     2
+   Write-bus station and live lane                            2
+   Lane-sum station, partial and final sums, scale, threshold 5
+   Response bus station, peak detection, elastic buffer       4
+   Label bus station, labeling, closure test                  4
+   Closed-label queue, entry from the cache                   2
+   Start of the serializer on a ``rec_div`` edge              2
+   Eight bytes at two cycles each, division alongside         16
+   Output register and pad                                    1
+   Total                                                      45
+   ========================================================== ========
+
+The 35 cycles left under the limit of 80 cover later stations and the rounding of the pixel
+clock crossing. The testbench measures the figure on every record that meets no other.
+
+9.2 Throughput and holds
+------------------------
+
+A line of W pixels takes W + 20 core cycles at most. At a 90 MHz pixel clock a 2,048-pixel line
+lasts 2,276 core cycles without blanking and 2,284 with the minimum blanking of 8 pixel clocks,
+so each line leaves at least 196 spare cycles. During a hold of H core cycles the FIFO gains
+0.9 H pixels, plus 3 in the synchronizer, and drains at 0.1 pixel a cycle afterwards, taking 9 H
+cycles. The 32-entry FIFO therefore covers a single hold of 30 cycles. Holds must not come closer
+than 9 times their length.
+
+A hold comes only from a merge chain that needs a second table read, or from a full link queue.
+Every pattern in which the link queue does not fill is sustained without a hold. That includes
+isolated stars and streaks, and merges of two regions at a time separated by at least 8 columns.
+A row with a merge at every second column fills the queue and holds the labeler.
+
+9.3 SRAM timing
+---------------
+
+The SRAM read path is the tightest path at the slow corner. Clock to output is 7.41 ns for the
+two-port macro and 5.15 ns for the single-port one. With 0.3 ns uncertainty, 5% derate, scan-flop
+setup and clock slew, about 1.4 ns is left on a two-port read for the wire and skew. The read
+register therefore sits at the pins, and a macro's clock must not arrive later than its read
+register's. Inputs into the macros need up to 1.05 ns of hold at the slow corner and 0.4 ns at the
+fast one.
+
+9.4 Port margins
+----------------
+
+The pixel inputs arrive 1.0 to 5.0 ns after ``pix_clk`` at the pads. The record outputs keep 6 ns
+of setup and 3 ns of hold margin before pad skew. The SPI output path uses about 6 ns of its 25 ns
+budget.
+
+9.5 Area and outline
+--------------------
+
+The macros take 2.83 mm2. The cells were planned at about 1.0 mm2 after scan and repair, which
+gives a core of about 7.2 mm2 at 53% utilization and a die of about 3.26 mm a side. Tie cells and
+hold buffers on about 700 SRAM inputs add 1,000 to 4,000 cells after synthesis.
+
+10 Verification
+===============
+
+The reference model in ``model/`` computes the records of a pixel stream bit-exactly from
+sections 2 and 7 of the interface description. It writes the testbench's stimulus and expected
+records into ``tests/cases/``. The self-checking testbench in ``tb/`` drives only the pins, and
+each run takes one case. The runs are listed below.
+
+.. table:: Testbench runs
+
+   ============ ===================================================================================
+   Run          Content
+   ============ ===================================================================================
+   workload     2,048-wide strip of 16 rows at a 90 MHz pixel clock with minimum blanking;
+                prints the figures for throughput, overflow and latency
+   latency      regions at the right edge and in the last searched row, offset sets with the
+                bottom rows off, end offsets 0 and 16, long blanking
+   merges       U shape, diagonal streaks beyond the label count, several closures on one row,
+                dense merges, a merge and a closure in one column, linked labels freed
+   extended     a source over 1,024 pixels, a region of more than 15 peaks, a sheared plateau
+   exhaustion   more open regions than labels
+   offsets      offsets across a frame start with and without commit, an offset of 17, a
+                threshold write mid-frame, shadow writes after a commit
+   resets       each reset alone in mid-traffic, each followed by an access in its first cycle
+   overflow     pixel clock faster than the core, overflow flagged and counted
+   irq          frame interrupt, mask and write-one-to-clear, identification
+   ============ ===================================================================================
+
+The same runs pass on the synthesized and the routed netlists. A scan shift simulation through
+every chain and a four-state reset simulation complete the checks.
+
+11 Size and status
+==================
+
+This section records the measured size and the choice of K.
