@@ -1,0 +1,27 @@
+// ---------------------------------------------------------------
+// reset_sync.sv  Asynchronous assert, synchronous release reset
+// ---------------------------------------------------------------
+module reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic meta;
+  logic released;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      meta     <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      meta     <= 1'b1;
+      released <= meta;
+    end
+  end
+
+  // Scan shift takes the pad reset directly, so every flop stays controllable.
+  assign rst_n_out = test_mode ? arst_n : released;
+
+endmodule
