@@ -1,0 +1,216 @@
+// ---------------------------------------------------------------
+// pix_if.sv  Sensor port capture, line markers and pixel FIFO
+// ---------------------------------------------------------------
+module pix_if import minivet_pkg::*; (
+  input  logic               pix_clk,
+  input  logic               rst_pix_n,
+  input  logic               pin_fv,
+  input  logic               pin_lv,
+  input  logic [PIXEL_W-1:0] pin_data,
+  input  logic               clk,
+  input  logic               rst_core_n,
+  input  logic               pix_ready,
+  output logic               pix_valid,
+  output logic [PIXEL_W-1:0] pix_data,
+  output logic               pix_eol,
+  output logic               pix_sof,
+  output logic               pix_eof,
+  output logic [15:0]        overflow_count,
+  output logic               overflow_event
+);
+
+  // FIFO entry: one-hot marker bits above the pixel, all zero for a pixel
+  localparam int ENTRY_W = PIXEL_W + 3;
+  localparam int EOL_BIT = PIXEL_W + 2;
+  localparam int SOF_BIT = PIXEL_W + 1;
+  localparam int EOF_BIT = PIXEL_W;
+
+  // ---------------------------------------------------------------
+  // Capture at the pins (pix_clk)
+  // ---------------------------------------------------------------
+  logic               fv_q;
+  logic               lv_q;
+  logic [PIXEL_W-1:0] data_q;
+  logic               fv_last;
+
+  always_ff @(posedge pix_clk) begin
+    data_q <= pin_data;
+  end
+
+  // Frame valid resets high, so a frame already running at reset release
+  // shows no rising edge and is discarded up to its end.
+  always_ff @(posedge pix_clk or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      fv_q    <= 1'b1;
+      lv_q    <= 1'b0;
+      fv_last <= 1'b1;
+    end else begin
+      fv_q    <= pin_fv;
+      lv_q    <= pin_lv;
+      fv_last <= fv_q;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Frame and line events
+  // ---------------------------------------------------------------
+  logic in_frame;
+  logic in_line;
+  logic frame_rise;
+  logic frame_end;
+  logic pixel;
+  logic line_end;
+  logic eol_wait;
+  logic eof_wait;
+  logic sof_wait;
+  logic eol_due;
+  logic eof_due;
+  logic sof_due;
+  logic full;
+  logic write_eol;
+  logic write_eof;
+  logic write_sof;
+  logic write_pixel;
+  logic drop;
+  logic               wr_en;
+  logic [ENTRY_W-1:0] wr_data;
+
+  assign frame_rise = fv_q & ~fv_last;
+  assign frame_end  = in_frame & ~fv_q;
+  assign pixel      = in_frame & fv_q & lv_q;
+  assign line_end   = in_line & ~pixel;
+
+  assign eol_due = eol_wait | line_end;
+  assign eof_due = eof_wait | frame_end;
+  assign sof_due = sof_wait | frame_rise;
+
+  // Markers are never dropped. One that meets a full FIFO waits, and goes
+  // ahead of pixels once there is room.
+  assign write_eol   = eol_due & ~full;
+  assign write_eof   = eof_due & ~eol_due & ~full;
+  assign write_sof   = sof_due & ~eol_due & ~eof_due & ~full;
+  assign write_pixel = pixel & ~eol_due & ~eof_due & ~sof_due & ~full;
+  assign drop        = pixel & ~write_pixel;
+
+  assign wr_en   = write_eol | write_eof | write_sof | write_pixel;
+  assign wr_data = {write_eol, write_sof, write_eof, data_q};
+
+  always_ff @(posedge pix_clk or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      in_frame <= 1'b0;
+      in_line  <= 1'b0;
+      eol_wait <= 1'b0;
+      eof_wait <= 1'b0;
+      sof_wait <= 1'b0;
+    end else begin
+      in_frame <= frame_rise | (in_frame & fv_q);
+      in_line  <= pixel;
+      eol_wait <= eol_due & ~write_eol;
+      eof_wait <= eof_due & ~write_eof;
+      sof_wait <= sof_due & ~write_sof;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Overflow count (pix_clk, Gray coded)
+  // ---------------------------------------------------------------
+  logic [15:0] lost_bin;
+  logic [15:0] lost_bin_next;
+  logic [15:0] lost_gray;
+
+  assign lost_bin_next = lost_bin + 1'b1;
+
+  always_ff @(posedge pix_clk or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      lost_bin  <= '0;
+      lost_gray <= '0;
+    end else if (drop) begin
+      lost_bin  <= lost_bin_next;
+      lost_gray <= lost_bin_next ^ (lost_bin_next >> 1);
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // FIFO
+  // ---------------------------------------------------------------
+  logic               empty;
+  logic               rd_en;
+  logic [ENTRY_W-1:0] rd_data;
+
+  pix_fifo #(
+    .WIDTH (ENTRY_W)
+  ) u_fifo (
+    .wr_clk   (pix_clk),
+    .wr_rst_n (rst_pix_n),
+    .wr_en    (wr_en),
+    .wr_data  (wr_data),
+    .full     (full),
+    .rd_clk   (clk),
+    .rd_rst_n (rst_core_n),
+    .rd_en    (rd_en),
+    .rd_data  (rd_data),
+    .empty    (empty)
+  );
+
+  // ---------------------------------------------------------------
+  // Output token (clk)
+  // ---------------------------------------------------------------
+  logic               token_valid;
+  logic [ENTRY_W-1:0] token;
+
+  assign rd_en = ~empty & (~token_valid | pix_ready);
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      token_valid <= 1'b0;
+    end else if (rd_en) begin
+      token_valid <= 1'b1;
+    end else if (pix_ready) begin
+      token_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_en) begin
+      token <= rd_data;
+    end
+  end
+
+  assign pix_data  = token[PIXEL_W-1:0];
+  assign pix_eol   = token_valid & token[EOL_BIT];
+  assign pix_sof   = token_valid & token[SOF_BIT];
+  assign pix_eof   = token_valid & token[EOF_BIT];
+  assign pix_valid = token_valid & ~token[EOL_BIT] & ~token[SOF_BIT] & ~token[EOF_BIT];
+
+  // ---------------------------------------------------------------
+  // Overflow count into clk
+  // ---------------------------------------------------------------
+  logic [15:0] lost_gray_sync;
+  logic [15:0] lost_sync_bin;
+
+  for (genvar i = 0; i < 16; i++) begin : gen_lost_sync
+    sync_2ff u_sync (
+      .clk   (clk),
+      .rst_n (rst_core_n),
+      .d     (lost_gray[i]),
+      .q     (lost_gray_sync[i])
+    );
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      lost_sync_bin[i] = ^(lost_gray_sync >> i);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      overflow_count <= '0;
+      overflow_event <= 1'b0;
+    end else begin
+      overflow_count <= lost_sync_bin;
+      overflow_event <= (lost_sync_bin != overflow_count);
+    end
+  end
+
+endmodule
