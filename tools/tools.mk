@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------
+# tools.mk  Command lines of synthesis and layout tools
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+SYNTH_TOOL    = gatesyn
+SYNTH_SCRIPT  = tools/synth.tcl
+SYNTH_RUN     = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# ----------------------------------------------------------------------
+# Floorplan, power grid, placement and routing
+# ----------------------------------------------------------------------
+# OpenROAD Tcl scripts of flow/ run unchanged in the layout tool.
+LAYOUT_TOOL   = laypnr
+LAYOUT_RUN    = $(LAYOUT_TOOL) -exit
+
+# ----------------------------------------------------------------------
+# Versions
+# ----------------------------------------------------------------------
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version
