@@ -91,7 +91,8 @@ A frame must meet the rules below, which the testbench keeps and the chip relies
    ============================================ ============================
    Width W, the same for every line             64 to 2,048 pixels
    Height H                                     K + 1 to 2,048 lines
-   Line blanking (``pix_lv`` low between lines) at least 8 ``pix_clk`` cycles
+   Line blanking (``pix_lv`` low between lines) at least 8 ``pix_clk`` cycles,
+                                                16 for lines under 256 pixels
    ``pix_fv`` high before the first line        at least 8 cycles
    ``pix_fv`` high after the last line          at least 8 cycles
    ``pix_fv`` low between frames                at least 64 cycles

@@ -35,7 +35,7 @@ below.
    Line buffers                     8                K - 1
    Vertical streak reach            8 rows           K - 1
    Horizontal streak reach          16 columns       lane window of 17 columns
-   Searched rows of a frame         4 to H - 5       KH to H - 1 - KH
+   Searched rows of a frame         4 to H - 5       KH to H - 1 + KH - jl (section 2.2)
    Searched columns of a line       8 to W - 9       a border of 8 columns
    Labels                           254              1 to 254
    ================================ ================ =====================================
@@ -67,9 +67,16 @@ lane is on when s(j) <= e(j). The response sum and the response are::
     resp(yc, xc) = min(max(S >>> SCALE, 0), 4095)
 
 S fits in 22 bits signed, since its magnitude is below 9 x 17 x 4,095. SCALE is the active scale
-shift (0 to 15) and >>> is the arithmetic shift. A response exists only in the searched area,
-rows KH to H - 1 - KH and columns 8 to W - 9, where the whole window lies inside the frame.
-Elsewhere it is taken as 0. When every lane is off, the frame has no responses.
+shift (0 to 15) and >>> is the arithmetic shift.
+
+A response exists only in the searched area. Its columns are 8 to W - 9, where the lane window
+lies inside the line. Its rows are KH to H - 1 + KH - jl, where jl is the lowest lane that is on,
+so every lane that is on lies inside the frame. With the bottom lane on (jl = K - 1) that is rows
+KH to H - 1 - KH. With lower lanes off, the searched rows run on below, and the last of them may
+have centres below the frame. The chip cannot stop earlier, because the frame's height is known
+only at its end. Elsewhere the response is taken as 0. When every lane is off, or when lane 0 is
+the only lane on, the frame has no responses. Lane 0 alone is excluded because its live row is
+the first line of the frame, during which the line width is not yet known.
 
 A pixel is foreground when it is in the searched area, its response is at least the active
 threshold and the response is not 0.
@@ -150,7 +157,7 @@ pixel that feeds the response at (r + 2, e + 2). Let jl be the lowest lane that 
 - inside the searched area, it is pixel (r + 2 - KH + jl, e + 2 - 8 + e(jl));
 - where e + 2 > W - 9, it is the last pixel of input row r + 2 - KH + jl, whose line end closes
   the region;
-- where r + 2 > H - 1 - KH, it is the last pixel of the frame.
+- where r + 2 lies beyond the last searched row, it is the last pixel of the frame.
 
 3 Pipeline
 ==========

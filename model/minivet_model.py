@@ -62,8 +62,17 @@ def alignment(start, end):
     lanes = [j for j in range(len(start)) if lane_is_on(start[j], end[j])]
     if not lanes:
         return None
+
+    # Lane 0 alone forms nothing, since the width is unknown in the first line.
     lowest = max(lanes)
+    if lowest == 0:
+        return None
     return lowest, end[lowest]
+
+
+def last_searched_row(height, jl, kernel_rows=KERNEL_ROWS):
+    """Last centre row whose lowest lane that is on lies inside the frame."""
+    return height - 1 + half_height(kernel_rows) - jl
 
 
 def responses(frame, start, end, scale):
@@ -72,14 +81,17 @@ def responses(frame, start, end, scale):
     height, width = pixels.shape
     kernel_rows = len(start)
     kh = half_height(kernel_rows)
-    resp = np.zeros((height, width), dtype=np.int64)
-    if alignment(start, end) is None:
-        return resp
+    pair = alignment(start, end)
+    if pair is None:
+        return np.zeros((height, width), dtype=np.int64)
 
+    # Centre rows run on below the frame while the lanes that are on stay inside it.
+    last_row = last_searched_row(height, pair[0], kernel_rows)
+    resp = np.zeros((max(height, last_row + 1), width), dtype=np.int64)
     d = background_subtract(pixels)
     row_prefix = np.concatenate([np.zeros((height, 1), dtype=np.int64),
                                  np.cumsum(d, axis=1)], axis=1)
-    centre_rows = np.arange(kh, height - kh)
+    centre_rows = np.arange(kh, last_row + 1)
     centre_cols = np.arange(8, width - 8)
     if centre_rows.size == 0 or centre_cols.size == 0:
         return resp
@@ -94,7 +106,7 @@ def responses(frame, start, end, scale):
         total += row_prefix[rows][:, last + 1] - row_prefix[rows][:, first]
 
     shifted = total >> int(scale)
-    resp[kh:height - kh, 8:width - 8] = np.clip(shifted, 0, RESPONSE_MAX)
+    resp[kh:last_row + 1, 8:width - 8] = np.clip(shifted, 0, RESPONSE_MAX)
     return resp
 
 
@@ -189,7 +201,7 @@ def reference_pixel(last_row, right_col, width, height, jl, e_jl,
     kh = half_height(kernel_rows)
     row = last_row + 2
     column = right_col + 2
-    if row > height - 1 - kh:
+    if row > last_searched_row(height, jl, kernel_rows):
         return height - 1, width - 1
     if column > width - 9:
         return row - kh + jl, width - 1
@@ -285,9 +297,14 @@ def records_from_foreground(resp, fg, width, height, kernel_rows=KERNEL_ROWS,
     previous_tokens = []
     previous_cand_runs = []
 
-    # Rows KH .. H-1-KH are searched, row H-KH is the zero row.
-    for row in range(kh, height - kh + 1):
-        searched = row <= height - 1 - kh
+    # The searched rows end where the lowest lane that is on leaves the
+    # frame, and one zero row follows them.
+    if alignment_pair is None:
+        last_row = height - 1 - kh
+    else:
+        last_row = last_searched_row(height, alignment_pair[0], kernel_rows)
+    for row in range(kh, last_row + 2):
+        searched = row <= last_row
         runs = row_runs(fg[row]) if searched else []
         cand_runs = row_runs(cand[row]) if searched else []
 

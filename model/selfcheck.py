@@ -32,11 +32,12 @@ def direct_responses(frame, start, end, scale):
     height, width = len(frame), len(frame[0])
     kh = (len(start) - 1) // 2
     d = direct_difference(frame)
-    resp = [[0] * width for _ in range(height)]
     lanes = [j for j in range(len(start)) if start[j] <= end[j]]
-    if not lanes:
-        return resp
-    for yc in range(kh, height - kh):
+    if not lanes or max(lanes) == 0:
+        return [[0] * width for _ in range(height)]
+    last = height - 1 + kh - max(lanes)
+    resp = [[0] * width for _ in range(max(height, last + 1))]
+    for yc in range(kh, last + 1):
         for xc in range(8, width - 8):
             total = 0
             for j in lanes:
@@ -46,7 +47,7 @@ def direct_responses(frame, start, end, scale):
     return resp
 
 
-def direct_records(resp, threshold, start, end, kernel_rows):
+def direct_records(resp, threshold, start, end, kernel_rows, frame_height):
     height, width = len(resp), len(resp[0])
     kh = (kernel_rows - 1) // 2
     fg = [[resp[y][x] >= threshold and resp[y][x] != 0 for x in range(width)]
@@ -130,8 +131,8 @@ def direct_records(resp, threshold, start, end, kernel_rows):
         right_col = max(x for y, x in members if y == last_row)
         ref_row, ref_col = last_row + 2, right_col + 2
         jl, e_jl = pair
-        if ref_row > height - 1 - kh:
-            ref_row, ref_col = height - 1, width - 1
+        if ref_row - kh + jl > frame_height - 1:
+            ref_row, ref_col = frame_height - 1, width - 1
         elif ref_col > width - 9:
             ref_row, ref_col = ref_row - kh + jl, width - 1
         else:
@@ -197,7 +198,7 @@ def check_random(count, seed, kernel_rows):
         records, drops, _ = model.records_from_foreground(
             resp, fg, width, height, kernel_rows, 0, pair)
         got = [((r.close_row, r.close_col), r.value, r.ref_row, r.ref_col) for r in records]
-        expected = direct_records(expected_resp, threshold, start, end, kernel_rows)
+        expected = direct_records(expected_resp, threshold, start, end, kernel_rows, height)
         regions += len(expected)
         if got != expected or drops:
             print(f"FAIL random {case}: records differ ({len(got)} against {len(expected)})")
@@ -265,7 +266,7 @@ def check_saturation():
     records, _, _ = model.records_from_foreground(resp, fg, width, height,
                                                   alignment_pair=model.alignment(start, end))
     got = [((r.close_row, r.close_col), r.value, r.ref_row, r.ref_col) for r in records]
-    expected = direct_records(resp.tolist(), 1, start, end, 9)
+    expected = direct_records(resp.tolist(), 1, start, end, 9, height)
     flags = [(r.count, r.overflow, r.blend) for r in records]
     if got != expected or flags != [(80, 1, 1), (1023, 1, 0)]:
         print(f"FAIL saturation: {flags}")

@@ -178,7 +178,9 @@ module line_ctrl import minivet_pkg::*; (
           if (setup_count == 2'd2) begin
             live_row    <= lowest;
             read_ahead  <= 5'(REACH) - lowest_end;
-            lanes_on    <= |lane_on;
+            // Lane 0 alone forms nothing, because the frame width is not yet
+            // known while its live row, the first line, arrives.
+            lanes_on    <= |lane_on & (lowest != '0);
             row         <= '0;
             width_known <= 1'b0;
             width_end   <= STEP_W'(2048 + 7);
