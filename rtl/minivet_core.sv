@@ -50,6 +50,7 @@ module minivet_core
   logic rst_core_n;
   logic rst_rec_n;
   logic rst_pix_n;
+  logic rst_pix_chip_n;
   logic soft_reset_req;
   logic soft_reset_active;
   logic rec_busy;
@@ -65,7 +66,8 @@ module minivet_core
     .rst_regs_n        (rst_regs_n),
     .rst_core_n        (rst_core_n),
     .rst_rec_n         (rst_rec_n),
-    .rst_pix_n         (rst_pix_n)
+    .rst_pix_n         (rst_pix_n),
+    .rst_pix_chip_n    (rst_pix_chip_n)
   );
 
   rec_clock u_rec_clock (
@@ -136,6 +138,8 @@ module minivet_core
     .test_mode      (test_mode),
     .pix_clk        (pix_clk_muxed),
     .rst_pix_n      (rst_pix_n),
+    .rst_pix_chip_n (rst_pix_chip_n),
+    .rst_regs_n     (rst_regs_n),
     .pix_fv         (pix_fv),
     .pix_lv         (pix_lv),
     .pix_data       (pix_data),

@@ -4,11 +4,13 @@
 module pix_if import minivet_pkg::*; (
   input  logic               pix_clk,
   input  logic               rst_pix_n,
+  input  logic               rst_pix_chip_n,
   input  logic               pin_fv,
   input  logic               pin_lv,
   input  logic [PIXEL_W-1:0] pin_data,
   input  logic               clk,
   input  logic               rst_core_n,
+  input  logic               rst_regs_n,
   input  logic               pix_ready,
   output logic               pix_valid,
   output logic [PIXEL_W-1:0] pix_data,
@@ -114,14 +116,16 @@ module pix_if import minivet_pkg::*; (
   // ---------------------------------------------------------------
   // Overflow count (pix_clk, Gray coded)
   // ---------------------------------------------------------------
+  // The count is a register of the chip, so only rst_n clears it, never
+  // the soft reset that clears the FIFO.
   logic [15:0] lost_bin;
   logic [15:0] lost_bin_next;
   logic [15:0] lost_gray;
 
   assign lost_bin_next = lost_bin + 1'b1;
 
-  always_ff @(posedge pix_clk or negedge rst_pix_n) begin
-    if (!rst_pix_n) begin
+  always_ff @(posedge pix_clk or negedge rst_pix_chip_n) begin
+    if (!rst_pix_chip_n) begin
       lost_bin  <= '0;
       lost_gray <= '0;
     end else if (drop) begin
@@ -191,7 +195,7 @@ module pix_if import minivet_pkg::*; (
   for (genvar i = 0; i < 16; i++) begin : gen_lost_sync
     sync_2ff u_sync (
       .clk   (clk),
-      .rst_n (rst_core_n),
+      .rst_n (rst_regs_n),
       .d     (lost_gray[i]),
       .q     (lost_gray_sync[i])
     );
@@ -203,8 +207,8 @@ module pix_if import minivet_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk or negedge rst_regs_n) begin
+    if (!rst_regs_n) begin
       overflow_count <= '0;
       overflow_event <= 1'b0;
     end else begin

@@ -4,6 +4,7 @@
 module pixel_path import minivet_pkg::*; (
   input  logic                 clk, rst_core_n, scan_en, test_mode,
   input  logic                 pix_clk, rst_pix_n,
+  input  logic                 rst_pix_chip_n, rst_regs_n,
   input  logic                 pix_fv, pix_lv,
   input  logic [11:0]          pix_data,
   input  logic                 cfg_enable,
@@ -33,6 +34,8 @@ module pixel_path import minivet_pkg::*; (
   pix_if u_pix_if (
     .pix_clk        (pix_clk),
     .rst_pix_n      (rst_pix_n),
+    .rst_pix_chip_n (rst_pix_chip_n),
+    .rst_regs_n     (rst_regs_n),
     .pin_fv         (pix_fv),
     .pin_lv         (pix_lv),
     .pin_data       (pix_data),

@@ -12,7 +12,8 @@ module reset_ctrl (
   output logic rst_regs_n,
   output logic rst_core_n,
   output logic rst_rec_n,
-  output logic rst_pix_n
+  output logic rst_pix_n,
+  output logic rst_pix_chip_n
 );
 
   localparam logic [4:0] HOLD_CYCLES = 5'd16;
@@ -73,6 +74,14 @@ module reset_ctrl (
   logic pix_arst_n;
 
   assign pix_arst_n = rst_n & (core_release | test_mode);
+
+  // Chip reset alone on pix_clk, for the overflow count
+  reset_sync u_pix_chip_sync (
+    .clk       (pix_clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_pix_chip_n)
+  );
 
   reset_sync u_pix_sync (
     .clk       (pix_clk),
