@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------
+# minivet.toml  Sign-off configuration of the minivet chip
+# ----------------------------------------------------------------------
+include = "signoff/minivet.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/minivet/synth/minivet.v"
+def   = "build/minivet/final/minivet.def"
+gds   = "build/minivet/final/minivet.gds"
+
+# The layout comes as a DEF, so the kit's pad views join the cell views
+# that it is read with.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/minivet_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/minivet_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Corners, with the pad views
+# ----------------------------------------------------------------------
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+[power]
+workload = "case=workload"
+
+# ----------------------------------------------------------------------
+# Pads
+# ----------------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["u_pad_rec_clk.u_pad/pad", "u_pad_rec_valid.u_pad/pad", "u_pad_rec_data_*.u_pad/pad",
+          "u_pad_frame_irq.u_pad/pad", "u_pad_spi_miso.u_pad/pad"]
+reason = "the board load of 8 pF lies above the output pad's own capacitance limit but inside its delay tables"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["pix_data[0]", "pix_data[1]", "pix_data[2]", "pix_data[3]",
+          "pix_data[4]", "pix_data[5]", "pix_data[6]", "pix_data[7]"]
+stage  = "layout"
+reason = "scan registers are swapped in after the floorplan and stitched from the pixel pads to the record pads after placement"
+
+# ----------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi_regs.u_spi_slave.request_toggle"]
+reason = "SPI request toggle, one change for each completed command"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_regs.u_spi_slave.request_write", "u_core.u_spi_regs.u_spi_slave.request_address",
+          "u_core.u_spi_regs.u_spi_slave.request_data"]
+reason = "held command, stable from before the request toggle changes until the next command completes"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi_regs.response_toggle"]
+reason = "read response toggle back into the SPI clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_regs.response_data"]
+reason = "read data held from before the response toggle changes until the next read"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_pixel_path.u_pix_if.u_fifo.wr_gray"]
+reason = "pixel FIFO write pointer in Gray code"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_pixel_path.u_pix_if.u_fifo.rd_gray"]
+reason = "pixel FIFO read pointer in Gray code, back to the pixel clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_pixel_path.u_pix_if.lost_gray"]
+reason = "count of pixels lost at the full FIFO, in Gray code"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_pixel_path.u_pix_if.u_fifo.entry"]
+reason = "FIFO words, read only once the write pointer that covers them has crossed"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi_regs.u_spi_slave.*"]
+modes  = ["func"]
+reason = "the SPI logic has no running clock to release on, so it is cleared by rst_n directly and counts no bit until spi_cs_n falls again, and the holding and response registers keep their reset value until a command completes"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_core.u_reset_ctrl.core_release"]
+modes  = ["func"]
+reason = "chip reset and soft reset release, through two-flop reset synchronizers in clk and pix_clk"
