@@ -65,7 +65,13 @@ module reset_ctrl (
   assign soft_reset_active = waiting | (hold_count != 5'd0);
 
   // Pipeline and record port resets
-  assign rst_core_n = test_mode ? rst_n : core_release;
+  reset_mux u_core_bypass (
+    .rst0_n    (core_release),
+    .rst1_n    (rst_n),
+    .sel       (test_mode),
+    .rst_n_out (rst_core_n)
+  );
+
   assign rst_rec_n  = rst_core_n;
 
   // Pixel side reset

@@ -22,6 +22,11 @@ module reset_sync (
   end
 
   // Scan shift takes the pad reset directly, so every flop stays controllable.
-  assign rst_n_out = test_mode ? arst_n : released;
+  reset_mux u_bypass (
+    .rst0_n    (released),
+    .rst1_n    (arst_n),
+    .sel       (test_mode),
+    .rst_n_out (rst_n_out)
+  );
 
 endmodule

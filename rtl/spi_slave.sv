@@ -29,13 +29,17 @@ module spi_slave (
   logic [31:0] shift_out;
 
   // Arming
-  // The shift logic stays cleared after rst_n until spi_cs_n has fallen
-  // again, so a transfer cut by a reset never resumes as a new command.
-  always_ff @(negedge spi_cs_n or negedge rst_n) begin
+  // The shift logic stays cleared after rst_n until spi_cs_n has been high,
+  // so a transfer cut by a reset never resumes as a new command. The flop
+  // is set asynchronously by spi_cs_n and clocked by spi_sclk, so its
+  // release is timed against the SPI clock like the rest of the port.
+  always_ff @(posedge spi_clk or negedge rst_n or posedge spi_cs_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
-    end else begin
+    end else if (spi_cs_n) begin
       armed <= 1'b1;
+    end else begin
+      armed <= armed;
     end
   end
 
