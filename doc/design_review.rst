@@ -9,7 +9,7 @@ Minivet-SDP design review
 The plan was reviewed before design work by reading only the requirements and the plan, and a
 second time, on the same basis, once the design had moved on. Each finding below gives the case
 that fails, its severity, the fix that the specification now holds and the testbench run or
-script that covers it. Each named run checks the behaviour that the fix gives. Section 4 says
+script that covers it. Each named run checks the behaviour that the fix gives. Section 5 says
 which runs were seen to fail on a design without the fix.
 
 1 Findings of the first review
@@ -100,7 +100,25 @@ The second review found the five cases below, each for the plan as it stood.
         two sets in one frame.                            the active set from the pending set.
    ==== ======================================== ======== ============================================ ===========================
 
-3 Changes since the plan
+3 Weakness found since
+======================
+
+The case below was found while the testbench was brought up. It is open.
+
+.. table:: Open weakness
+
+   ============================================ ======== =========================================== ======================
+   Failing case                                 Severity Status                                      Covered by
+   ============================================ ======== =========================================== ======================
+   A region in the last searched row can close  serious  Open. The limit of 80 cycles is met from    runs ``latency`` and
+   only at the frame end, since the height is            the closure pixel for every other region.   ``offsets``, figure
+   seen only when ``pix_fv`` falls. Its record           These records are held to W + 100 cycles    record_latency_last_row_max
+   leaves about e + 60 cycles after the frame's          from the frame's last pixel. A fix needs
+   last pixel, so requirement 5 fails for e              the frame height in advance and a pass
+   above about 20.                                       that closes the last row during that row.
+   ============================================ ======== =========================================== ======================
+
+4 Changes since the plan
 ========================
 
 Two details were settled after the reviews. They were checked against the same cases.
@@ -119,7 +137,7 @@ Two details were settled after the reviews. They were checked against the same c
    candidate flag                               response of row y-2 is no longer stored. Run ``extended``.
    ============================================ ===============================================================
 
-4 Runs seen to fail without a fix
+5 Runs seen to fail without a fix
 =================================
 
 This section lists the runs that have been seen to fail on a copy of the design with a fix taken

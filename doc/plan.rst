@@ -146,18 +146,29 @@ use links to it.
 2.7 Record latency
 ------------------
 
-The record latency is counted from the ``pix_clk`` edge that samples the reference pixel at the
-pins to the ``rec_clk`` edge that samples the record's last byte, in core cycles, rounded up. It
-is at most 80 cycles for a record that meets no other, that is, with no other record queued or
-being sent between its reference pixel and its start.
+Requirement 5 of the specification counts the record latency from the last pixel that feeds
+the response two rows below and two columns right of the region, (r + 2, e + 2). The chip labels
+each response row as it arrives and closes a region at its closure position (r + 1, e + 2), one
+row earlier. The latency is therefore measured from the closure pixel, the last pixel that feeds
+the response at the closure position, which arrives about one line before the pixel that
+requirement 5 names. A record within 80 cycles of its closure pixel is within 80 cycles of the
+requirement's reference too.
 
-The reference pixel is the last pixel that the closure of the region needs, the last-arriving
-pixel that feeds the response at (r + 2, e + 2). Let jl be the lowest lane that is on. Then:
+The latency is counted from the ``pix_clk`` edge that samples the closure pixel at the pins to the
+``rec_clk`` edge that samples the record's last byte, in core cycles, rounded up. It is at most 80
+cycles for a record that meets no other, that is, with no other record queued or being sent
+between its closure pixel and its start. With jl the lowest lane that is on, the closure pixel is:
 
-- inside the searched area, it is pixel (r + 2 - KH + jl, e + 2 - 8 + e(jl));
-- where e + 2 > W - 9, it is the last pixel of input row r + 2 - KH + jl, whose line end closes
+- pixel (r + 1 - KH + jl, e + 2 - 8 + e(jl)) inside the searched area;
+- the last pixel of input row r + 1 - KH + jl where e + 2 > W - 9, since that line's end closes
   the region;
-- where r + 2 lies beyond the last searched row, it is the last pixel of the frame.
+- the last pixel of the frame where r is the last searched row.
+
+A region in the last searched row can close only after the frame ends, because the frame's
+height is seen only when ``pix_fv`` falls. Its record leaves within W + 100 cycles of the frame's
+last pixel, about e + 60 cycles in practice. For these regions requirement 5 is not met. Meeting
+it would need the frame height before the frame ends and a labeling pass that closes the last
+row's regions during that row.
 
 3 Pipeline
 ==========

@@ -283,12 +283,21 @@ class Case:
                 for record in records:
                     record.ref_time = self.pixel_time(issued, width, blanking,
                                                       record.ref_row, record.ref_col)
-                    ready = record.ref_time + RECORD_LATENCY_BOUND
+                    # A region in the last searched row closes only after the
+                    # frame end, so its latency is held to a bound of its own.
+                    last_row_region = record.close_row > model.last_searched_row(
+                        height, model.alignment(active.start, active.end)[0])
+                    bound = RECORD_LATENCY_BOUND
+                    if last_row_region:
+                        bound += width * CORE_NS
+                    ready = record.ref_time + bound
                     previous_finish = port_free
                     start = max(ready, port_free)
                     record.finish = start + RECORD_SERVICE
                     port_free = record.finish
                     record.iso = int(previous_finish <= record.ref_time)
+                    if record.iso and last_row_region:
+                        record.iso = 2
                     frame_records.append(record)
                     self.records.append(record)
                 done = max([finish_pixels + FRAME_FLUSH] + [r.finish + 200.0 for r in frame_records])

@@ -197,9 +197,9 @@ def unpack_record(value):
 
 def reference_pixel(last_row, right_col, width, height, jl, e_jl,
                     kernel_rows=KERNEL_ROWS):
-    """Last-arriving pixel that feeds response (r+2, e+2)."""
+    """Last-arriving pixel that feeds the response at the closure position (r+1, e+2)."""
     kh = half_height(kernel_rows)
-    row = last_row + 2
+    row = last_row + 1
     column = right_col + 2
     if row > last_searched_row(height, jl, kernel_rows):
         return height - 1, width - 1

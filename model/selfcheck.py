@@ -129,7 +129,7 @@ def direct_records(resp, threshold, start, end, kernel_rows, frame_height):
 
         last_row = max(y for y, _ in members)
         right_col = max(x for y, x in members if y == last_row)
-        ref_row, ref_col = last_row + 2, right_col + 2
+        ref_row, ref_col = last_row + 1, right_col + 2
         jl, e_jl = pair
         if ref_row - kh + jl > frame_height - 1:
             ref_row, ref_col = frame_height - 1, width - 1

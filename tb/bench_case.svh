@@ -281,7 +281,7 @@ class bench_case;
       end
 
       if (words[0] != "rec" || words.size() != 6 || !is_decimal(words[1]) || !is_hex(words[2], 16)
-          || !is_decimal(words[3]) || !is_decimal(words[4]) || !(words[5] inside {"0", "1"})) begin
+          || !is_decimal(words[3]) || !is_decimal(words[4]) || !(words[5] inside {"0", "1", "2"})) begin
         complain(path, number, "expected 'rec F HHHHHHHHHHHHHHHH RR CC ISO'");
         break;
       end
@@ -289,7 +289,8 @@ class bench_case;
       record.value    = hex(words[2]);
       record.row      = int'(decimal(words[3]));
       record.column   = int'(decimal(words[4]));
-      record.isolated = (words[5] == "1");
+      record.isolated = (words[5] != "0");
+      record.last_row = (words[5] == "2");
       record.line     = number;
       expected.push_back(record);
     end

@@ -526,6 +526,8 @@ module minivet_tb;
     $display("case %s: %0d records received, %0d of %0d expected taken, %0d skipped, latency max %0d over %0d isolated records, %0d pixels driven",
              case_name, scoreboard.received, scoreboard.next - scoreboard.skipped, stimulus.expected.size(),
              scoreboard.skipped, scoreboard.latency_max, scoreboard.latency_count, pixels_driven);
+    if (scoreboard.last_row_count > 0)
+      $display("FIGURE record_latency_last_row_max %0d", scoreboard.last_row_max);
     $display("FIGURE cycles %0d", end_cycles);
   endtask
 

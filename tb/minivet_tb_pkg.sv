@@ -43,6 +43,7 @@ package minivet_tb_pkg;
     int          row;
     int          column;
     bit          isolated;
+    bit          last_row;
     int          line;
   } expected_record_t;
 

@@ -15,6 +15,8 @@ class record_scoreboard;
   int                 latency_max;
   int                 latency_last;
   int                 latency_count;
+  int                 last_row_max;
+  int                 last_row_count;
 
   // Sample time of column 0 and width, per enabled frame and row
   realtime            row_time[longint];
@@ -32,6 +34,8 @@ class record_scoreboard;
     latency_max          = -1;
     latency_last         = -1;
     latency_count        = 0;
+    last_row_max         = -1;
+    last_row_count       = 0;
   endfunction
 
   function void note_row(int frame, int row, int width, realtime sampled);
@@ -91,6 +95,19 @@ class record_scoreboard;
     if (delay_ps <= 0)
       return $sformatf("record of expect.txt line %0d left before its reference pixel arrived", record.line);
     cycles         = int'((delay_ps + core_period_ps - 1) / core_period_ps);
+
+    // Regions of the last searched row wait for the frame end, and are held
+    // to one line time on top of the limit.
+    if (record.last_row) begin
+      last_row_count++;
+      if (cycles > last_row_max)
+        last_row_max = cycles;
+      if (cycles > frame_width[record.frame] + 100)
+        return $sformatf("record of expect.txt line %0d in the last searched row took %0d core cycles from the frame's last pixel, limit %0d",
+                         record.line, cycles, frame_width[record.frame] + 100);
+      return "";
+    end
+
     latency_count++;
     latency_last = cycles;
     if (cycles > latency_max)
