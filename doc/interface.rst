@@ -237,7 +237,10 @@ After any reset, pixels are discarded until the next rising edge of ``pix_fv``, 
 resumes with a whole frame. Records that were queued but not yet started are lost in a soft
 reset. The record in flight is finished first. An SPI command that completes while the core
 clock domain is in reset is ignored. The command holding registers of the SPI port are cleared
-by ``rst_n`` only, so raising ``spi_cs_n`` right after a write never loses it.
+by ``rst_n`` only, so raising ``spi_cs_n`` right after a write never loses it. The SPI port is
+armed while ``spi_cs_n`` is high after ``rst_n`` has risen, so the first transfer may start
+10 ns after ``rst_n`` rises, and a transfer that ``rst_n`` cut is ignored until ``spi_cs_n`` has
+been high again.
 
 In scan shift mode (``test_mode`` high) the synchronizers, the soft reset and the ``spi_cs_n``
 clear are bypassed, and every reset follows ``rst_n`` directly.

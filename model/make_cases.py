@@ -24,6 +24,7 @@ SPI_STEP = 2600.0
 
 # Margins that keep an outcome independent of exact cycle timing
 RECORD_LATENCY_BOUND = 100 * CORE_NS
+SPI_RESET_RECOVERY = 10.0
 RECORD_SERVICE = 20 * CORE_NS
 FRAME_FLUSH = 3000.0
 START_MARKER = 300.0
@@ -670,7 +671,7 @@ def case_resets():
     reset_at = frame_start + 20 * line
     case.reset(reset_at, 200)
     case.spi_free = 0.0
-    case.write_set(threshold, scale, start, end, at=reset_at + 200)
+    case.write_set(threshold, scale, start, end, at=reset_at + 200 + SPI_RESET_RECOVERY)
     case.read(model.ADDR_FRAME_COUNT)
     case.read(model.ADDR_RECORD_COUNT)
 

@@ -31,12 +31,18 @@ module spi_slave (
   // Arming
   // The shift logic stays cleared after rst_n until spi_cs_n has been high,
   // so a transfer cut by a reset never resumes as a new command. The flop
-  // is set asynchronously by spi_cs_n and clocked by spi_sclk, so its
-  // release is timed against the SPI clock like the rest of the port.
-  always_ff @(posedge spi_clk or negedge rst_n or posedge spi_cs_n) begin
+  // is set asynchronously while spi_cs_n is high and clocked by spi_sclk, so
+  // its release is timed against the SPI clock like the rest of the port.
+  // The set is gated by rst_n so that a release of rst_n while spi_cs_n is
+  // high is an edge of the set in simulation too.
+  logic arm_set;
+
+  assign arm_set = spi_cs_n & rst_n;
+
+  always_ff @(posedge spi_clk or negedge rst_n or posedge arm_set) begin
     if (!rst_n) begin
       armed <= 1'b0;
-    end else if (spi_cs_n) begin
+    end else if (arm_set) begin
       armed <= 1'b1;
     end else begin
       armed <= armed;
