@@ -4,6 +4,8 @@
     "rtl/minivet_pkg.sv",
     "rtl/region_pkg.sv",
     "rtl/sync_2ff.sv",
+    "rtl/set_reset_flop.sv",
+    "rtl/scan_mux.sv",
     "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_mux.sv",

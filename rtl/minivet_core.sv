@@ -198,7 +198,19 @@ module minivet_core
   (* keep *) sg13g2_buf_1 u_scan_tail_6 (.A(1'b0), .X(scan_tail[6]));
   (* keep *) sg13g2_buf_1 u_scan_tail_7 (.A(1'b0), .X(scan_tail[7]));
 
-  assign rec_data  = (test_mode & scan_en) ? scan_tail : rec_data_q;
+  logic scan_out_sel;
+
+  assign scan_out_sel = test_mode & scan_en;
+
+  for (genvar i = 0; i < 8; i++) begin : gen_scan_out
+    scan_mux u_scan_mux (
+      .func_in (rec_data_q[i]),
+      .scan_in (scan_tail[i]),
+      .sel     (scan_out_sel),
+      .out     (rec_data[i])
+    );
+  end
+
   assign rec_valid = rec_valid_q;
 
 endmodule

@@ -33,21 +33,17 @@ module spi_slave (
   // so a transfer cut by a reset never resumes as a new command. The flop
   // is set asynchronously while spi_cs_n is high and clocked by spi_sclk, so
   // its release is timed against the SPI clock like the rest of the port.
-  // The set is gated by rst_n so that a release of rst_n while spi_cs_n is
-  // high is an edge of the set in simulation too.
-  logic arm_set;
+  logic arm_set_n;
 
-  assign arm_set = spi_cs_n & rst_n;
+  assign arm_set_n = ~(spi_cs_n & rst_n);
 
-  always_ff @(posedge spi_clk or negedge rst_n or posedge arm_set) begin
-    if (!rst_n) begin
-      armed <= 1'b0;
-    end else if (arm_set) begin
-      armed <= 1'b1;
-    end else begin
-      armed <= armed;
-    end
-  end
+  set_reset_flop u_armed (
+    .clk     (spi_clk),
+    .d       (armed),
+    .set_n   (arm_set_n),
+    .reset_n (rst_n),
+    .q       (armed)
+  );
 
   assign clear_n = rst_n & (test_mode | (armed & ~spi_cs_n));
 

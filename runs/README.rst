@@ -1,0 +1,20 @@
+.. ---------------------------------------------------------------
+.. README.rst  Table of layout and sign-off runs
+.. ---------------------------------------------------------------
+
+=================
+Minivet-SDP runs
+=================
+
+Every run that decided something is listed below, newest last, with a record of its own in this
+folder. Slack is at the slow corner with 5% derate and 0.3 ns setup uncertainty, in the mode
+``func``. Placement and global-route figures use estimated parasitics. Area is the standard-cell
+area without fill.
+
+.. table:: Runs
+
+   ===== ========================== ============ ========= =========== ========= ========== ========= ============ ===============
+   Run   Record                     Stage        WNS (ns)  TNS (ns)    Hold (ns) Overflow   DRC       Cell area    Commit
+   ===== ========================== ============ ========= =========== ========= ========== ========= ============ ===============
+   1     ``001_trial_placement``    placement    -10.67    -21.34      -0.53     n/a        n/a       0.637 mm2    d491c93
+   ===== ========================== ============ ========= =========== ========= ========== ========= ============ ===============
