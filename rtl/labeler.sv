@@ -1,0 +1,1031 @@
+// ---------------------------------------------------------------
+// labeler.sv  8-connected run labeling of the response rows
+// ---------------------------------------------------------------
+module labeler import minivet_pkg::*; import region_pkg::*; (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // Column of the scan row from the peak window
+  input  logic                col_valid,
+  input  logic                col_end,
+  input  logic [COLUMN_W-1:0] col_column,
+  input  logic [1:0]          col_row_tag,
+  input  logic                col_sol,
+  input  logic                col_eol,
+  input  logic [RESP_W-1:0]   col_resp,
+  input  logic                col_cand,
+  input  logic                col_fg_next,
+  input  logic [LABEL_W-1:0]  col_label,
+  input  logic [LABEL_W-1:0]  col_label_next,
+  input  logic                col_cand_up,
+  input  logic                col_cand_up_next,
+  input  logic [22:0]         col_moment_x,
+  input  logic [22:0]         col_moment_y,
+  input  logic [RESP_W-1:0]   col_wb_resp,
+  input  logic                col_wb_upgt,
+  output logic                hold,
+
+  // Label-row run starting three columns ahead
+  input  logic                ahead_start,
+  input  logic [LABEL_W-1:0]  ahead_label,
+
+  // Response memory write-back
+  output logic                wb_valid,
+  output logic [COLUMN_W-1:0] wb_column,
+  output logic [21:0]         wb_word,
+
+  // Region table
+  output logic                table_req,
+  output logic                table_write,
+  output logic [LABEL_W-1:0]  table_addr,
+  output logic [127:0]        table_wdata,
+  input  logic [127:0]        table_rdata,
+  input  logic                record_req,
+
+  // Closed labels and frame ends to the record path
+  output logic                close_push,
+  output logic                close_frame_end,
+  output logic [LABEL_W-1:0]  close_label,
+  input  logic                close_full,
+
+  // Labels released after their record entry was read
+  input  logic                free_valid,
+  input  logic [LABEL_W-1:0]  free_label,
+
+  output logic                region_drop
+);
+
+  // ---------------------------------------------------------------
+  // Run kinds and table operations
+  // ---------------------------------------------------------------
+  typedef enum logic [1:0] {
+    RUN_NONE,
+    RUN_LABELED,
+    RUN_NO_LABEL,
+    RUN_DROPPED
+  } run_kind_t;
+
+  typedef enum logic [1:0] {
+    OP_LOAD,
+    OP_MERGE,
+    OP_CLOSE_READ
+  } op_kind_t;
+
+  typedef enum logic [1:0] {
+    WAIT_IDLE,
+    WAIT_ADDRESS,
+    WAIT_DATA
+  } wait_state_t;
+
+  localparam int SLOTS  = 3;
+  localparam int SLOT_W = $clog2(SLOTS);
+
+  // ---------------------------------------------------------------
+  // State
+  // ---------------------------------------------------------------
+  logic [254:1]       free_map;
+  logic [254:1]       linked_now;
+  logic [254:1]       linked_before;
+
+  logic               left_fg;
+  logic [LABEL_W-1:0] left_label;
+  logic               left_cand;
+  logic               left_cand_up;
+
+  logic [LABEL_W-1:0] current_root;
+  logic               current_known;
+  logic [LABEL_W-1:0] next_root;
+  logic               next_known;
+
+  run_kind_t          run_kind;
+  logic [LABEL_W-1:0] run_label;
+  logic               run_touch_drop;
+  logic [22:0]        run_flux;
+  logic [32:0]        run_moment_x;
+  logic [34:0]        run_moment_y;
+  logic [10:0]        run_count;
+
+  region_entry_t      cache;
+  logic [LABEL_W-1:0] cache_label;
+  logic               cache_valid;
+  logic               cache_dirty;
+
+  logic [1:0]         fetched_last_row;
+  logic [10:0]        fetched_right;
+  logic [LABEL_W-1:0] fetched_label;
+  logic               fetched_valid;
+
+  wait_state_t        wait_state;
+  op_kind_t           op_kind;
+  logic [LABEL_W-1:0] op_label;
+  logic [LABEL_W-1:0] op_keep;
+  logic               op_next;
+
+  logic [3:0]         drop_backlog;
+  logic signed [11:0] above_peaks;
+  logic               drop_free_valid;
+  logic [LABEL_W-1:0] drop_free_label;
+
+  // Prefetched entries of label-row runs ahead of the scan
+  logic               slot_valid   [SLOTS];
+  logic               slot_arrived [SLOTS];
+  logic [LABEL_W-1:0] slot_label   [SLOTS];
+  region_entry_t      slot_entry   [SLOTS];
+  logic               slot_issued  [SLOTS];
+  logic               ahead_claimed;
+  logic [1:0]         fetch_busy;
+  logic [SLOT_W-1:0]  fetch_slot [2];
+
+  // ---------------------------------------------------------------
+  // Lowest free label
+  // ---------------------------------------------------------------
+  // The choice is registered, so it lags the map by one cycle. Two new
+  // labels are never taken in successive cycles, because run starts
+  // are at least two columns apart.
+  logic               any_free;
+  logic [LABEL_W-1:0] lowest_free;
+  logic [255:0]       free_padded;
+  logic [15:0]        group_any;
+  logic [3:0]         group_low [16];
+  logic [3:0]         first_group;
+
+  assign free_padded = {1'b0, free_map, 1'b0};
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |free_padded[g*16 +: 16];
+      group_low[g] = '0;
+      for (int i = 15; i >= 0; i--) begin
+        if (free_padded[g*16 + i]) begin
+          group_low[g] = 4'(i);
+        end
+      end
+    end
+    first_group = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        first_group = 4'(g);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      any_free    <= 1'b0;
+      lowest_free <= '0;
+    end else begin
+      any_free    <= |group_any;
+      lowest_free <= {first_group, group_low[first_group]};
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Column view
+  // ---------------------------------------------------------------
+  logic               fg;
+  logic               fg_left;
+  logic [LABEL_W-1:0] up_left;
+  logic               cand_left;
+  logic               cand_up_left;
+  logic               run_start;
+  logic               run_end;
+  logic [1:0]         row_tag;
+  logic [1:0]         above_tag;
+
+  assign fg           = (col_resp != '0);
+  assign fg_left      = col_sol ? 1'b0 : left_fg;
+  assign up_left      = col_sol ? '0 : left_label;
+  assign cand_left    = col_sol ? 1'b0 : left_cand;
+  assign cand_up_left = col_sol ? 1'b0 : left_cand_up;
+  assign run_start    = fg & ~fg_left;
+  assign run_end      = fg & ~col_fg_next;
+  assign row_tag      = col_row_tag;
+  assign above_tag    = row_tag - 2'd1;
+
+  region_entry_t read_entry;
+
+  assign read_entry = table_rdata;
+
+  // A prefetched entry can be used in the cycle its read data arrive.
+  logic               slot_present  [SLOTS];
+  region_entry_t      slot_data_now [SLOTS];
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_present[s]  = slot_arrived[s];
+      slot_data_now[s] = slot_entry[s];
+      if (fetch_busy[1] && fetch_slot[1] == SLOT_W'(s)) begin
+        slot_present[s]  = 1'b1;
+        slot_data_now[s] = read_entry;
+      end
+    end
+  end
+
+  // Peak sum of the label row: one per candidate run, less the
+  // candidate runs of the row above it that it touches
+  logic signed [11:0] peak_step;
+
+  always_comb begin
+    peak_step = '0;
+    if (col_cand) begin
+      if (!cand_left) begin
+        peak_step = 12'sd1;
+        if (cand_up_left) begin
+          peak_step = peak_step - 12'sd1;
+        end
+        if (col_cand_up && !cand_up_left) begin
+          peak_step = peak_step - 12'sd1;
+        end
+      end
+      if (col_cand_up_next && !col_cand_up) begin
+        peak_step = peak_step - 12'sd1;
+      end
+    end
+  end
+
+  // Peak sum added to an entry that is written straight back
+  function automatic region_entry_t add_peaks(region_entry_t entry, logic signed [11:0] peaks);
+    region_sums_t sums;
+    sums       = '0;
+    sums.peaks = peaks;
+    return add_sums(entry, sums);
+  endfunction
+
+  function automatic region_entry_t linked_entry(region_entry_t entry, logic [7:0] root);
+    region_entry_t result;
+    result       = entry;
+    result.state = STATE_LINKED;
+    result.link  = root;
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Column evaluation
+  // ---------------------------------------------------------------
+  // Steps run in order within one cycle: touch on the left, touch on
+  // the right, new label, closure test. The table port serves one
+  // step a cycle, and a step that finds it taken, or that waits for a
+  // read, stops the rest until the next cycle. A label from the label
+  // row is used as its own root until its entry shows a link, then the
+  // link replaces it and the step is redone.
+  logic               blocked;
+  logic               need_op;
+  op_kind_t           want_op;
+  logic               want_next;
+  logic [LABEL_W-1:0] want_label;
+  logic [LABEL_W-1:0] want_keep;
+
+  logic               port_busy;
+  logic               step_write;
+  logic [LABEL_W-1:0] step_addr;
+  region_entry_t      step_wdata;
+  logic               step_link;
+  logic               merge_now;
+
+  run_kind_t          v_kind;
+  logic [LABEL_W-1:0] v_label;
+  logic               v_touch_drop;
+  logic [LABEL_W-1:0] v_current_root;
+  logic               v_current_known;
+  logic [LABEL_W-1:0] v_next_root;
+  logic               v_next_known;
+  region_entry_t      v_cache;
+  logic [LABEL_W-1:0] v_cache_label;
+  logic               v_cache_valid;
+  logic               v_cache_dirty;
+  logic               v_allocate;
+
+  logic               touch_left;
+  logic [LABEL_W-1:0] touch_left_label;
+  logic               touch_right;
+  logic               need_close;
+  logic [LABEL_W-1:0] close_root;
+  logic [1:0]         close_last_row;
+  logic [10:0]        close_right;
+  logic               close_in_cache;
+  logic               closes;
+  region_result_t     merge_source;
+
+  assign touch_left       = run_start & ((up_left != '0) | (col_label != '0));
+  assign touch_left_label = (col_label != '0) ? col_label : up_left;
+  assign touch_right      = fg & (col_label_next != '0) & (col_label == '0);
+  assign need_close       = (up_left != '0) & (up_left != LABEL_DROPPED) & (col_label == '0);
+
+  always_comb begin
+    logic [LABEL_W-1:0] root;
+    logic               touch;
+    logic               touch_next;
+    logic               slot_ready;
+    logic               slot_waiting;
+    region_entry_t      slot_data;
+
+    blocked         = 1'b0;
+    need_op         = 1'b0;
+    want_op         = OP_LOAD;
+    want_next       = 1'b0;
+    want_label      = '0;
+    want_keep       = '0;
+    port_busy       = (wait_state != WAIT_IDLE);
+    step_write      = 1'b0;
+    step_addr       = '0;
+    step_wdata      = cache;
+    step_link       = 1'b0;
+    merge_now       = 1'b0;
+    merge_source    = cache[104:0];
+    v_kind          = run_kind;
+    v_label         = run_label;
+    v_touch_drop    = run_touch_drop;
+    v_current_root  = current_root;
+    v_current_known = current_known;
+    v_next_root     = next_root;
+    v_next_known    = next_known;
+    v_cache         = cache;
+    v_cache_label   = cache_label;
+    v_cache_valid   = cache_valid;
+    v_cache_dirty   = cache_dirty;
+    v_allocate      = 1'b0;
+    close_root      = '0;
+    close_last_row  = cache.last_row;
+    close_right     = cache.right_column;
+    close_in_cache  = 1'b0;
+    closes          = 1'b0;
+    root            = '0;
+    slot_ready      = 1'b0;
+    slot_waiting    = 1'b0;
+    slot_data       = cache;
+
+    // Touches: on the left at a run start, then an above run starting at x+1
+    for (int step = 0; step < 2; step++) begin
+      touch      = (step == 0) ? touch_left : touch_right;
+      touch_next = (step == 1);
+      if (col_valid && !col_end && !blocked && touch) begin
+        if ((touch_next ? col_label_next : touch_left_label) == LABEL_DROPPED) begin
+          v_touch_drop = 1'b1;
+        end else begin
+          if (touch_next) begin
+            root         = v_next_known ? v_next_root : col_label_next;
+            v_next_root  = root;
+            v_next_known = 1'b1;
+          end else begin
+            root            = v_current_known ? v_current_root : touch_left_label;
+            v_current_root  = root;
+            v_current_known = 1'b1;
+          end
+          slot_ready   = 1'b0;
+          slot_waiting = 1'b0;
+          for (int s = 0; s < SLOTS; s++) begin
+            if (slot_valid[s] && slot_label[s] == root) begin
+              slot_ready   = slot_present[s];
+              slot_waiting = ~slot_present[s];
+              slot_data    = slot_data_now[s];
+            end
+          end
+          if (v_cache_valid && v_cache_label == root) begin
+            v_kind  = RUN_LABELED;
+            v_label = root;
+          end else if (slot_ready && slot_data.state == STATE_LINKED) begin
+            blocked = 1'b1;
+            if (touch_next) begin
+              v_next_root = slot_data.link;
+            end else begin
+              v_current_root = slot_data.link;
+            end
+          end else if (slot_ready && !port_busy) begin
+            port_busy = 1'b1;
+            blocked   = 1'b1;
+            if (v_kind == RUN_LABELED) begin
+              // Merge the prefetched root into the cache and link it.
+              merge_now    = 1'b1;
+              merge_source = slot_data[104:0];
+              step_write   = 1'b1;
+              step_link    = 1'b1;
+              step_addr    = root;
+              step_wdata   = linked_entry(slot_data, v_label);
+              if (v_current_root == root) begin
+                v_current_root = v_label;
+              end
+              if (v_next_root == root) begin
+                v_next_root = v_label;
+              end
+            end else begin
+              // Load the prefetched root, writing the cache back first.
+              step_write    = v_cache_valid & v_cache_dirty;
+              step_addr     = v_cache_label;
+              step_wdata    = v_cache;
+              v_cache       = slot_data;
+              v_cache_label = root;
+              v_cache_valid = 1'b1;
+              v_cache_dirty = 1'b0;
+              v_kind        = RUN_LABELED;
+              v_label       = root;
+              blocked       = 1'b0;
+            end
+          end else if (slot_ready || slot_waiting) begin
+            blocked = 1'b1;
+          end else if (v_cache_valid && v_cache_dirty && v_kind != RUN_LABELED) begin
+            blocked = 1'b1;
+            if (!port_busy) begin
+              port_busy     = 1'b1;
+              step_write    = 1'b1;
+              step_addr     = v_cache_label;
+              step_wdata    = v_cache;
+              v_cache_dirty = 1'b0;
+            end
+          end else begin
+            blocked = 1'b1;
+            if (!port_busy) begin
+              port_busy  = 1'b1;
+              need_op    = 1'b1;
+              want_op    = (v_kind == RUN_LABELED) ? OP_MERGE : OP_LOAD;
+              want_next  = touch_next;
+              want_label = root;
+              want_keep  = v_label;
+            end
+          end
+        end
+      end
+    end
+
+    // New label for a run that touches nothing
+    if (col_valid && !col_end && !blocked && run_start && v_kind == RUN_NONE) begin
+      if (v_touch_drop) begin
+        v_kind = RUN_DROPPED;
+      end else if (!any_free) begin
+        v_kind = RUN_NO_LABEL;
+      end else if (v_cache_valid && v_cache_dirty && port_busy) begin
+        blocked = 1'b1;
+      end else begin
+        if (v_cache_valid && v_cache_dirty) begin
+          port_busy  = 1'b1;
+          step_write = 1'b1;
+          step_addr  = v_cache_label;
+          step_wdata = v_cache;
+        end
+        v_allocate       = 1'b1;
+        v_kind           = RUN_LABELED;
+        v_label          = lowest_free;
+        v_cache          = '0;
+        v_cache.state    = STATE_ROOT;
+        v_cache.last_row = row_tag;
+        v_cache_label    = lowest_free;
+        v_cache_valid    = 1'b1;
+        v_cache_dirty    = 1'b1;
+      end
+    end
+
+    // Peak sum and closure test of the above run that ended at x-1
+    if (col_valid && !col_end && !blocked && need_close) begin
+      root            = v_current_known ? v_current_root : up_left;
+      v_current_root  = root;
+      v_current_known = 1'b1;
+      close_root      = root;
+      slot_ready      = 1'b0;
+      slot_waiting    = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_valid[s] && slot_label[s] == root) begin
+          slot_ready   = slot_present[s];
+          slot_waiting = ~slot_present[s];
+          slot_data    = slot_data_now[s];
+        end
+      end
+      if (v_cache_valid && v_cache_label == root) begin
+        close_in_cache = 1'b1;
+        close_last_row = v_cache.last_row;
+        close_right    = v_cache.right_column;
+      end else if (fetched_valid && fetched_label == root) begin
+        close_last_row = fetched_last_row;
+        close_right    = fetched_right;
+      end else if (slot_ready && slot_data.state == STATE_LINKED) begin
+        blocked        = 1'b1;
+        v_current_root = slot_data.link;
+      end else if (slot_ready) begin
+        close_last_row = slot_data.last_row;
+        close_right    = slot_data.right_column;
+        // The peak sum goes back to the table with the entry.
+        if (above_peaks != '0) begin
+          if (port_busy) begin
+            blocked = 1'b1;
+          end else begin
+            port_busy  = 1'b1;
+            step_write = 1'b1;
+            step_addr  = root;
+            step_wdata = add_peaks(slot_data, above_peaks);
+          end
+        end
+      end else begin
+        blocked = 1'b1;
+        if (!slot_waiting && !port_busy) begin
+          port_busy  = 1'b1;
+          need_op    = 1'b1;
+          want_op    = OP_CLOSE_READ;
+          want_label = root;
+        end
+      end
+      closes = ~blocked
+             & (close_last_row == above_tag)
+             & (close_right == col_column - 1'b1)
+             & ~(fg & v_kind == RUN_LABELED & v_label == root);
+      // A closure from the cache writes the entry back.
+      if (closes && close_in_cache) begin
+        if (port_busy) begin
+          blocked = 1'b1;
+          closes  = 1'b0;
+        end else begin
+          port_busy  = 1'b1;
+          step_write = 1'b1;
+          step_addr  = root;
+        end
+      end
+    end
+
+    // A frame end marker waits for room in the closed-label queue, and
+    // a second drop waits for the first one's free.
+    if (col_valid && col_end && close_full) begin
+      blocked = 1'b1;
+    end
+    if (col_valid && closes && close_full && drop_free_valid) begin
+      blocked = 1'b1;
+      closes  = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Column completion
+  // ---------------------------------------------------------------
+  logic          finish;
+  logic          close_queued;
+  logic          close_dropped;
+  logic          fold_drop;
+  region_sums_t  pixel_sums;
+  region_sums_t  run_total;
+
+  assign finish        = col_valid & ~blocked & (wait_state == WAIT_IDLE);
+  assign hold          = col_valid & ~finish;
+  assign close_queued  = finish & ~col_end & closes & ~close_full;
+  assign close_dropped = finish & ~col_end & closes & close_full;
+  assign fold_drop     = finish & ~col_end & run_end & (v_kind == RUN_NO_LABEL);
+
+  always_comb begin
+    pixel_sums.flux     = 23'(col_resp);
+    pixel_sums.moment_x = 33'(col_moment_x);
+    pixel_sums.moment_y = 35'(col_moment_y);
+    pixel_sums.count    = 11'd1;
+    pixel_sums.peaks    = '0;
+    pixel_sums.overflow = v_touch_drop;
+    run_total           = pixel_sums;
+    if (!run_start) begin
+      run_total.flux     = run_flux + pixel_sums.flux;
+      run_total.moment_x = run_moment_x + pixel_sums.moment_x;
+      run_total.moment_y = run_moment_y + pixel_sums.moment_y;
+      run_total.count    = run_count + 11'd1;
+    end
+  end
+
+  // The peak sum of a label-row run goes to its region at the run end.
+  logic               peak_in_cache;
+  logic               fold_here;
+  region_sums_t       finish_sums;
+
+  assign peak_in_cache = need_close & close_in_cache;
+  assign fold_here     = run_end & (v_kind == RUN_LABELED);
+
+  always_comb begin
+    finish_sums       = fold_here ? run_total : '0;
+    finish_sums.peaks = peak_in_cache ? above_peaks : '0;
+  end
+
+  // ---------------------------------------------------------------
+  // Region sums, shared by the run fold and the merges
+  // ---------------------------------------------------------------
+  region_entry_t join_base;
+  region_sums_t  join_sums;
+  region_entry_t joined;
+  region_result_t merge_entry;
+
+  always_comb begin
+    merge_entry = (wait_state == WAIT_DATA) ? read_entry[104:0] : merge_source;
+    if ((wait_state == WAIT_DATA && op_kind == OP_MERGE) || merge_now) begin
+      join_base          = merge_now ? v_cache : cache;
+      join_sums.flux     = {1'b0, merge_entry.flux};
+      join_sums.moment_x = merge_entry.moment_x;
+      join_sums.moment_y = {2'b00, merge_entry.moment_y};
+      join_sums.count    = {1'b0, merge_entry.count};
+      join_sums.peaks    = 12'(merge_entry.peaks);
+      join_sums.overflow = merge_entry.overflow;
+    end else begin
+      join_base = v_cache;
+      join_sums = finish_sums;
+    end
+    joined = add_sums(join_base, join_sums);
+  end
+
+  // ---------------------------------------------------------------
+  // Table requests
+  // ---------------------------------------------------------------
+  logic          read_linked;
+  logic          start_op;
+  logic          op_write;
+  logic          fetch_issue;
+  logic [SLOT_W-1:0] fetch_free_slot;
+  logic          fetch_room;
+  logic          fetch_known;
+
+  assign read_linked = (read_entry.state == STATE_LINKED);
+  assign start_op    = col_valid & need_op & (wait_state == WAIT_IDLE);
+  assign op_write    = (wait_state == WAIT_DATA) & ~read_linked
+                     & ((op_kind == OP_MERGE) | (op_kind == OP_CLOSE_READ));
+
+  // Prefetch: a run of the label row that starts three columns ahead
+  // takes the next slot at once, and the slots are read in the same
+  // order in cycles that nothing else needs the port.
+  function automatic logic [SLOT_W-1:0] next_slot(logic [SLOT_W-1:0] slot);
+    return (slot == SLOT_W'(SLOTS - 1)) ? '0 : slot + 1'b1;
+  endfunction
+
+  logic               fetch_claim;
+  logic               fetch_pending;
+  logic               fetch_skip;
+  logic [SLOT_W-1:0]  fetch_next_slot;
+  logic [SLOT_W-1:0]  claim_pointer;
+  logic [SLOT_W-1:0]  issue_pointer;
+
+  always_comb begin
+    fetch_room  = ~slot_valid[claim_pointer]
+                & ~(fetch_busy[0] & (fetch_slot[0] == claim_pointer))
+                & ~(fetch_busy[1] & (fetch_slot[1] == claim_pointer))
+                & (next_slot(claim_pointer) != issue_pointer);
+    fetch_known = cache_valid & (cache_label == ahead_label);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_valid[s] && slot_label[s] == ahead_label) begin
+        fetch_known = 1'b1;
+      end
+    end
+    fetch_free_slot = claim_pointer;
+    fetch_next_slot = issue_pointer;
+    fetch_pending   = (issue_pointer != claim_pointer)
+                    & slot_valid[issue_pointer] & ~slot_issued[issue_pointer];
+    fetch_skip      = (issue_pointer != claim_pointer) & ~fetch_pending;
+  end
+
+  assign fetch_claim = ahead_start & ~ahead_claimed & (ahead_label != LABEL_DROPPED)
+                     & fetch_room & ~fetch_known;
+  // A claim with nothing older pending is read in its own cycle.
+  logic fetch_port_free;
+  logic fetch_direct;
+
+  assign fetch_port_free = ~record_req & ~op_write & ~start_op
+                         & ~(col_valid & step_write & (wait_state == WAIT_IDLE));
+  assign fetch_direct    = fetch_claim & (issue_pointer == claim_pointer) & fetch_port_free;
+  assign fetch_issue     = (fetch_pending & fetch_port_free) | fetch_direct;
+
+  always_comb begin
+    table_req   = 1'b0;
+    table_write = 1'b0;
+    table_addr  = want_label;
+    table_wdata = cache;
+    if (op_write && op_kind == OP_MERGE) begin
+      table_req   = 1'b1;
+      table_write = 1'b1;
+      table_addr  = op_label;
+      table_wdata = linked_entry(read_entry, op_keep);
+    end else if (op_write) begin
+      table_req   = 1'b1;
+      table_write = 1'b1;
+      table_addr  = op_label;
+      table_wdata = add_peaks(read_entry, above_peaks);
+    end else if (start_op) begin
+      table_req = 1'b1;
+    end else if (col_valid && step_write && wait_state == WAIT_IDLE) begin
+      table_req   = 1'b1;
+      table_write = 1'b1;
+      table_addr  = step_addr;
+      table_wdata = (closes && close_in_cache) ? joined : step_wdata;
+    end else if (fetch_issue) begin
+      table_req  = 1'b1;
+      table_addr = fetch_direct ? ahead_label : slot_label[fetch_next_slot];
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Prefetch slots
+  // ---------------------------------------------------------------
+  logic               table_written;
+  logic               slot_retire;
+
+  assign table_written = table_req & table_write;
+  assign slot_retire   = finish & ~col_end & need_close;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_valid[s]   <= 1'b0;
+        slot_issued[s]  <= 1'b0;
+        slot_arrived[s] <= 1'b0;
+        slot_label[s]   <= '0;
+        slot_entry[s]   <= '0;
+      end
+      ahead_claimed <= 1'b0;
+      claim_pointer <= '0;
+      issue_pointer <= '0;
+      fetch_busy    <= '0;
+      fetch_slot[0] <= '0;
+      fetch_slot[1] <= '0;
+    end else begin
+      fetch_busy[0] <= fetch_issue;
+      fetch_busy[1] <= fetch_busy[0];
+      fetch_slot[0] <= fetch_next_slot;
+      fetch_slot[1] <= fetch_slot[0];
+
+      if (fetch_claim) begin
+        claim_pointer <= next_slot(claim_pointer);
+      end
+      if (fetch_issue || fetch_skip) begin
+        issue_pointer <= next_slot(issue_pointer);
+      end
+
+      // One slot for each label-row run that comes into view
+      if (~hold) begin
+        ahead_claimed <= 1'b0;
+      end else if (fetch_claim) begin
+        ahead_claimed <= 1'b1;
+      end
+
+      for (int s = 0; s < SLOTS; s++) begin
+        if (fetch_busy[1] && fetch_slot[1] == SLOT_W'(s) && slot_valid[s]) begin
+          slot_arrived[s] <= 1'b1;
+          slot_entry[s]   <= read_entry;
+        end
+        if (fetch_issue && fetch_next_slot == SLOT_W'(s)) begin
+          slot_issued[s] <= 1'b1;
+        end
+        if (fetch_claim && fetch_free_slot == SLOT_W'(s)) begin
+          slot_valid[s]   <= 1'b1;
+          slot_issued[s]  <= fetch_direct;
+          slot_arrived[s] <= 1'b0;
+          slot_label[s]   <= ahead_label;
+        end
+
+        // A write makes the copy stale, and a passed run needs it no more.
+        if ((table_written && table_addr == slot_label[s])
+            || (slot_retire && slot_label[s] == up_left) || (finish && col_end)) begin
+          slot_valid[s]   <= 1'b0;
+          slot_arrived[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Label maps
+  // ---------------------------------------------------------------
+  // A linked label can still sit in the label row until the end of
+  // the row after its link, so it is freed at that row end.
+  logic [254:1] free_set;
+  logic [254:1] free_clear;
+  logic [254:1] link_set;
+  logic         row_done;
+  logic         frame_done;
+
+  assign row_done   = finish & ~col_end & col_eol;
+  assign frame_done = finish & col_end;
+
+  always_comb begin
+    logic [LABEL_W-1:0] freed;
+    logic [LABEL_W-1:0] linked;
+    logic               freeing;
+    logic               taking;
+    logic               linking;
+
+    freed   = free_valid ? free_label : drop_free_label;
+    freeing = free_valid | drop_free_valid;
+    taking  = col_valid & (wait_state == WAIT_IDLE) & v_allocate;
+    linking = (op_write & (op_kind == OP_MERGE))
+            | (col_valid & (wait_state == WAIT_IDLE) & step_link);
+    linked  = (wait_state == WAIT_DATA) ? op_label : step_addr;
+    for (int i = 1; i <= 254; i++) begin
+      free_set[i]   = freeing & (freed == LABEL_W'(i));
+      free_clear[i] = taking & (lowest_free == LABEL_W'(i));
+      link_set[i]   = linking & (linked == LABEL_W'(i));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_map      <= '1;
+      linked_now    <= '0;
+      linked_before <= '0;
+    end else begin
+      if (frame_done) begin
+        free_map      <= (free_map | free_set | linked_now | linked_before) & ~free_clear;
+        linked_now    <= '0;
+        linked_before <= '0;
+      end else if (row_done) begin
+        free_map      <= (free_map | free_set | linked_before) & ~free_clear;
+        linked_before <= linked_now;
+        linked_now    <= link_set;
+      end else begin
+        free_map      <= (free_map | free_set) & ~free_clear;
+        linked_now    <= linked_now | link_set;
+      end
+    end
+  end
+
+  // A label dropped at closure is freed in a cycle the record path
+  // leaves free.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_free_valid <= 1'b0;
+      drop_free_label <= '0;
+    end else if (close_dropped) begin
+      drop_free_valid <= 1'b1;
+      drop_free_label <= close_root;
+    end else if (!free_valid) begin
+      drop_free_valid <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Register update
+  // ---------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_fg          <= 1'b0;
+      left_label       <= '0;
+      left_cand        <= 1'b0;
+      left_cand_up     <= 1'b0;
+      current_root     <= '0;
+      current_known    <= 1'b0;
+      next_root        <= '0;
+      next_known       <= 1'b0;
+      run_kind         <= RUN_NONE;
+      run_label        <= '0;
+      run_touch_drop   <= 1'b0;
+      run_flux         <= '0;
+      run_moment_x     <= '0;
+      run_moment_y     <= '0;
+      run_count        <= '0;
+      cache            <= '0;
+      cache_label      <= '0;
+      cache_valid      <= 1'b0;
+      cache_dirty      <= 1'b0;
+      fetched_last_row <= '0;
+      fetched_right    <= '0;
+      fetched_label    <= '0;
+      fetched_valid    <= 1'b0;
+      wait_state       <= WAIT_IDLE;
+      op_kind          <= OP_LOAD;
+      op_label         <= '0;
+      op_keep          <= '0;
+      op_next          <= 1'b0;
+      drop_backlog     <= '0;
+      above_peaks      <= '0;
+    end else begin
+
+      // Drop pulses, at most one a cycle
+      drop_backlog <= drop_backlog + close_dropped + fold_drop - (drop_backlog != '0);
+
+      // Steps done before a blocking one keep their result.
+      if (col_valid && wait_state == WAIT_IDLE) begin
+        run_kind        <= v_kind;
+        run_label       <= v_label;
+        run_touch_drop  <= v_touch_drop;
+        current_root    <= v_current_root;
+        current_known   <= v_current_known;
+        next_root       <= v_next_root;
+        next_known      <= v_next_known;
+        cache           <= merge_now ? joined : v_cache;
+        cache_label     <= v_cache_label;
+        cache_valid     <= v_cache_valid;
+        cache_dirty     <= v_cache_dirty | merge_now;
+      end
+
+      // Table operations
+      case (wait_state)
+        WAIT_IDLE: begin
+          if (start_op) begin
+            op_kind    <= want_op;
+            op_label   <= want_label;
+            op_keep    <= want_keep;
+            op_next    <= want_next;
+            wait_state <= WAIT_ADDRESS;
+          end
+        end
+        WAIT_ADDRESS: begin
+          wait_state <= WAIT_DATA;
+        end
+        WAIT_DATA: begin
+          wait_state <= WAIT_IDLE;
+          if (read_linked) begin
+            // Follow the link and redo the step with its target.
+            if (op_next) begin
+              next_root <= read_entry.link;
+            end else begin
+              current_root <= read_entry.link;
+            end
+          end else if (op_kind == OP_LOAD) begin
+            cache       <= read_entry;
+            cache_label <= op_label;
+            cache_valid <= 1'b1;
+            cache_dirty <= 1'b0;
+          end else if (op_kind == OP_MERGE) begin
+            // The last row and rightmost column of the joined region
+            // need no update: the run that caused the merge sets them
+            // when it ends.
+            cache       <= joined;
+            cache_dirty <= 1'b1;
+            if (current_root == op_label) begin
+              current_root <= op_keep;
+            end
+            if (next_root == op_label) begin
+              next_root <= op_keep;
+            end
+          end else begin
+            fetched_last_row <= read_entry.last_row;
+            fetched_right    <= read_entry.right_column;
+            fetched_label    <= op_label;
+            fetched_valid    <= 1'b1;
+          end
+        end
+        default: begin
+          wait_state <= WAIT_IDLE;
+        end
+      endcase
+
+      // Column completion
+      if (finish) begin
+        fetched_valid <= 1'b0;
+        if (col_end) begin
+          cache_valid   <= 1'b0;
+          cache_dirty   <= 1'b0;
+          run_kind      <= RUN_NONE;
+          current_known <= 1'b0;
+          next_known    <= 1'b0;
+        end else begin
+          left_fg      <= fg;
+          left_label   <= col_label;
+          left_cand    <= col_cand;
+          left_cand_up <= col_cand_up;
+
+          // Above run bookkeeping
+          if (col_label_next != '0 && col_label == '0) begin
+            current_root  <= v_next_root;
+            current_known <= v_next_known;
+          end
+          next_known <= 1'b0;
+
+          // Run accumulation and fold at the run end
+          if (fg) begin
+            run_flux     <= run_total.flux;
+            run_moment_x <= run_total.moment_x;
+            run_moment_y <= run_total.moment_y;
+            run_count    <= run_total.count;
+          end
+          if (run_end) begin
+            run_kind       <= RUN_NONE;
+            run_touch_drop <= 1'b0;
+          end
+          if (fold_here || peak_in_cache) begin
+            cache       <= joined;
+            cache_dirty <= 1'b1;
+          end
+          if (fold_here) begin
+            cache.last_row     <= row_tag;
+            cache.right_column <= col_column;
+          end
+
+          // Peak sum of the label-row run under way
+          if (col_label != '0) begin
+            above_peaks <= ((up_left == '0) ? 12'sd0 : above_peaks) + peak_step;
+          end
+
+          // Closure
+          if (closes && close_in_cache) begin
+            cache_valid <= 1'b0;
+            cache_dirty <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Outputs
+  // ---------------------------------------------------------------
+  assign close_push      = finish & (col_end | close_queued);
+  assign close_frame_end = col_end;
+  assign close_label     = close_root;
+  assign region_drop     = (drop_backlog != '0);
+
+  assign wb_valid  = finish & ~col_end;
+  assign wb_column = col_column;
+
+  always_comb begin
+    logic [LABEL_W-1:0] label;
+    label = '0;
+    if (fg) begin
+      label = (v_kind == RUN_LABELED) ? v_label : LABEL_DROPPED;
+    end
+    wb_word = {col_cand, label, col_wb_upgt, col_wb_resp};
+  end
+
+endmodule

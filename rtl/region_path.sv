@@ -1,0 +1,220 @@
+// ---------------------------------------------------------------
+// region_path.sv  Response rows to region records
+// ---------------------------------------------------------------
+module region_path import minivet_pkg::*; (
+  input  logic        clk, rst_core_n, scan_en, test_mode,
+  input  logic        rec_div_clk, rst_rec_n,
+  input  logic        resp_valid, resp_fg, resp_sol, resp_eol, resp_eof,
+  input  logic [11:0] resp_data,
+  output logic        resp_ready,
+  output logic        rec_valid_q,
+  output logic [7:0]  rec_data_q,
+  output logic        rec_sent, region_drop, frame_done, rec_busy
+);
+
+  // ---------------------------------------------------------------
+  // Interconnect
+  // ---------------------------------------------------------------
+  logic                advance;
+  logic                hold;
+
+  logic                item_valid;
+  logic [1:0]          item_kind;
+  logic [COLUMN_W-1:0] item_column;
+  logic [ROW_W-1:0]    item_row;
+  logic                item_sol;
+  logic [RESP_W-1:0]   item_resp;
+  logic [RESP_W-1:0]   item_above_resp;
+  logic                item_above_upgt;
+  logic [LABEL_W-1:0]  item_above_label;
+  logic                item_above_cand;
+
+  logic                col_valid;
+  logic                col_end;
+  logic [COLUMN_W-1:0] col_column;
+  logic [1:0]          col_row_tag;
+  logic                col_sol;
+  logic                col_eol;
+  logic [RESP_W-1:0]   col_resp;
+  logic                col_cand;
+  logic                col_fg_next;
+  logic [LABEL_W-1:0]  col_label;
+  logic [LABEL_W-1:0]  col_label_next;
+  logic                col_cand_up;
+  logic                col_cand_up_next;
+  logic [22:0]         col_moment_x;
+  logic [22:0]         col_moment_y;
+  logic [RESP_W-1:0]   col_wb_resp;
+  logic                col_wb_upgt;
+  logic                ahead_start;
+  logic [LABEL_W-1:0]  ahead_label;
+
+  logic                wb_valid;
+  logic [COLUMN_W-1:0] wb_column;
+  logic [21:0]         wb_word;
+
+  logic                label_req;
+  logic                label_write;
+  logic [LABEL_W-1:0]  label_addr;
+  logic [127:0]        label_wdata;
+  logic                record_req;
+  logic [LABEL_W-1:0]  record_addr;
+  logic                record_grant;
+  logic                record_rvalid;
+  logic [127:0]        table_rdata;
+
+  logic                close_push;
+  logic                close_frame_end;
+  logic [LABEL_W-1:0]  close_label;
+  logic                close_full;
+  logic                free_valid;
+  logic [LABEL_W-1:0]  free_label;
+
+  // The pipeline from the memory read to the labeler stalls as one.
+  assign advance = ~hold;
+
+  // ---------------------------------------------------------------
+  // Units
+  // ---------------------------------------------------------------
+  resp_buf u_resp_buf (
+    .clk              (clk),
+    .rst_n            (rst_core_n),
+    .test_mode        (test_mode),
+    .resp_valid       (resp_valid),
+    .resp_fg          (resp_fg),
+    .resp_sol         (resp_sol),
+    .resp_eol         (resp_eol),
+    .resp_eof         (resp_eof),
+    .resp_data        (resp_data),
+    .resp_ready       (resp_ready),
+    .advance          (advance),
+    .item_valid       (item_valid),
+    .item_kind        (item_kind),
+    .item_column      (item_column),
+    .item_row         (item_row),
+    .item_sol         (item_sol),
+    .item_resp        (item_resp),
+    .item_above_resp  (item_above_resp),
+    .item_above_upgt  (item_above_upgt),
+    .item_above_label (item_above_label),
+    .item_above_cand  (item_above_cand),
+    .wb_valid         (wb_valid),
+    .wb_column        (wb_column),
+    .wb_word          (wb_word)
+  );
+
+  nms u_nms (
+    .clk              (clk),
+    .rst_n            (rst_core_n),
+    .advance          (advance),
+    .item_valid       (item_valid),
+    .item_kind        (item_kind),
+    .item_column      (item_column),
+    .item_row         (item_row),
+    .item_sol         (item_sol),
+    .item_resp        (item_resp),
+    .item_above_resp  (item_above_resp),
+    .item_above_upgt  (item_above_upgt),
+    .item_above_label (item_above_label),
+    .item_above_cand  (item_above_cand),
+    .col_valid        (col_valid),
+    .col_end          (col_end),
+    .col_column       (col_column),
+    .col_row_tag      (col_row_tag),
+    .col_sol          (col_sol),
+    .col_eol          (col_eol),
+    .col_resp         (col_resp),
+    .col_cand         (col_cand),
+    .col_fg_next      (col_fg_next),
+    .col_label        (col_label),
+    .col_label_next   (col_label_next),
+    .col_cand_up      (col_cand_up),
+    .col_cand_up_next (col_cand_up_next),
+    .col_moment_x     (col_moment_x),
+    .col_moment_y     (col_moment_y),
+    .col_wb_resp      (col_wb_resp),
+    .col_wb_upgt      (col_wb_upgt),
+    .ahead_start      (ahead_start),
+    .ahead_label      (ahead_label)
+  );
+
+  labeler u_labeler (
+    .clk              (clk),
+    .rst_n            (rst_core_n),
+    .col_valid        (col_valid),
+    .col_end          (col_end),
+    .col_column       (col_column),
+    .col_row_tag      (col_row_tag),
+    .col_sol          (col_sol),
+    .col_eol          (col_eol),
+    .col_resp         (col_resp),
+    .col_cand         (col_cand),
+    .col_fg_next      (col_fg_next),
+    .col_label        (col_label),
+    .col_label_next   (col_label_next),
+    .col_cand_up      (col_cand_up),
+    .col_cand_up_next (col_cand_up_next),
+    .col_moment_x     (col_moment_x),
+    .col_moment_y     (col_moment_y),
+    .col_wb_resp      (col_wb_resp),
+    .col_wb_upgt      (col_wb_upgt),
+    .hold             (hold),
+    .ahead_start      (ahead_start),
+    .ahead_label      (ahead_label),
+    .wb_valid         (wb_valid),
+    .wb_column        (wb_column),
+    .wb_word          (wb_word),
+    .table_req        (label_req),
+    .table_write      (label_write),
+    .table_addr       (label_addr),
+    .table_wdata      (label_wdata),
+    .table_rdata      (table_rdata),
+    .record_req       (record_req),
+    .close_push       (close_push),
+    .close_frame_end  (close_frame_end),
+    .close_label      (close_label),
+    .close_full       (close_full),
+    .free_valid       (free_valid),
+    .free_label       (free_label),
+    .region_drop      (region_drop)
+  );
+
+  region_table u_region_table (
+    .clk           (clk),
+    .rst_n         (rst_core_n),
+    .test_mode     (test_mode),
+    .label_req     (label_req),
+    .label_write   (label_write),
+    .label_addr    (label_addr),
+    .label_wdata   (label_wdata),
+    .record_req    (record_req),
+    .record_addr   (record_addr),
+    .record_grant  (record_grant),
+    .record_rvalid (record_rvalid),
+    .rdata         (table_rdata)
+  );
+
+  record_out u_record_out (
+    .clk             (clk),
+    .rst_n           (rst_core_n),
+    .rec_div_clk     (rec_div_clk),
+    .rst_rec_n       (rst_rec_n),
+    .close_push      (close_push),
+    .close_frame_end (close_frame_end),
+    .close_label     (close_label),
+    .close_full      (close_full),
+    .table_req       (record_req),
+    .table_addr      (record_addr),
+    .table_grant     (record_grant),
+    .table_rvalid    (record_rvalid),
+    .table_rdata     (table_rdata[104:0]),
+    .free_valid      (free_valid),
+    .free_label      (free_label),
+    .rec_valid_q     (rec_valid_q),
+    .rec_data_q      (rec_data_q),
+    .rec_sent        (rec_sent),
+    .frame_done      (frame_done),
+    .rec_busy        (rec_busy)
+  );
+
+endmodule

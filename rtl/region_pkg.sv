@@ -1,0 +1,96 @@
+// ---------------------------------------------------------------
+// region_pkg.sv  Region table entry and saturating sums
+// ---------------------------------------------------------------
+package region_pkg;
+
+  localparam logic [1:0] STATE_ROOT   = 2'd1;
+  localparam logic [1:0] STATE_LINKED = 2'd2;
+
+  localparam logic [7:0] LABEL_DROPPED = 8'd255;
+
+  typedef struct packed {
+    logic [1:0]        state;
+    logic [1:0]        last_row;
+    logic [10:0]       right_column;
+    logic [7:0]        link;
+    logic              overflow;
+    logic signed [5:0] peaks;
+    logic [9:0]        count;
+    logic [32:0]       moment_y;
+    logic [32:0]       moment_x;
+    logic [21:0]       flux;
+  } region_entry_t;
+
+  // The low 105 bits of an entry, all that a record needs
+  typedef struct packed {
+    logic              overflow;
+    logic signed [5:0] peaks;
+    logic [9:0]        count;
+    logic [32:0]       moment_y;
+    logic [32:0]       moment_x;
+    logic [21:0]       flux;
+  } region_result_t;
+
+  // Sums of a region with the run or region joining it
+  typedef struct packed {
+    logic [22:0]        flux;
+    logic [32:0]        moment_x;
+    logic [34:0]        moment_y;
+    logic [10:0]        count;
+    logic signed [11:0] peaks;
+    logic               overflow;
+  } region_sums_t;
+
+  function automatic region_entry_t add_sums(region_entry_t entry, region_sums_t sums);
+    region_entry_t result;
+    logic [23:0]        flux;
+    logic [33:0]        moment_x;
+    logic [35:0]        moment_y;
+    logic [11:0]        count;
+    logic signed [12:0] peaks;
+    logic               saturated;
+
+    result    = entry;
+    flux      = {2'b00, entry.flux} + {1'b0, sums.flux};
+    moment_x  = {1'b0, entry.moment_x} + {1'b0, sums.moment_x};
+    moment_y  = {3'b000, entry.moment_y} + {1'b0, sums.moment_y};
+    count     = {2'b00, entry.count} + {1'b0, sums.count};
+    peaks     = 13'(entry.peaks) + 13'(sums.peaks);
+    saturated = 1'b0;
+
+    result.flux = flux[21:0];
+    if (flux[23:22] != 2'b00) begin
+      result.flux = '1;
+      saturated   = 1'b1;
+    end
+    result.moment_x = moment_x[32:0];
+    if (moment_x[33]) begin
+      result.moment_x = '1;
+      saturated       = 1'b1;
+    end
+    result.moment_y = moment_y[32:0];
+    if (moment_y[35:33] != 3'b000) begin
+      result.moment_y = '1;
+      saturated       = 1'b1;
+    end
+    result.count = count[9:0];
+    if (count[11:10] != 2'b00) begin
+      result.count = '1;
+      saturated    = 1'b1;
+    end
+
+    // The peak sum clamps at both ends, only the top end is an overflow.
+    if (peaks >= 13'sd31) begin
+      result.peaks = 6'sd31;
+      saturated    = 1'b1;
+    end else if (peaks < -13'sd32) begin
+      result.peaks = -6'sd32;
+    end else begin
+      result.peaks = peaks[5:0];
+    end
+
+    result.overflow = entry.overflow | sums.overflow | saturated;
+    return result;
+  endfunction
+
+endpackage
