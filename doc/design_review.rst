@@ -93,8 +93,10 @@ The second review found the five cases below, each for the plan as it stood.
         last bit cleared the command before the           toggle stay in registers that only           raised right after a write)
         core had taken it.                                ``rst_n`` clears.
    4    Twenty-one one-pixel regions joined by   serious  A region's entry stays in the cache across   run ``merges`` (dense
-        twenty pixels below needed 61 table               joins and is written once. The labeler       merges)
-        accesses in 46 cycles and lost links.             holds while the link queue is full.
+        twenty pixels below needed 61 table               joins and is written once. Entries are       merges)
+        accesses in 46 cycles and lost links.             prefetched three columns ahead, and a link
+                                                          is written when the merge's read returns,
+                                                          so no link waits in a queue.
    5    Shadow writes of a new set after a       serious  A commit copies the shadow set into a        run ``offsets`` (shadow
         commit but before the frame start mixed           pending set at once. The frame start loads   writes after a commit)
         two sets in one frame.                            the active set from the pending set.

@@ -139,9 +139,11 @@ labels 1 to 254 are in use. A new region takes the lowest free label. The rules 
 - A closing region that finds the closed-label queue full is dropped, counted and flagged.
 
 A closed region's label is freed once its entry has been read for the record. A label that a
-merge linked away is freed when the scan of row y - 1 has passed its last run in row y - 2,
-whether that run was touched or not, provided that no run of row y - 1 carries it and no label in
-use links to it.
+merge linked away is freed at the latest at the end of the row after the one in which it was
+linked, whether its runs were touched or not. By then no label row holds it and no label in use
+links to it. Which regions are dropped when labels run out therefore depends on when labels are
+freed, within these bounds. The testbench checks exhaustion only with patterns whose outcome does
+not depend on it.
 
 2.7 Record latency
 ------------------
@@ -218,23 +220,30 @@ cycle with a valid bit.
 3.2 Region path
 ---------------
 
-The response and label memories hold, for each column, the response of row y - 1, a flag saying
-whether a neighbour in row y - 2 is larger, the label of row y - 2 and its candidate flag. Even
-and odd columns are in two macros. Peak detection works on a 3 x 3 window and feeds an elastic
-buffer of 16 entries ahead of the labeler.
+Responses enter an elastic buffer of 24 entries. Its ready signal stays high while 10 or fewer
+entries are used, so the 12 responses that the pixel path may still deliver always fit, and a
+hold leaves no gap in the stream.
 
-The labeler scans row y - 1 one column a cycle against the label row y - 2. Each run keeps its
-sums in flip-flops, each closing in one cycle. The x moment uses a running prefix sum, so no
-multiplier sits in the per-pixel loop. The entry of each run of the row above is read once when
-that run starts and kept in a cache, across successive joins in the row. At a run end the run is
-folded into its region with one write. A write bypass covers an entry read while its update is
-pending. When a run joins two regions, the later one is linked to the earlier one and their
-entries are added. Link writes wait in a queue of 8 and use table cycles that the scan leaves
-free. The labeler holds only for a merge chain that needs a second read, or while the link queue
-is full. The elastic buffer and the pixel FIFO take up the hold.
+The response and label memories hold one word for each column, written in the pass of row y:
+the response of row y, a flag saying whether a neighbour in row y - 1 is larger, the label of
+row y and the candidate flag of row y - 1. Even and odd columns are in two macros. Read back in
+the next pass, the word gives the row above. Peak candidates of row y - 1 are formed on a 3 x 3
+window in the pass of row y, once its lower neighbours are there.
+
+The labeler labels the arriving row y one column a cycle against the label row y - 1, so a region
+closes as soon as the response at its closure position arrives. Each run keeps its sums in
+flip-flops, each closing in one cycle. The products of response and row or column are formed in
+the stage before, so no multiplier sits in the per-pixel loop. The current region's entry is
+kept in a cache across successive joins in the row and written once. Three prefetch slots read
+the entries of label-row runs three columns ahead. When a run joins two regions, the later one is
+linked to the earlier one, their entries are added, and the link is written in the cycle that the
+merge's read returns. The labeler holds only while it waits for the table, and the elastic buffer
+and the pixel FIFO take up the hold. After the last searched row of a frame one row of zero
+responses is run, in which the regions of that row close.
 
 Closed labels wait in a queue of 16 ahead of the two dividers. The dividers give two quotient
-bits a cycle and run while the first four bytes are sent, since the centroid is sent last.
+bits a cycle from three trial subtractions side by side, and run in the 8 cycles before the record
+is handed to the serializer.
 
 4 Memories
 ==========
@@ -258,8 +267,9 @@ registered at the pins in the cycle after the read. A line buffer is read once e
 and written once every two pixels, and reads stay ahead of writes, so no word is read and written
 in one cycle.
 
-The response word holds the response of row y - 1 in bits 11 to 0, the larger-neighbour flag in
-bit 12, the label of row y - 2 in bits 20 to 13 and its candidate flag in bit 21. A region-table
+The response word written in the pass of row y holds the response of row y in bits 11 to 0, the
+larger-neighbour flag in bit 12, the label of row y in bits 20 to 13 and the candidate flag of
+row y - 1 in bit 21. A region-table
 entry holds flux (22 bits), the x and y sums (33 each), the pixel count (10), the peak sum (6),
 the merge link (8), the last row modulo 4 (2), the rightmost column in the last row (11) and the
 state (2), 127 bits in all.
@@ -365,14 +375,16 @@ The latency of section 2.7 is counted below for a record that meets no other.
    Response bus station, peak detection, elastic buffer       4
    Label bus station, labeling, closure test                  4
    Closed-label queue, entry from the cache                   2
+   Division of both centroids                                 8
    Start of the serializer on a ``rec_div`` edge              2
-   Eight bytes at two cycles each, division alongside         16
+   Eight bytes at two cycles each                             16
    Output register and pad                                    1
-   Total                                                      45
+   Total                                                      53
    ========================================================== ========
 
-The 35 cycles left under the limit of 80 cover later stations and the rounding of the pixel
-clock crossing. The testbench measures the figure on every record that meets no other.
+The 27 cycles left under the limit of 80 cover later stations and the rounding of the pixel
+clock crossing. The testbench measures the figure on every record that meets no other, from the
+closure pixel of section 2.7.
 
 9.2 Throughput and holds
 ------------------------
@@ -384,10 +396,13 @@ so each line leaves at least 196 spare cycles. During a hold of H core cycles th
 cycles. The 32-entry FIFO therefore covers a single hold of 30 cycles. Holds must not come closer
 than 9 times their length.
 
-A hold comes only from a merge chain that needs a second table read, or from a full link queue.
-Every pattern in which the link queue does not fill is sustained without a hold. That includes
-isolated stars and streaks, and merges of two regions at a time separated by at least 8 columns.
-A row with a merge at every second column fills the queue and holds the labeler.
+A hold comes only when the labeler waits for a region-table read that the prefetch slots did not
+cover. A merge costs about 3 cycles, and each link of a chain that must be followed costs 3 more.
+Isolated stars and streaks, whose label-row runs are all prefetched, are sustained without a hold.
+The dense merges of the testbench (21 one-pixel regions joined by 20 pixels in the row below) are
+taken without overflow at a 90 MHz pixel clock with 40 pixel clocks of blanking. A pattern that
+merges at every second column over a whole line is not sustained, and its pixels overflow the
+FIFO, where they are counted.
 
 9.3 SRAM timing
 ---------------
