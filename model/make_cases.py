@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------
 import argparse
 import heapq
+import math
 import sys
 from pathlib import Path
 
@@ -21,6 +22,7 @@ SPI_WRITE_LANDS = 1975.0
 SPI_READ_FROM = 375.0
 SPI_READ_UNTIL = 1000.0
 SPI_STEP = 2600.0
+SPI_CLOCK_NS = 50.0
 
 # Margins that keep an outcome independent of exact cycle timing
 RECORD_LATENCY_BOUND = 100 * CORE_NS
@@ -467,6 +469,7 @@ def case_merges():
     case = Case("merges", [
         "8-connected regions: U shape, dense merges, merge and closure in one column",
         "several closures on one row leave in closure order",
+        "six regions closing four columns apart wait in the closed-label queue",
         "labels freed after closure and after a merge links them away (over 254 regions)",
     ])
     start, end = identity_set()
@@ -482,6 +485,8 @@ def case_merges():
     pixels[10, 10] = pixels[10, 12] = pixels[11, 11] = bright
     for column in (60, 85, 110, 135, 160, 185):
         pixels[6:8, column:column + 2] = bright
+    for column in range(40, 64, 4):
+        pixels[30:32, column:column + 2] = bright
     pixels[18, 100:141:2] = bright
     pixels[19, 101:140:2] = bright
     for column, gap in ((60, 3), (90, 4), (120, 3)):
@@ -649,12 +654,17 @@ def resets_scene(width, height, seed, early_only):
     return pixels
 
 
+def on_core_phase(time, offset):
+    return math.ceil((time - offset) / CORE_NS) * CORE_NS + offset
+
+
 def case_resets():
     case = Case("resets", [
         "rst_n in mid-frame: registers and counters reset, the frame is cut",
         "soft reset in mid-frame: registers and counters kept, the frame is cut",
         "an SPI transfer and a frame starting right after a reset ends",
         "spi_cs_n raised mid-transfer and rst_n pulsed mid-transfer: no effect",
+        "the last 40 clocks of a transfer cut by rst_n are not taken up as a command",
         "a write whose spi_cs_n rises right after the 40th clock lands",
     ])
     width, height, blanking = 96, 24, 100
@@ -702,19 +712,29 @@ def case_resets():
     case.reset(time + 800.0, 100)
     case.read(model.ADDR_THRESHOLD, at=time + SPI_STEP)
 
+    # Chip reset between clocks 8 and 9 of a 48-clock transfer. Its last 40
+    # clocks form a write of 0x700 to THRESHOLD, which must not be taken up.
+    time = case.cut(model.ADDR_SCALE, (model.ADDR_THRESHOLD << 24) | (0x700 >> 8), 48)
+    case.reset(time + 8 * SPI_CLOCK_NS - 10.0, 20)
+    case.read(model.ADDR_THRESHOLD, at=time + SPI_STEP)
+
     # Chip reset with a frame right after it (discarded: enable is 0 after reset)
     reset_at = case.spi_free + 2000.0
     case.reset(reset_at, 300)
     finish = case.frame(resets_scene(width, height, 46, False), blanking, at=reset_at + 300)
     case.read(model.ADDR_FRAME_COUNT, at=finish + 2000.0)
 
-    # Write with spi_cs_n raised right after the last clock
-    case.cut(model.ADDR_THRESHOLD, threshold, 40)
-    case.write(model.ADDR_SCALE, scale)
+    # Writes with spi_cs_n raised right after the last clock. They start 5 ns
+    # apart on the core clock grid, so that in one of them the core takes
+    # the command more than 25 ns after the last edge, where a command
+    # cleared by spi_cs_n would already be lost.
+    case.cut(model.ADDR_THRESHOLD, threshold, 40, at=on_core_phase(case.spi_free, 0.0))
+    case.cut(model.ADDR_SCALE, scale, 40, at=on_core_phase(case.spi_free, 5.0))
     for lane in range(K):
         case.write(model.ADDR_OFFSET + lane, model.offset_word(start[lane], end[lane]))
     case.write(model.ADDR_CONTROL, model.CONTROL_ENABLE | model.CONTROL_COMMIT)
     case.read(model.ADDR_THRESHOLD)
+    case.read(model.ADDR_SCALE)
     finish = case.frame(resets_scene(width, height, 47, False), blanking, at=case.spi_free + 2000.0)
     case.read(model.ADDR_FRAME_COUNT, at=finish + 10000.0)
     case.read(model.ADDR_RECORD_COUNT)
@@ -781,7 +801,10 @@ def main():
     args = parser.parse_args()
     root = Path(args.out)
     failures = 0
-    for builder in CASES:
+
+    # Cases for the scan and test modes and the corners that mutants found
+    import more_cases  # noqa: E402
+    for builder in CASES + more_cases.CASES:
         case = builder()
         if args.only and case.name not in args.only:
             continue
