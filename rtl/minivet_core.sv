@@ -98,6 +98,7 @@ module minivet_core
     .rst_regs_n        (rst_regs_n),
     .rst_n             (rst_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .spi_clk           (spi_clk_muxed),
     .spi_cs_n          (spi_cs_n),
     .spi_mosi          (spi_mosi),

@@ -5,6 +5,7 @@ module spi_slave (
   input  logic        spi_clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
@@ -35,10 +36,12 @@ module spi_slave (
   // its release is timed against the SPI clock like the rest of the port.
   logic arm_set_n;
 
-  assign arm_set_n = ~(spi_cs_n & rst_n);
+  // Test mode leaves rst_n as the only asynchronous control, for scan.
+  assign arm_set_n = test_mode | ~(spi_cs_n & rst_n);
 
   set_reset_flop u_armed (
     .clk     (spi_clk),
+    .scan_en (scan_en),
     .d       (armed),
     .set_n   (arm_set_n),
     .reset_n (rst_n),
