@@ -19,4 +19,4 @@ LAYOUT_RUN    = $(LAYOUT_TOOL) -exit
 # ----------------------------------------------------------------------
 # Versions
 # ----------------------------------------------------------------------
-TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; eqcheck --version; poppy --version
