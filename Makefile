@@ -72,7 +72,8 @@ endef
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
-.PHONY: all synth pads floorplan pdn place picture ci ci-flow tool-versions clean
+.PHONY: all synth pads floorplan pdn place picture cts route finish signoff layout-check \
+        ci ci-flow tool-versions clean
 
 all: place
 
@@ -127,15 +128,108 @@ picture: place
 	$(call run_stage,picture,$(BUILD)/place/$(DESIGN_TOP).def flow/picture.tcl,CELL_LEFS,PICTURE_COMMAND)
 
 # ----------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------
+STAGES          += cts
+
+CTS_INPUTS       = $(BUILD)/place/$(DESIGN_TOP).odb $(POST_CTS_SDC) \
+                   flow/corners.tcl flow/cts.tcl flow/clock_report.tcl
+CTS_SETTINGS     = FAST_LIB_FILES SLOW_LIB_FILES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+                   CTS_BUF_DISTANCE CTS_MAX_SKEW CLOCK_GATE_CELL CLOCK_GATE_REACH HOLD_SLACK_MARGIN \
+                   SRAM_HOLD_MARGIN \
+                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SYNTH_DONT_USE
+CTS_COMMAND      = STAGE_DIR=$(BUILD)/cts STAGE_INPUT=$(BUILD)/place/$(DESIGN_TOP).odb \
+                   STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/cts.tcl
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),$(CTS_SETTINGS),CTS_COMMAND)
+	@cat $(BUILD)/cts/slack.rpt $(BUILD)/cts/clock_report.rpt
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+STAGES          += route
+
+ROUTE_INPUTS     = $(BUILD)/cts/$(DESIGN_TOP).odb $(POST_CTS_SDC) \
+                   flow/corners.tcl flow/route.tcl
+ROUTE_SETTINGS   = FAST_LIB_FILES SLOW_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                   GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ANTENNA_DIODE \
+                   ANTENNA_MARGIN FILL_CELLS ROUTE_THREADS SYNTH_DONT_USE
+ROUTE_COMMAND    = STAGE_DIR=$(BUILD)/route STAGE_INPUT=$(BUILD)/cts/$(DESIGN_TOP).odb \
+                   STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/route.tcl
+
+route: cts
+	$(call run_stage,route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS),ROUTE_COMMAND)
+	@cat $(BUILD)/route/slack.rpt $(BUILD)/route/route_checks.rpt
+
+# ----------------------------------------------------------------------
+# Final database, GDS and picture
+# ----------------------------------------------------------------------
+# The GDS is streamed from the final DEF with the kit's cell layouts, then
+# the kit's seal ring and metal fill go into its top cell.
+STAGES          += final
+
+FINAL_DIR        = $(BUILD)/final
+KIT_SCRIPTS      = $(KLAYOUT_TECH_DIR)/tech/scripts
+KLAYOUT_RUN      = PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH_DIR) \
+                   klayout -n sg13g2 -zz
+
+FINISH_INPUTS    = $(BUILD)/route/$(DESIGN_TOP).odb flow/finish.tcl flow/final_picture.tcl \
+                   scripts/stream_gds.py $(CELL_GDS) $(LAYER_MAP)
+FINISH_SETTINGS  = CELL_LEFS CELL_GDS LAYER_MAP KLAYOUT_TECH_DIR
+FINISH_COMMAND   = STAGE_DIR=$(FINAL_DIR) STAGE_INPUT=$(BUILD)/route/$(DESIGN_TOP).odb \
+                   STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/finish.tcl && \
+                   $(PYTHON_EXE) scripts/stream_gds.py --def $(FINAL_DIR)/$(DESIGN_TOP).def \
+                     --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(LAYER_MAP) \
+                     --lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) --top $(DESIGN_TOP) \
+                     --output $(FINAL_DIR)/$(DESIGN_TOP)_cells.gds && \
+                   die=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(FINAL_DIR)/$(DESIGN_TOP).def) && \
+                   $(KLAYOUT_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
+                     -rd input=$(FINAL_DIR)/$(DESIGN_TOP)_cells.gds \
+                     -rd output=$(FINAL_DIR)/$(DESIGN_TOP)_sealed.gds && \
+                   $(KLAYOUT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
+                     -rd output_file=$(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP)_sealed.gds && \
+                   QT_QPA_PLATFORM=offscreen STAGE_DIR=$(FINAL_DIR) \
+                     STAGE_INPUT=$(FINAL_DIR)/$(DESIGN_TOP).def \
+                     openroad -no_init -no_splash -exit flow/final_picture.tcl
+
+finish: route
+	$(call run_stage,final,$(FINISH_INPUTS),$(FINISH_SETTINGS),FINISH_COMMAND)
+	@ls -l $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).gds
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+# OWN_CHECKS lists the make targets of the project's own checks, which
+# run after the sign-off command whatever its verdict.
+OWN_CHECKS      ?=
+
+signoff: finish
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+# Layout checks of the routed DEF alone, without timing and rule decks.
+layout-check: finish
+	signoff run $(SIGNOFF_CONFIG) --only routing,antenna,placement,macros,grid \
+	  --out build/route_check
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+CI_THREADS     = 8
 
 ci-flow: place
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci-function -j $(CI_THREADS)
 	$(MAKE) ci-flow
+	$(MAKE) equiv reset-check
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN_TOP).def
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN_TOP).def \
 	  --chains $(BUILD)/place/scan_chains.rpt
@@ -145,3 +239,9 @@ tool-versions:
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES) pads picture)
+
+# ----------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------
+# Read after the stage rules, whose variables the checks use.
+include tools/checks.mk
