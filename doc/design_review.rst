@@ -17,130 +17,269 @@ which runs were seen to fail on a design without the fix.
 
 The first review found eleven serious faults and six lesser ones, listed below.
 
-.. table:: First review
+.. list-table:: First review
+   :header-rows: 1
 
-   ==== ======================================== ======== ============================================ ===========================
-   No.  Failing case                             Severity Fix                                          Covered by
-   ==== ======================================== ======== ============================================ ===========================
-   1    Every stage advanced on the pixel        serious  Only line-buffer writes, lane windows and    run ``latency`` (right
-        strobe, so a region ending at column              running sums use the strobe. Later stages    edge, long blanking)
-        2,030 closed only in the next line,               run every cycle with a valid bit, and line
-        about 224 cycles late.                            and frame ends travel as FIFO markers.
-   2    Latency counted from the window edge     serious  The kernel is aligned each frame to the      run ``latency`` (bottom
-        missed the last feeding pixel by 16               lowest lane that is on and to its end        rows off, end offsets
-        pixels, and by rows when the bottom               offset. The centroid is sent last, so the    0 and 16)
-        lanes were off.                                   division overlaps the first four bytes.
-   3    A 32-entry FIFO filled after a hold of   serious  Per-line overhead under 20 cycles, link      runs ``workload`` and
-        about 31 cycles, far below the stated             writes queued in 8 entries on free cycles,   ``overflow``
-        line overhead.                                    holds only for merge chains and a full
-                                                          queue, burst rule stated.
-   4    A synchronizer on ``spi_sclk`` released  serious  The SPI logic is cleared while ``spi_cs_n``  run ``resets``
-        the SPI reset within the first                    is high or ``rst_n`` is low and armed by
-        transfer, so the first write after                the falling edge of ``spi_cs_n``.
-        every reset was lost.
-   5    The last searched row was never          serious  One row of zero responses runs through peak  run ``latency`` (last
-        labeled, so a star in it was lost.                detection and labeling after each frame.     searched row)
-   6    2,000 pixels at 4,095 wrapped flux and   serious  Every sum and count saturates and sets the   run ``extended``
-        x sum, and 16 peaks read as 0.                    overflow flag.
-   7    With all labels in use a dropped run     serious  Label 0 is background and 255 a dropped      runs ``exhaustion`` and
-        still wrote a label, and a mid-frame              run. Threshold and scale are shadowed.       ``offsets``
-        threshold change split a region.
-   8    Offset pairs written one by one          serious  A commit copies the whole set. Offsets       run ``offsets``
-        straddled a frame start, and offsets              above 16 are refused and flagged.
-        above 16 pointed past the window.
-   9    A trailing 32-pixel background           serious  The background window is pixels x-56 to      run ``workload`` (model
-        contained the streak and pulled the               x-25 and runs on across line ends.           centroid against the
-        centroid back by 2.5 pixels.                                                                   streak midpoint)
-   10   Two regions closing 11 cycles apart      serious  Closed labels wait in a queue of 16 ahead    run ``merges`` (several
-        met a 16-cycle divider with no queue.             of the dividers.                             closures on one row)
-   11   Labels linked away by a merge were       serious  A linked label is freed by the closure       run ``merges`` (diagonal
-        never freed, so about 23 diagonal                 scan, without a record.                      streaks beyond 254)
-        streaks used every label.
-   12a  Capture hold at the pixel pads.          minor    Clock insertion under 0.85 ns, else hold     sign-off timing,
-                                                          buffers on the data inputs.                  ``pix_clk`` port skew
-   12b  ``rec_clk`` copied from a gated clock    minor    The copy is taken from the divider           sign-off timing,
-        races the data.                                   register on the falling edge of ``clk``.     output hold of rec ports
-   12c  SRAM read slack is 1.4 ns, not 1.7.      minor    Read registers at the pins, macro clock not  sign-off timing
-                                                          later than the register's.
-   12d  Tie cells and SRAM hold buffers add      minor    Counted in the area budget.                  measured cell count
-        1,000 to 4,000 cells.
-   12e  Soft reset against a record in flight    minor    The record is finished first, and both FIFO  run ``resets``
-        and the two FIFO sides.                           sides are reset together.
-   12f  In shift mode the ``rec_clk`` copy       minor    Timed in the ``shift`` mode at both          sign-off timing,
-        register sees its own clock inverted.             corners.                                     mode ``shift``
-   ==== ======================================== ======== ============================================ ===========================
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Every stage advanced on the pixel strobe, so a region ending at column 2,030 closed only in the next line, about 224 cycles late.
+     - serious
+     - Only line-buffer writes, lane windows and running sums use the strobe. Later stages run every cycle with a valid bit, and line and frame ends travel as FIFO markers.
+     - run ``latency`` (right edge, long blanking)
+   * - 2
+     - Latency counted from the window edge missed the last feeding pixel by 16 pixels, and by rows when the bottom lanes were off.
+     - serious
+     - The kernel is aligned each frame to the lowest lane that is on and to its end offset. Each row is labeled as it arrives, so a region closes as soon as the response at its closure position is formed.
+     - run ``latency`` (bottom rows off, end offsets 0 and 16)
+   * - 3
+     - A 32-entry FIFO filled after a hold of about 31 cycles, far below the stated line overhead.
+     - serious
+     - Per-line overhead under 20 cycles, link writes queued in 8 entries on free cycles, holds only for merge chains and a full queue, burst rule stated.
+     - runs ``workload`` and ``overflow``
+   * - 4
+     - A synchronizer on ``spi_sclk`` released the SPI reset within the first transfer, so the first write after every reset was lost.
+     - serious
+     - The SPI logic is cleared while ``spi_cs_n`` is high or ``rst_n`` is low and armed by the falling edge of ``spi_cs_n``.
+     - run ``resets``
+   * - 5
+     - The last searched row was never labeled, so a star in it was lost.
+     - serious
+     - One row of zero responses runs through peak detection and labeling after each frame.
+     - run ``latency`` (last searched row)
+   * - 6
+     - 2,000 pixels at 4,095 wrapped flux and x sum, and 16 peaks read as 0.
+     - serious
+     - Every sum and count saturates and sets the overflow flag.
+     - run ``extended``
+   * - 7
+     - With all labels in use a dropped run still wrote a label, and a mid-frame threshold change split a region.
+     - serious
+     - Label 0 is background and 255 a dropped run. Threshold and scale are shadowed.
+     - runs ``exhaustion`` and ``offsets``
+   * - 8
+     - Offset pairs written one by one straddled a frame start, and offsets above 16 pointed past the window.
+     - serious
+     - A commit copies the whole set. Offsets above 16 are refused and flagged.
+     - run ``offsets``
+   * - 9
+     - A trailing 32-pixel background contained the streak and pulled the centroid back by 2.5 pixels.
+     - serious
+     - The background window is pixels x-56 to x-25 and runs on across line ends.
+     - run ``workload`` (model centroid against the streak midpoint)
+   * - 10
+     - Two regions closing 11 cycles apart met a 16-cycle divider with no queue.
+     - serious
+     - Closed labels wait in a queue of 16 ahead of the dividers.
+     - run ``merges`` (several closures on one row)
+   * - 11
+     - Labels linked away by a merge were never freed, so about 23 diagonal streaks used every label.
+     - serious
+     - A linked label is freed by the closure scan, without a record.
+     - run ``merges`` (diagonal streaks beyond 254)
+   * - 12a
+     - Capture hold at the pixel pads.
+     - minor
+     - Clock insertion under 0.85 ns, else hold buffers on the data inputs.
+     - sign-off timing, ``pix_clk`` port skew
+   * - 12b
+     - ``rec_clk`` copied from a gated clock races the data.
+     - minor
+     - The copy is taken from the divider register on the falling edge of ``clk``.
+     - sign-off timing, output hold of rec ports
+   * - 12c
+     - SRAM read slack is 1.4 ns, not 1.7.
+     - minor
+     - Read registers at the pins, macro clock not later than the register's.
+     - sign-off timing
+   * - 12d
+     - Tie cells and SRAM hold buffers add 1,000 to 4,000 cells.
+     - minor
+     - Counted in the area budget.
+     - measured cell count
+   * - 12e
+     - Soft reset against a record in flight and the two FIFO sides.
+     - minor
+     - The record is finished first, and both FIFO sides are reset together.
+     - run ``resets``
+   * - 12f
+     - In shift mode the ``rec_clk`` copy register sees its own clock inverted.
+     - minor
+     - Timed in the ``shift`` mode at both corners.
+     - sign-off timing, mode ``shift``
 
 2 Findings of the second review
 ===============================
 
 The second review found the five cases below, each for the plan as it stood.
 
-.. table:: Second review
+.. list-table:: Second review
+   :header-rows: 1
 
-   ==== ======================================== ======== ============================================ ===========================
-   No.  Failing case                             Severity Fix                                          Covered by
-   ==== ======================================== ======== ============================================ ===========================
-   1    A label linked away by a run that        serious  A linked label is freed once the scan has    run ``merges`` (linked
-        touched it was never tested again,                passed its last run in row y-2, touched or   labels, repeated past 254)
-        so ragged streak edges used up labels.            not, if no run of row y-1 carries it and no
-                                                          label in use links to it.
-   2    A plateau of clamped responses sheared   serious  Peaks are counted as the Euler number of     run ``extended`` (sheared
-        by more than one column a row gave two            the candidate set, one per plateau without   plateau, blend 0)
-        peaks under any local tie rule, so a              a hole. The response word keeps a
-        bright star was flagged as a blend.               larger-neighbour flag and the candidate
-                                                          flag of the label row.
-   3    Raising ``spi_cs_n`` 25 ns after the     serious  The command, its data and the request        run ``resets`` (chip select
-        last bit cleared the command before the           toggle stay in registers that only           raised right after a write)
-        core had taken it.                                ``rst_n`` clears.
-   4    Twenty-one one-pixel regions joined by   serious  A region's entry stays in the cache across   run ``merges`` (dense
-        twenty pixels below needed 61 table               joins and is written once. Entries are       merges)
-        accesses in 46 cycles and lost links.             prefetched three columns ahead, and a link
-                                                          is written when the merge's read returns,
-                                                          so no link waits in a queue.
-   5    Shadow writes of a new set after a       serious  A commit copies the shadow set into a        run ``offsets`` (shadow
-        commit but before the frame start mixed           pending set at once. The frame start loads   writes after a commit)
-        two sets in one frame.                            the active set from the pending set.
-   ==== ======================================== ======== ============================================ ===========================
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A label linked away by a run that touched it was never tested again, so ragged streak edges used up labels.
+     - serious
+     - A linked label is freed once the scan has passed its last run in row y-2, touched or not, if no run of row y-1 carries it and no label in use links to it.
+     - run ``merges`` (linked labels, repeated past 254)
+   * - 2
+     - A plateau of clamped responses sheared by more than one column a row gave two peaks under any local tie rule, so a bright star was flagged as a blend.
+     - serious
+     - Peaks are counted as the Euler number of the candidate set, one per plateau without a hole. The response word keeps a larger-neighbour flag and the candidate flag of the label row.
+     - run ``extended`` (sheared plateau, blend 0)
+   * - 3
+     - Raising ``spi_cs_n`` 25 ns after the last bit cleared the command before the core had taken it.
+     - serious
+     - The command, its data and the request toggle stay in registers that only ``rst_n`` clears.
+     - run ``resets`` (chip select raised right after a write)
+   * - 4
+     - Twenty-one one-pixel regions joined by twenty pixels below needed 61 table accesses in 46 cycles and lost links.
+     - serious
+     - A region's entry stays in the cache across joins and is written once. Entries are prefetched three columns ahead, and a link is written when the merge's read returns, so no link waits in a queue.
+     - run ``merges`` (dense merges)
+   * - 5
+     - Shadow writes of a new set after a commit but before the frame start mixed two sets in one frame.
+     - serious
+     - A commit copies the shadow set into a pending set at once. The frame start loads the active set from the pending set.
+     - run ``offsets`` (shadow writes after a commit)
 
 3 Weakness found since
 ======================
 
-The case below was found while the testbench was brought up. It is open.
+The cases below were found while the testbench was brought up and the chip was first
+synthesized. They are open.
 
-.. table:: Open weakness
+.. list-table:: Open weaknesses
+   :header-rows: 1
 
-   ============================================ ======== =========================================== ======================
-   Failing case                                 Severity Status                                      Covered by
-   ============================================ ======== =========================================== ======================
-   A region in the last searched row can close  serious  Open. The limit of 80 cycles is met from    runs ``latency`` and
-   only at the frame end, since the height is            the closure pixel for every other region.   ``offsets``, figure
-   seen only when ``pix_fv`` falls. Its record           These records are held to W + 100 cycles    record_latency_last_row_max
-   leaves about e + 60 cycles after the frame's          from the frame's last pixel. A fix needs
-   last pixel, so requirement 5 fails for e              the frame height in advance and a pass
-   above about 20.                                       that closes the last row during that row.
-   ============================================ ======== =========================================== ======================
+   * - Failing case
+     - Severity
+     - Status
+     - Covered by
+   * - A region in the last searched row can close
+     - serious
+     - Open. The limit of 80 cycles is met from
+     - runs ``latency`` and
+   * - only at the frame end, since the height is
+     - 
+     - the closure pixel for every other region.
+     - ``offsets``, figure
+   * - seen only when ``pix_fv`` falls. Its record
+     - 
+     - These records are held to W + 100 cycles
+     - record_latency_last_row_max
+   * - leaves about e + 60 cycles after the frame's
+     - 
+     - from the frame's last pixel. A fix needs
+     - 
+   * - last pixel, so requirement 5 fails for e
+     - 
+     - the frame height in advance and a pass
+     - 
+   * - above about 20.
+     - 
+     - that closes the last row during that row.
+     - 
+   * - The chip has 43,412 logic cells at K = 9
+     - minor
+     - Open. K stays at 9, since K = 7 saves only about 2,700 cells. The labeler's prefetch
+     - measured size, plan section 11
+   * - against about 30,000 planned.
+     - 
+     - slots are the first place to save area.
+     - 
 
 4 Changes since the plan
 ========================
 
 Two details were settled after the reviews. They were checked against the same cases.
 
-.. table:: Later changes
+.. list-table:: Later changes
+   :header-rows: 1
 
-   ============================================ ===============================================================
-   Change                                       Reason and check
-   ============================================ ===============================================================
-   Background window pre-filled with the        The plan asked for the mean of the pixels that have arrived,
-   frame's first pixel                          which needs a divider by 1 to 32 for 56 pixels a frame. Only
-                                                row 0 uses it, and row 0 feeds only the top lane of row KH.
-                                                The model and the RTL use the same rule.
-   Response word holds one response, a          Needed by the plateau fix. Comparisons with row y-2 are made
-   larger-neighbour flag, a label and a         when row y-2 is the centre and kept as one flag, so the full
-   candidate flag                               response of row y-2 is no longer stored. Run ``extended``.
-   ============================================ ===============================================================
+   * - Change
+     - Reason and check
+   * - Background window pre-filled with the
+     - The plan asked for the mean of the pixels that have arrived,
+   * - frame's first pixel
+     - which needs a divider by 1 to 32 for 56 pixels a frame. Only row 0 uses it, and row 0 feeds only the top lane of row KH. The model and the RTL use the same rule.
+   * - Response word holds one response, a
+     - Needed by the plateau fix. Comparisons with row y-2 are made
+   * - larger-neighbour flag, a label and a
+     - when row y-2 is the centre and kept as one flag, so the full
+   * - candidate flag
+     - response of row y-2 is no longer stored. Run ``extended``.
 
 5 Runs seen to fail without a fix
 =================================
 
-This section lists the runs that have been seen to fail on a copy of the design with a fix taken
-out. It is filled in as the checks are made.
+Each fix was taken out of a copy of the design by a patch in ``tests/faults``, and the named
+testbench run was seen to fail with the patch and to pass without it. The sign-off configuration
+lists every patch as a planted fault, so the check is repeated by ``signoff run --only faults``.
+The faults are listed below by finding (2.3 is the third finding of the second review), with the
+first error that the run reported.
+
+.. table:: Planted faults
+
+   ======= ========================== ========== ==================================================
+   Finding Fault patch                Run        First error
+   ======= ========================== ========== ==================================================
+   1.1     pipeline_on_strobe         latency    record 1 flux 39,943, expected 36,005
+   1.2     window_edge_alignment      latency    record 1 flux 32,817, expected 36,005
+   1.3     line_end_overhead          workload   OVERFLOW_COUNT read 0x9E4, expected 0
+   1.4     spi_unarmed                resets     THRESHOLD read 0x700 after the cut transfer,
+                                                 expected 0xFFF
+   1.5     no_zero_row                latency    record 3, in the last searched row, missing
+   1.6     sums_wrap                  extended   record 1 flux 394,364 and 128 pixels, expected
+                                                 4,194,303 and 1,023 with overflow
+   1.7     dropped_run_label          exhaustion record 104 has 6 pixels at column 16, expected
+                                                 5 at column 514
+   1.7     threshold_unshadowed       offsets    record 17 has 10 pixels, expected 48
+   1.8     offset_unchecked           offsets    OFFSET_3 read 0xC11, expected 0xA08
+   1.9     trailing_background        workload   record 1 flux 6,358, expected 5,628
+   1.10    no_close_queue             merges     record 19 is a later region of its row
+   1.11    linked_never_freed         merges     record 230 has 2 pixels and overflow, expected
+                                                 3 pixels
+   2.1     linked_never_freed         merges     as for 1.11
+   2.2     plateau_tie_rule           extended   record 4 blend 1 on a sheared plateau
+   2.3     spi_hold_cleared           resets     SCALE read 0 after a write cut at clock 40,
+                                                 expected 4
+   2.4     lost_link_write            merges     record 288 has 44 pixels, expected 59
+   2.5     commit_from_shadow         offsets    ACTIVE_THRESHOLD read 0x150, expected 0x500
+   --      soft_reset_counters        resets     FRAME_COUNT read 1 after a soft reset,
+                                                 expected 3
+   ======= ========================== ========== ==================================================
+
+The last fault breaks no review fix but the rule of the interface description (section 6) that
+a soft reset keeps the counters.
+
+Three faults passed their runs at first, and the cases were improved, not the design. The
+``merges`` run closed its regions on one row 25 columns apart, so the queue never held two
+labels. Six regions closing four columns apart were added. The testbench raised ``spi_cs_n``
+50 ns after the last clock of a write, by when the core had taken the command. A cut transfer
+now raises it with the last falling edge of ``spi_sclk``, and two such writes start 5 ns apart on
+the core clock grid, so one of them is taken by the core more than 25 ns after its last edge.
+The transfer that ``rst_n`` cut in the ``resets`` run had too few clocks left to form a command.
+A 48-clock transfer cut between clocks 8 and 9 was added, whose last 40 clocks form a write of
+THRESHOLD. A pixel FIFO of 8 entries was also tried for finding 1.3 and passed ``workload``,
+since the line-end overhead of the design fits in it. It restores no failing case of the review,
+so it was replaced by ``line_end_overhead``.
+
+The limits of these demonstrations are listed below.
+
+- Findings 1.1 and 1.2 fail the ``latency`` run on record values, not on the latency limit.
+  Their fixes are the structure of the front end and the region path, and no small patch delays
+  the records without also moving data. With ``window_edge_alignment`` the latency limit itself
+  fails in the ``merges``, ``extended`` and ``exhaustion`` runs (1,143 to 2,570 cycles).
+- Findings 1.11 and 2.1 share one patch, because the design frees a linked label by the row
+  count whether or not a run touched it, and no separate test of a touch remains to take out.
+- The lesser findings (12a to 12f) are covered by sign-off timing and by the ``resets`` run and
+  have no planted fault.
+- The faults are planted in the RTL only, and no netlist was simulated with them.

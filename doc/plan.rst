@@ -459,7 +459,28 @@ each run takes one case. The runs are listed below.
 The same runs pass on the synthesized and the routed netlists. A scan shift simulation through
 every chain and a four-state reset simulation complete the checks.
 
-11 Size and status
-==================
+11 Size and the choice of K
+===========================
 
-This section records the measured size and the choice of K.
+The first synthesis of the whole chip at K = 9, with the technology LEF, the slow corner and every
+register kept by name, gave the counts below. Logic cells leave out pads, macros, buffers and tie
+cells. Each path was also synthesized alone for area, without a clock.
+
+.. table:: Measured size at K = 9
+
+   ====================== =========== =========== ==========================================
+   Part                   Logic cells Registers   Note
+   ====================== =========== =========== ==========================================
+   Whole chip             43,412      8,390       0.726 mm2 of logic, 10 ns clock
+   pixel_path             16,762      4,599       area build, 8 macros and 12 clock gates
+   region_path            23,342      3,089       area build, 4 macros
+   spi_regs               2,028       518         area build
+   ====================== =========== =========== ==========================================
+
+The chip is 45% above the planned 30,000 cells, and the region path is most of the difference. Its
+labeler holds three prefetch slots of 128-bit entries and 254-bit label maps, which the plan's
+estimate of 5,000 cells did not foresee, and which the throughput of dense merges needs. The
+kernel lanes cost about 1,300 cells each. K = 7 would remove two lanes and two line buffers, about
+2,700 cells, and would still leave the chip 36% above the plan while giving up two rows of
+vertical reach and two of the twelve macros. K therefore stays at 9, and the area is listed as an
+open item in the review.
