@@ -245,13 +245,13 @@ first error that the run reported.
    1.8     offset_unchecked           offsets    OFFSET_3 read 0xC11, expected 0xA08
    1.9     trailing_background        workload   record 1 flux 6,358, expected 5,628
    1.10    no_close_queue             merges     record 19 is a later region of its row
-   1.11    linked_never_freed         merges     record 230 has 2 pixels and overflow, expected
+   1.11    linked_never_freed         merges     record 236 has 2 pixels and overflow, expected
                                                  3 pixels
    2.1     linked_never_freed         merges     as for 1.11
    2.2     plateau_tie_rule           extended   record 4 blend 1 on a sheared plateau
    2.3     spi_hold_cleared           resets     SCALE read 0 after a write cut at clock 40,
                                                  expected 4
-   2.4     lost_link_write            merges     record 288 has 44 pixels, expected 59
+   2.4     lost_link_write            merges     record 294 has 44 pixels, expected 59
    2.5     commit_from_shadow         offsets    ACTIVE_THRESHOLD read 0x150, expected 0x500
    --      soft_reset_counters        resets     FRAME_COUNT read 1 after a soft reset,
                                                  expected 3

@@ -133,3 +133,74 @@ scheme = "reset"
 from   = ["rst_n", "u_core.u_reset_ctrl.core_release"]
 modes  = ["func"]
 reason = "chip reset and soft reset release, through two-flop reset synchronizers in clk and pix_clk"
+
+# ----------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------
+[[fault]]
+patch = "tests/faults/pipeline_on_strobe.patch"
+fails = "bench:run/case=latency"
+
+[[fault]]
+patch = "tests/faults/window_edge_alignment.patch"
+fails = "bench:run/case=latency"
+
+[[fault]]
+patch = "tests/faults/line_end_overhead.patch"
+fails = "bench:run/case=workload"
+
+[[fault]]
+patch = "tests/faults/spi_unarmed.patch"
+fails = "bench:run/case=resets"
+
+[[fault]]
+patch = "tests/faults/no_zero_row.patch"
+fails = "bench:run/case=latency"
+
+[[fault]]
+patch = "tests/faults/sums_wrap.patch"
+fails = "bench:run/case=extended"
+
+[[fault]]
+patch = "tests/faults/dropped_run_label.patch"
+fails = "bench:run/case=exhaustion"
+
+[[fault]]
+patch = "tests/faults/threshold_unshadowed.patch"
+fails = "bench:run/case=offsets"
+
+[[fault]]
+patch = "tests/faults/offset_unchecked.patch"
+fails = "bench:run/case=offsets"
+
+[[fault]]
+patch = "tests/faults/trailing_background.patch"
+fails = "bench:run/case=workload"
+
+[[fault]]
+patch = "tests/faults/no_close_queue.patch"
+fails = "bench:run/case=merges"
+
+[[fault]]
+patch = "tests/faults/linked_never_freed.patch"
+fails = "bench:run/case=merges"
+
+[[fault]]
+patch = "tests/faults/plateau_tie_rule.patch"
+fails = "bench:run/case=extended"
+
+[[fault]]
+patch = "tests/faults/spi_hold_cleared.patch"
+fails = "bench:run/case=resets"
+
+[[fault]]
+patch = "tests/faults/lost_link_write.patch"
+fails = "bench:run/case=merges"
+
+[[fault]]
+patch = "tests/faults/commit_from_shadow.patch"
+fails = "bench:run/case=offsets"
+
+[[fault]]
+patch = "tests/faults/soft_reset_counters.patch"
+fails = "bench:run/case=resets"

@@ -294,7 +294,10 @@ module minivet_tb;
       spi_sclk = 1'b0;
     end
 
-    #(SPI_HALF_NS);
+    // A cut transfer raises spi_cs_n with the last falling edge of spi_sclk,
+    // the earliest that the port allows after a completed write.
+    if (command.kind != SPI_CUT)
+      #(SPI_HALF_NS);
     spi_cs_n    = 1'b1;
     spi_mosi    = 1'b0;
     spi_free_at = $realtime + SPI_HALF_NS;
