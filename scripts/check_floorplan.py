@@ -13,10 +13,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # Targets
-UTILIZATION_MIN = 0.53
-# Scan, taps and repair add cells to the synthesized 53%, and a denser core
-# stops routing, so the placed core may reach this much and no more.
-UTILIZATION_MAX = 0.68
+# The outline is set so that the placed chip, scan and placement repair
+# included, fills 53% of the core. Half a point either way allows for the
+# snap of rows and sites and for repair buffers that come and go.
+UTILIZATION_MIN = 0.525
+UTILIZATION_MAX = 0.535
 MACRO_COUNT = 12
 MACRO_ORIENTATIONS = {"N", "FS"}
 CHAIN_COUNT = 8
@@ -230,7 +231,7 @@ def check_floorplan(design, masters, settings, results):
         results.item("floorplan.masters", False, "no LEF for %s" % ", ".join(sorted(missing)))
     utilization = cell_area / core_area
     results.item("floorplan.utilization", UTILIZATION_MIN <= utilization <= UTILIZATION_MAX,
-                 "%.1f%% of a %.0f x %.0f um core, target %.0f%% to %.0f%%"
+                 "%.1f%% of a %.0f x %.0f um core, target %.1f%% to %.1f%%"
                  % (100 * utilization, core[2] - core[0], core[3] - core[1],
                     100 * UTILIZATION_MIN, 100 * UTILIZATION_MAX))
 
