@@ -1,0 +1,448 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# check_bus_plan.py  Bus plan held against a placed or routed DEF
+# ------------------------------------------------------------------
+import argparse
+import csv
+import glob
+import os
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+LOWEST_OVER_MACRO = "Metal5"
+DATA_PINS = {"D"}
+SEQUENTIAL_PINS = {"CLK", "GATE", "GATE_N"}
+REPEATER_MASTERS = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+PASSIVE_MASTERS = re.compile(r"^sg13g2_(tie|antenna|fill|Filler|decap)")
+
+# The scan tail enters each output pad through the kept scan mux, a path
+# that exists only in shift mode, so it is not followed.
+SCAN_ONLY = re.compile(r"u_scan_mux\.u_cell (A1|S)$")
+
+# A route that reaches a macro pin ends just inside the outline, because
+# the pins sit 0.26 um deep at the edge, so the outline is shrunk by this
+# much before a wire counts as lying over the macro.
+PIN_ACCESS_MARGIN = 1.0
+
+
+# ------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------
+def read_plan(path):
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(line for line in handle if line.strip() and not line.startswith("#")))
+    columns = ["bus", "source", "sink", "station", "stations", "layers"]
+    if not rows or any(column not in rows[0] for column in columns):
+        raise SystemExit("bus plan %s: expected the columns %s" % (path, ", ".join(columns)))
+    plan = []
+    for row in rows:
+        match = re.fullmatch(r"(\d+)(?:-(\d+))?", row["stations"].strip())
+        low_layer, _, high_layer = row["layers"].strip().partition("-")
+        high_layer = high_layer or low_layer
+        if not match or low_layer not in LAYERS or high_layer not in LAYERS:
+            raise SystemExit("bus plan %s: row %s cannot be read" % (path, row["bus"]))
+        plan.append({
+            "bus": row["bus"].strip(),
+            "source": re.compile(row["source"].strip()),
+            "sink": re.compile(row["sink"].strip()),
+            "station": None if row["station"].strip() == "-" else re.compile(row["station"].strip()),
+            "stations": (int(match.group(1)), int(match.group(2) or match.group(1))),
+            "layers": LAYERS[LAYERS.index(low_layer):LAYERS.index(high_layer) + 1],
+        })
+    return plan
+
+
+def read_lefs(paths):
+    masters = {}
+    vias = {}
+    name = None
+    pin = None
+    via = None
+    for path in paths:
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0].upper() == "VIA" and len(words) >= 2 and name is None:
+                    via = words[1]
+                    vias[via] = []
+                elif via and words[0] == "LAYER":
+                    vias[via].append(words[1].rstrip(";"))
+                elif via and words[0] == "END" and len(words) > 1 and words[1] == via:
+                    via = None
+                elif words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"class": "", "size": (0.0, 0.0), "inputs": set(), "outputs": set()}
+                elif name and words[0] == "CLASS" and not masters[name]["class"]:
+                    masters[name]["class"] = words[1].rstrip(";")
+                elif name and words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[0] == "DIRECTION":
+                    kind = "outputs" if words[1].startswith("OUTPUT") else "inputs"
+                    masters[name][kind].add(pin)
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+                    pin = None
+    for master in masters.values():
+        master["sequential"] = bool(master["inputs"] & SEQUENTIAL_PINS)
+    return masters, vias
+
+
+def section(text, name):
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END\s+%s\b" % (name, name), text, re.M | re.S)
+    return match.group(1) if match else None
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    design = {"scale": float(units.group(1)) if units else 1000.0, "components": {}, "nets": {},
+              "routes": {}, "vias": {}}
+    components = section(text, "COMPONENTS")
+    nets = section(text, "NETS")
+    if components is None or nets is None:
+        raise SystemExit("%s: no COMPONENTS or NETS section" % path)
+
+    for statement in (section(text, "VIAS") or "").split(";"):
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if match:
+            design["vias"][match.group(1)] = re.findall(r"\+\s+LAYERS\s+(\S+)\s+\S+\s+(\S+)", statement)
+
+    for statement in components.split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        component = {"master": words[2], "location": None, "orient": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
+                component["location"] = (int(words[index + 2]), int(words[index + 3]))
+                component["orient"] = words[index + 5]
+        design["components"][words[1].replace("\\", "")] = component
+
+    for statement in nets.split(";"):
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if not match:
+            continue
+        name = match.group(1).replace("\\", "")
+        head, _, body = statement.partition(" + ")
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[match.end():])
+        design["nets"][name] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in pins if inst != "PIN"]
+        if "ROUTED" in body:
+            design["routes"][name] = body
+    return design
+
+
+# ------------------------------------------------------------------
+# Connectivity
+# ------------------------------------------------------------------
+class Netlist:
+    def __init__(self, design, masters):
+        self.components = design["components"]
+        self.masters = masters
+        self.net_of = {}
+        self.loads = {}
+        self.driver = {}
+        self.outputs = {}
+        missing = set()
+        for net, pins in design["nets"].items():
+            for inst, pin in pins:
+                master = masters.get(self.components.get(inst, {}).get("master"))
+                if master is None:
+                    missing.add(self.components.get(inst, {}).get("master", inst))
+                    continue
+                self.net_of[(inst, pin)] = net
+                if pin in master["outputs"]:
+                    self.driver[net] = (inst, pin)
+                    self.outputs.setdefault(inst, []).append(net)
+                else:
+                    self.loads.setdefault(net, []).append((inst, pin))
+        self.missing = missing
+        self.terminals = "\n".join("%s %s" % key for key in self.net_of)
+
+    def master(self, inst):
+        return self.masters[self.components[inst]["master"]]
+
+    def is_station(self, inst, bus):
+        return bus["station"] is not None and bus["station"].search(inst) is not None
+
+    def cone(self, start_nets, bus):
+        # Nets, endpoints and longest repeater run reached through logic
+        reached = {}
+        endpoints = set()
+        stack = [(net, 0) for net in start_nets]
+        while stack:
+            net, run = stack.pop()
+            if reached.get(net, -1) >= run:
+                continue
+            reached[net] = run
+            for inst, pin in self.loads.get(net, ()):
+                terminal = "%s %s" % (inst, pin)
+                if bus["sink"].search(terminal):
+                    endpoints.add(("sink", terminal))
+                    continue
+                master = self.master(inst)
+                if master["class"] != "CORE" or PASSIVE_MASTERS.match(self.components[inst]["master"]) \
+                        or SCAN_ONLY.search(terminal):
+                    continue
+                if master["sequential"]:
+                    if pin in DATA_PINS:
+                        endpoints.add(("flop", inst))
+                    continue
+                step = run + 1 if REPEATER_MASTERS.match(self.components[inst]["master"]) else 0
+                for out in self.outputs.get(inst, ()):
+                    stack.append((out, step))
+        return reached, endpoints
+
+    def trace(self, bus):
+        starts = {}
+        for terminal in matching(self.terminals, bus["source"]):
+            inst, pin = terminal.split(" ", 1)
+            if pin in self.master(inst)["outputs"] and self.net_of[(inst, pin)] in self.loads:
+                starts.setdefault(inst, set()).add(self.net_of[(inst, pin)])
+        sinks = set(matching(self.terminals, bus["sink"]))
+        result = {"starts": len(starts), "sinks": sinks, "depth": {}, "stations": set(), "nets": {}}
+        if not starts or not sinks:
+            return result
+
+        # Register stages, breadth first from all sources at once. Every
+        # sink and station keeps the depth at which it is first reached, so
+        # the enable loops of a stalled pipeline add no stage.
+        visited = set(starts)
+        level = set().union(*starts.values())
+        forward = {}
+        depth = 0
+        while level and depth <= bus["stations"][1] + 1:
+            reached, endpoints = self.cone(level, bus)
+            for net, run in reached.items():
+                forward[net] = max(forward.get(net, 0), run)
+            level = set()
+            for kind, name in endpoints:
+                if kind == "sink":
+                    result["depth"].setdefault(name, depth)
+                elif name not in visited and self.is_station(name, bus):
+                    visited.add(name)
+                    result["stations"].add(name)
+                    level.update(self.outputs.get(name, ()))
+            depth += 1
+
+        # Bus nets lie on a path that ends at a sink.
+        backward = set()
+        stack = [self.net_of[tuple(terminal.split(" ", 1))] for terminal in result["depth"]]
+        while stack:
+            net = stack.pop()
+            if net in backward or net not in forward:
+                continue
+            backward.add(net)
+            driver = self.driver.get(net)
+            if driver is None or driver[0] in starts:
+                continue
+            inst = driver[0]
+            master = self.master(inst)
+            if master["sequential"]:
+                if self.is_station(inst, bus):
+                    stack.extend(self.net_of[(inst, pin)] for pin in DATA_PINS if (inst, pin) in self.net_of)
+                continue
+            stack.extend(self.net_of[(inst, pin)] for pin in master["inputs"] if (inst, pin) in self.net_of)
+        result["nets"] = {net: forward[net] for net in backward}
+        return result
+
+
+def matching(text, pattern):
+    # Whole lines of the terminal list that the pattern matches
+    line = re.compile(r"^[^\n]*?(?:%s)[^\n]*$" % pattern.pattern, re.M)
+    return [match.group(0) for match in line.finditer(text)]
+
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+def via_layers(name, design, lef_vias):
+    if name in design["vias"] and design["vias"][name]:
+        bottom, top = design["vias"][name][0]
+        return [bottom, top]
+    metals = [layer for layer in lef_vias.get(name, ()) if layer in LAYERS]
+    return [metals[0], metals[-1]] if metals else None
+
+
+def route_shapes(body, design, lef_vias):
+    # Wires and vias of one net as (layer, box) in DEF units
+    shapes = []
+    tokens = body.replace("(", " ( ").replace(")", " ) ").split()
+    layer = None
+    point = None
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token in ("ROUTED", "NEW", "FIXED", "COVER"):
+            layer = tokens[index + 1]
+            point = None
+            index += 2
+            continue
+        if token == "(" and layer:
+            values = []
+            index += 1
+            while tokens[index] != ")":
+                values.append(tokens[index])
+                index += 1
+            index += 1
+            x = point[0] if values[0] == "*" and point else int(values[0])
+            y = point[1] if values[1] == "*" and point else int(values[1])
+            if point is not None:
+                shapes.append((layer, (min(point[0], x), min(point[1], y), max(point[0], x), max(point[1], y))))
+            point = (x, y)
+            continue
+        if token == "RECT" and point:
+            numbers = [int(tokens[index + k]) for k in (2, 3, 4, 5)]
+            shapes.append((layer, (point[0] + numbers[0], point[1] + numbers[1],
+                                   point[0] + numbers[2], point[1] + numbers[3])))
+            index += 7
+            continue
+        if token in ("+", "USE", "SIGNAL", "CLOCK", "SHAPE", "STRIPE", "TAPER", "VIRTUAL", "MASK", "SOURCE",
+                     "TIMING", "NETLIST", "WEIGHT", "PROPERTY") or token.startswith("MASK"):
+            index += 1
+            continue
+        if point is not None and layer:
+            layers = via_layers(token, design, lef_vias)
+            if layers is None:
+                raise ValueError("unknown via %s" % token)
+            for via_layer in layers:
+                shapes.append((via_layer, (point[0], point[1], point[0], point[1])))
+            layer = layers[1] if layers[0] == layer else layer
+        index += 1
+    return shapes
+
+
+def macro_boxes(design, masters):
+    scale = design["scale"]
+    margin = PIN_ACCESS_MARGIN * scale
+    boxes = []
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if not master or master["class"] != "BLOCK" or not component["location"]:
+            continue
+        width, height = (value * scale for value in master["size"])
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = component["location"]
+        boxes.append((name, (x + margin, y + margin, x + width - margin, y + height - margin)))
+    return boxes
+
+
+def over(box, area):
+    return box[0] < area[2] and area[0] < box[2] and box[1] < area[3] and area[1] < box[3]
+
+
+# ------------------------------------------------------------------
+# Check
+# ------------------------------------------------------------------
+def span(values):
+    low, high = min(values), max(values)
+    return "%d" % low if low == high else "%d-%d" % (low, high)
+
+
+def default_lefs():
+    platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                               "platforms", "ihp-sg13g2")
+    sram = os.environ.get("SRAM_DIR") or os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2",
+                                                       "libs.ref", "sg13g2_sram")
+    paths = [os.path.join(platform, "lef", name) for name in
+             ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
+    return paths + sorted(glob.glob(os.path.join(sram, "lef", "RM_IHPSG13_*.lef")))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed or routed DEF to the bus plan.")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--plan", default=str(ROOT / "flow" / "bus_plan.csv"))
+    parser.add_argument("--lef", action="append", help="LEF files (default: the kit's)")
+    args = parser.parse_args()
+
+    for path in [args.def_path, args.plan] + (args.lef or default_lefs()):
+        if not Path(path).is_file():
+            print("FAIL     bus_plan                   missing %s" % path)
+            return 1
+    plan = read_plan(args.plan)
+    masters, lef_vias = read_lefs(args.lef or default_lefs())
+    design = read_def(args.def_path)
+    netlist = Netlist(design, masters)
+    if netlist.missing:
+        print("FAIL     bus_plan                   no LEF for %s" % ", ".join(sorted(netlist.missing)[:4]))
+        return 1
+    routed = bool(design["routes"])
+    macros = macro_boxes(design, masters)
+    below = LAYERS[:LAYERS.index(LOWEST_OVER_MACRO)]
+    failed = 0
+
+    for bus in plan:
+        result = netlist.trace(bus)
+        problems = []
+        if not result["starts"] or not result["sinks"]:
+            problems.append("missing: %d sources, %d sinks" % (result["starts"], len(result["sinks"])))
+        elif not result["depth"]:
+            problems.append("no path from source to sink")
+        else:
+            unreached = len(result["sinks"]) - len(result["depth"])
+            if unreached:
+                first = sorted(result["sinks"] - set(result["depth"]))[0]
+                problems.append("%d of %d sink pins not reached, first %s" % (unreached, len(result["sinks"]), first))
+            low, high = bus["stations"]
+            depths = result["depth"].values()
+            if min(depths) < low or max(depths) > high:
+                problems.append("stations %s, planned %s" % (span(depths), "%d-%d" % (low, high) if low != high else low))
+        repeaters = max(result["nets"].values(), default=0)
+
+        layers_text = "not routed" if not routed else "-"
+        if routed and result["nets"]:
+            used = {}
+            crossings = set()
+            unrouted = 0
+            unread = []
+            for net in result["nets"]:
+                body = design["routes"].get(net)
+                if body is None:
+                    unrouted += 1
+                    continue
+                try:
+                    shapes = route_shapes(body, design, lef_vias)
+                except (ValueError, IndexError) as error:
+                    unread.append("%s (%s)" % (net, error))
+                    continue
+                for layer, box in shapes:
+                    used[layer] = used.get(layer, 0) + 1
+                    if layer in below:
+                        for macro, area in macros:
+                            if over(box, area):
+                                crossings.add((net, macro.rsplit(".", 2)[-2], layer))
+            outside = sorted((set(used) - set(bus["layers"])), key=LAYERS.index)
+            if outside:
+                problems.append("uses %s outside %s-%s" % (" ".join(outside), bus["layers"][0], bus["layers"][-1]))
+            if crossings:
+                first = sorted(crossings)[0]
+                problems.append("%d nets below %s over a macro (%s over %s on %s)"
+                                % (len({c[0] for c in crossings}), LOWEST_OVER_MACRO, *first))
+            if unrouted:
+                problems.append("%d nets without routing" % unrouted)
+            if unread:
+                problems.append("%d routes not read, first %s" % (len(unread), unread[0]))
+            layers_text = " ".join("%s:%d" % (layer, used[layer]) for layer in LAYERS if layer in used)
+
+        stations_text = span(result["depth"].values()) if result["depth"] else "-"
+        print("%-8s %-26s stations %-4s (%4d regs) nets %5d repeaters %d layers %s%s" % (
+            "FAIL" if problems else "PASS", bus["bus"], stations_text, len(result["stations"]),
+            len(result["nets"]), repeaters, layers_text, "; " + "; ".join(problems) if problems else ""))
+        failed += bool(problems)
+
+    print("bus plan: %d of %d buses %s on %s DEF %s" % (
+        len(plan) - failed, len(plan), "match", "routed" if routed else "placed", args.def_path))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
