@@ -86,7 +86,9 @@
       "+case=offsets",
       "+case=resets",
       "+case=overflow",
-      "+case=irq"
+      "+case=irq",
+      "+case=reuse",
+      "+case=clockstop"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,4 +1,202 @@
 # ---------------------------------------------------------------
 # more_cases.py  Further testbench cases beyond the first nine
 # ---------------------------------------------------------------
-CASES = []
+import math
+
+import make_cases as base
+import minivet_model as model
+from make_cases import CORE_NS, KH, SPI_RESET_RECOVERY, SPI_STEP, flat, identity_set, mask_of
+
+
+# ---------------------------------------------------------------
+# Case with commands that the generator does not model
+# ---------------------------------------------------------------
+class TimedCase(base.Case):
+    """A case with pixel clock stops, test mode changes and reads whose value
+    the builder gives itself, in stim.txt in time order."""
+
+    def __init__(self, name, rules, pixel_period_ps=11111):
+        super().__init__(name, rules, pixel_period_ps)
+        self.extra = []
+        self.extra_end = 0.0
+
+    def add_line(self, time, text, until=None):
+        self.extra.append((time, text))
+        self.extra_end = max(self.extra_end, until if until is not None else time)
+
+    def pixel_stop(self, at, duration):
+        self.add_line(at, f"pixstop {int(round(at))} {int(duration)}", at + duration)
+
+    def test_mode(self, at, test_mode, scan_en=0):
+        self.add_line(at, f"testmode {int(round(at))} {test_mode} {scan_en}")
+
+    def known_read(self, address, value, mask=0xFFFFFFFF, at=None):
+        time = self.spi_time(at)
+        self.add_line(time, f"spir {int(round(time))} {address:02X} {value & mask:08X} {mask:08X}",
+                      time + SPI_STEP)
+        return time
+
+    def write_files(self, root):
+        result = super().write_files(root)
+        path = root / self.name / "stim.txt"
+        blocks = []
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if words and words[0] == "row":
+                blocks[-1][2].append(line)
+            elif len(words) > 1 and words[0] not in ("pixclk", "end") and not line.startswith("#"):
+                blocks.append((int(words[1]), 0, [line]))
+            elif words and words[0] == "end":
+                end = int(words[1])
+            else:
+                blocks.append((-1, 0, [line]))
+        blocks += [(int(round(time)), 1, [text]) for time, text in self.extra]
+        blocks.sort(key=lambda block: (block[0], block[1]))
+        end = max(end, int(self.extra_end + 5000.0))
+        lines = [line for block in blocks for line in block[2]] + [f"end {end}"]
+        path.write_text("\n".join(lines) + "\n")
+        return result
+
+
+def after_clock_rise(time):
+    """A time just after a rising edge of clk in the bench, whose edges fall
+    at 3.75 ns past each 10 ns step of stimulus time."""
+    return math.ceil((time - 4.0) / CORE_NS) * CORE_NS + 4.0
+
+
+# ---------------------------------------------------------------
+# Label reuse, peak sums and frame heights
+# ---------------------------------------------------------------
+def reuse_frame():
+    """137 vertical lines open at once, line 135 ending early, and a dot
+    that starts after its label was freed."""
+    lines = 137
+    width, height = 304, 32
+    pixels = flat(width, height, 100)
+    for line in range(lines):
+        last = KH + 1 if line == 135 else KH + 6 + line % 16
+        pixels[KH:last + 1, 8 + 2 * line] = 1200
+    pixels[KH + 6, 290] = 1200
+    return pixels
+
+
+def peaks_frame():
+    """A region of 34 peaks, the last four added from the label row alone."""
+    width, height = 160, 48
+    pixels = flat(width, height, 0)
+
+    # A column with one peak a row, then four teeth below it
+    for row in range(4, 34):
+        pixels[row, 60:63] = 1000
+        pixels[row, 60 if row % 2 == 0 else 62] = 2000
+    pixels[34, 61:69:2] = 1000
+    pixels[35, 62:70:2] = 2000
+
+    # A blob right of the teeth holds the entry cache, so each tooth's peak
+    # goes to the table from its prefetched entry.
+    pixels[34:36, 120:122] = 1500
+    return pixels
+
+
+def comb_frame():
+    """A comb of 40 teeth whose peaks are all added from the label row."""
+    width, height = 256, 24
+    pixels = flat(width, height, 0)
+    pixels[14, 41:120:2] = 1000
+    pixels[15, 40:120:2] = 2000
+    pixels[14:16, 180:182] = 1500
+    return pixels
+
+
+def heights_frame(width, height, shift):
+    pixels = flat(width, height, 100)
+    pixels[height // 2, 20 + shift:23 + shift] = 1500
+    pixels[height // 2 + 1, 21 + shift] = 1500
+    return pixels
+
+
+def case_reuse():
+    case = base.Case("reuse", [
+        "label reuse with 137 regions open: a freed label is reused, never one in use",
+        "a peak sum that passes 31 from the label row alone saturates at 31 with overflow",
+        "frame heights of 17, 19, 21 and 22 rows in a row, none a multiple of the line buffers",
+        "a frame that starts while CONTROL.enable is 0 is discarded, and the next one is taken",
+    ])
+    # Discarded while enable is 0
+    finish = case.frame(heights_frame(96, 20, 30), 20, at=1000.0)
+
+    start, end = identity_set()
+    case.write_set(200, 0, start, end, at=finish + 5000.0)
+
+    pixels = reuse_frame()
+    finish = case.frame(pixels, 20, at=case.spi_free + 5000.0, expect_foreground=mask_of(pixels, 100))
+
+    pixels = peaks_frame()
+    finish = case.frame(pixels, 20, at=finish + 5000.0, expect_foreground=pixels > 0)
+
+    for index, height in enumerate((17, 19, 21, 22)):
+        pixels = heights_frame(96, height, 3 * index)
+        finish = case.frame(pixels, 20, at=finish + 5000.0, expect_foreground=mask_of(pixels, 100))
+    case.read(model.ADDR_RECORD_COUNT, at=finish + 20000.0)
+    case.read(model.ADDR_DROP_COUNT)
+    case.read(model.ADDR_FRAME_COUNT)
+    return case
+
+
+def case_comb():
+    case = base.Case("comb", [
+        "requirement 5: latency of a comb of 40 peaks whose entry is not in the cache",
+    ])
+    start, end = identity_set()
+    case.write_set(200, 0, start, end, at=1000.0)
+    pixels = comb_frame()
+    case.frame(pixels, 20, at=40000.0, expect_foreground=pixels > 0)
+    return case
+
+
+# ---------------------------------------------------------------
+# Chip reset while the pixel clock is stopped, and in test mode
+# ---------------------------------------------------------------
+def overflow_round(case, width, at):
+    """A flat frame at the fast pixel clock, which loses pixels, and then a
+    stop of the pixel clock; returns the stop time."""
+    start, end = identity_set()
+    case.write_set(1, 0, start, end, at=at)
+    finish = case.frame(flat(width, 16, 0x100), 8, at=case.spi_free + 3000.0)
+    return finish + 5000.0
+
+
+def case_clockstop():
+    case = TimedCase("clockstop", [
+        "rst_n while pix_clk is stopped: OVERFLOW_COUNT and STATUS read 0 before and after pix_clk runs again",
+        "rst_n shorter than a clk period in test mode, left again after it: STATUS and OVERFLOW_COUNT read 0",
+    ], pixel_period_ps=6000)
+    stop_length = 30000.0
+
+    # Chip reset with pix_clk stopped
+    stop = overflow_round(case, 256, 1000.0)
+    case.pixel_stop(stop, stop_length)
+    case.reset(stop + 2000.0, 200)
+    case.spi_free = stop + 2200.0 + SPI_RESET_RECOVERY
+    case.known_read(model.ADDR_OVERFLOW_COUNT, 0, 0xFFFF)
+    case.known_read(model.ADDR_STATUS, 0, 0xF)
+    case.known_read(model.ADDR_OVERFLOW_COUNT, 0, 0xFFFF, at=stop + stop_length + 2000.0)
+    case.known_read(model.ADDR_STATUS, 0, 0xF)
+
+    # Chip reset in test mode, between two clk edges. The chip as built loses
+    # counts of pixels at these widths whose Gray bit 4 is set, so that a
+    # synchronizer flop that keeps its value through the reset is seen.
+    for width in (216, 224):
+        stop = overflow_round(case, width, case.spi_free + 2000.0)
+        case.pixel_stop(stop, stop_length)
+        case.test_mode(stop + 1000.0, 1)
+        reset_at = after_clock_rise(stop + 2000.0)
+        case.reset(reset_at, 4)
+        case.test_mode(stop + 3000.0, 0)
+        case.spi_free = stop + 4000.0
+        case.known_read(model.ADDR_STATUS, 0, 0xF)
+        case.known_read(model.ADDR_OVERFLOW_COUNT, 0, 0xFFFF)
+    return case
+
+
+CASES = [case_reuse, case_comb, case_clockstop]

@@ -12,6 +12,8 @@ class bench_case;
   bit [11:0]          pixels[$];
   spi_command_t       spi[$];
   reset_command_t     resets[$];
+  clock_stop_t        clock_stops[$];
+  mode_command_t      modes[$];
   expected_record_t   expected[$];
 
   function new();
@@ -229,6 +231,27 @@ class bench_case;
           reset.time_ns     = time_ns;
           reset.duration_ns = decimal(words[2]);
           resets.push_back(reset);
+        end
+        "pixstop": begin
+          clock_stop_t stop;
+          if (words.size() != 3 || !is_decimal(words[2]) || decimal(words[2]) == 0) begin
+            complain(path, number, "expected 'pixstop T DUR'");
+            break;
+          end
+          stop.time_ns     = time_ns;
+          stop.duration_ns = decimal(words[2]);
+          clock_stops.push_back(stop);
+        end
+        "testmode": begin
+          mode_command_t mode;
+          if (words.size() != 4 || !(words[2] inside {"0", "1"}) || !(words[3] inside {"0", "1"})) begin
+            complain(path, number, "expected 'testmode T TEST_MODE SCAN_EN'");
+            break;
+          end
+          mode.time_ns   = time_ns;
+          mode.test_mode = (words[2] == "1");
+          mode.scan_en   = (words[3] == "1");
+          modes.push_back(mode);
         end
         "end": begin
           if (words.size() != 2)

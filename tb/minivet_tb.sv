@@ -95,6 +95,9 @@ module minivet_tb;
   bit                spi_done         = 1'b0;
   bit                frames_done      = 1'b0;
   bit                resets_done      = 1'b0;
+  bit                stops_done       = 1'b0;
+  bit                modes_done       = 1'b0;
+  bit                pixel_clock_held = 1'b0;
 
   bit                concluded        = 1'b0;
   int                error_count      = 0;
@@ -164,7 +167,7 @@ module minivet_tb;
     wait (clocks_running);
     #1.3;
     forever begin
-      pix_clk = 1'b1;
+      pix_clk = ~pixel_clock_held;
       #((pixel_period_ps / 2) * 1ps);
       pix_clk = 1'b0;
       #((pixel_period_ps - pixel_period_ps / 2) * 1ps);
@@ -174,6 +177,33 @@ module minivet_tb;
   always @(posedge clk)
     if (armed)
       core_cycles++;
+
+  // ---------------------------------------------------------------
+  // Pixel clock stops and test mode pins
+  // ---------------------------------------------------------------
+
+  task automatic drive_clock_stops();
+    foreach (stimulus.clock_stops[i]) begin
+      wait_until(stimulus.clock_stops[i].time_ns);
+      pixel_clock_held = 1'b1;
+      #(realtime'(stimulus.clock_stops[i].duration_ns));
+      pixel_clock_held = 1'b0;
+    end
+    stops_done = 1'b1;
+  endtask
+
+  // The pins change just after a falling edge of clk, so that a clock mux
+  // that switches to clk makes no rising edge of its own.
+  task automatic drive_modes();
+    foreach (stimulus.modes[i]) begin
+      wait_until(stimulus.modes[i].time_ns);
+      @(negedge clk);
+      #1.0;
+      test_mode = stimulus.modes[i].test_mode;
+      scan_en   = stimulus.modes[i].scan_en;
+    end
+    modes_done = 1'b1;
+  endtask
 
   // ---------------------------------------------------------------
   // Reset pulses
@@ -479,6 +509,8 @@ module minivet_tb;
       drive_resets();
       drive_frames();
       drive_spi();
+      drive_clock_stops();
+      drive_modes();
       begin
         wait_until(stimulus.end_ns);
         #(WATCHDOG_NS);
@@ -497,6 +529,10 @@ module minivet_tb;
       fail("frames still running or pending at the end time");
     if (!resets_done)
       fail("reset pulses still running or pending at the end time");
+    if (!stops_done)
+      fail("pixel clock stops still running or pending at the end time");
+    if (!modes_done)
+      fail("test mode changes still pending at the end time");
     if (record_bytes != 0)
       fail($sformatf("a record was cut off after %0d bytes at the end time", record_bytes));
     if (!stimulus.subset && scoreboard.missing() > 0)

@@ -38,6 +38,17 @@ package minivet_tb_pkg;
   } reset_command_t;
 
   typedef struct {
+    longint      time_ns;
+    longint      duration_ns;
+  } clock_stop_t;
+
+  typedef struct {
+    longint      time_ns;
+    bit          test_mode;
+    bit          scan_en;
+  } mode_command_t;
+
+  typedef struct {
     int          frame;
     bit [63:0]   value;
     int          row;
