@@ -176,6 +176,23 @@ foreach inst $flops {
   }
 }
 
+# A synchronizer's stages are also known by name, since a reset synchronizer
+# may take its constant data input from a gate of its own reset, which the
+# search above does not count as foreign.
+foreach inst $flops {
+  set name [$inst getName]
+  if {[dict exists $second_stage_of $name] || ![regexp {^(.*)\.meta\$} $name -> prefix]} {
+    continue
+  }
+  foreach next $flops {
+    set next_name [$next getName]
+    if {[regexp "^[string map {. \\. [ \\[ ] \\]} $prefix]\\.(released|q)\\\$" $next_name]} {
+      dict set second_stage_of $name $next
+      break
+    }
+  }
+}
+
 # Units of stitching
 set paired {}
 foreach name [dict keys $second_stage_of] {

@@ -77,6 +77,14 @@ stage  = "layout"
 reason = "scan registers are swapped in after the floorplan and stitched from the pixel pads to the record pads after placement"
 
 # ----------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitch puts where a chain passes from one clock domain to the next; they lie only on scan paths"
+
+# ----------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------
 [[crossing]]
