@@ -152,7 +152,7 @@ STAGES          += route
 
 ROUTE_INPUTS     = $(BUILD)/cts/$(DESIGN_TOP).odb $(POST_CTS_SDC) \
                    flow/corners.tcl flow/route.tcl
-ROUTE_SETTINGS   = FAST_LIB_FILES SLOW_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+ROUTE_SETTINGS   = FAST_LIB_FILES SLOW_LIB_FILES HOLD_SLACK_MARGIN SRAM_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                    GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ANTENNA_DIODE \
                    ANTENNA_MARGIN FILL_CELLS ROUTE_THREADS SYNTH_DONT_USE
 ROUTE_COMMAND    = STAGE_DIR=$(BUILD)/route STAGE_INPUT=$(BUILD)/cts/$(DESIGN_TOP).odb \
@@ -166,7 +166,9 @@ route: cts
 # Final database, GDS and picture
 # ----------------------------------------------------------------------
 # The GDS is streamed from the final DEF with the kit's cell layouts, then
-# the kit's seal ring and metal fill go into its top cell.
+# the kit's seal ring and metal fill go into its top cell. The kit's Activ
+# fill took over 14 GB and was killed on this die, so Activ is filled by an
+# own script.
 STAGES          += final
 
 FINAL_DIR        = $(BUILD)/final
@@ -175,8 +177,8 @@ KLAYOUT_RUN      = PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TE
                    klayout -n sg13g2 -zz
 
 FINISH_INPUTS    = $(BUILD)/route/$(DESIGN_TOP).odb flow/finish.tcl flow/final_picture.tcl \
-                   scripts/stream_gds.py $(CELL_GDS) $(LAYER_MAP)
-FINISH_SETTINGS  = CELL_LEFS CELL_GDS LAYER_MAP KLAYOUT_TECH_DIR
+                   scripts/stream_gds.py scripts/fill_activ.py $(CELL_GDS) $(LAYER_MAP)
+FINISH_SETTINGS  = CELL_LEFS CELL_GDS LAYER_MAP KLAYOUT_TECH_DIR MAX_ROUTING_LAYER
 FINISH_COMMAND   = STAGE_DIR=$(FINAL_DIR) STAGE_INPUT=$(BUILD)/route/$(DESIGN_TOP).odb \
                    STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/finish.tcl && \
                    $(PYTHON_EXE) scripts/stream_gds.py --def $(FINAL_DIR)/$(DESIGN_TOP).def \
@@ -188,7 +190,10 @@ FINISH_COMMAND   = STAGE_DIR=$(FINAL_DIR) STAGE_INPUT=$(BUILD)/route/$(DESIGN_TO
                      -rd input=$(FINAL_DIR)/$(DESIGN_TOP)_cells.gds \
                      -rd output=$(FINAL_DIR)/$(DESIGN_TOP)_sealed.gds && \
                    $(KLAYOUT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
-                     -rd output_file=$(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP)_sealed.gds && \
+                     -rd output_file=$(FINAL_DIR)/$(DESIGN_TOP)_metal.gds \
+                     $(FINAL_DIR)/$(DESIGN_TOP)_sealed.gds && \
+                   $(PYTHON_EXE) scripts/fill_activ.py $(FINAL_DIR)/$(DESIGN_TOP)_metal.gds \
+                     $(FINAL_DIR)/$(DESIGN_TOP).gds && \
                    QT_QPA_PLATFORM=offscreen STAGE_DIR=$(FINAL_DIR) \
                      STAGE_INPUT=$(FINAL_DIR)/$(DESIGN_TOP).def \
                      openroad -no_init -no_splash -exit flow/final_picture.tcl
@@ -202,7 +207,7 @@ finish: route
 # ----------------------------------------------------------------------
 # OWN_CHECKS lists the make targets of the project's own checks, which
 # run after the sign-off command whatever its verdict.
-OWN_CHECKS      ?=
+OWN_CHECKS      ?= checks
 
 signoff: finish
 	@status=0; \

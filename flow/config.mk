@@ -72,3 +72,49 @@ export PLACE_DENSITY    = 0.60
 export TIMING_DERATE    = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# ----------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------
+# The constraints are read again once the tree is built, so that port
+# budgets count from the clock arrival at the registers.
+export POST_CTS_SDC        ?= $(FLOW_SDC)
+
+# Hold is repaired at the fast corner as well, so its views are read beside
+# the slow ones. The memories have no view at -40 C and take their -55 C one.
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+export CTS_THREADS          = 4
+export CTS_BUF_LIST         = sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16
+export CTS_ROOT_BUF         = sg13g2_buf_16
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 80
+export CTS_BUF_DISTANCE     = 160
+export CTS_MAX_SKEW         = 0.28
+export CLOCK_GATE_CELL      = sg13g2_slgcp_1
+export CLOCK_GATE_REACH     = 400
+export HOLD_SLACK_MARGIN    = 0.05
+export SRAM_HOLD_MARGIN     = 0.10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+export ROUTE_THREADS        = 8
+export GRT_ADJUST_METAL2    = 0.65
+export GRT_ADJUST_METAL3    = 0.50
+export GRT_ADJUST_UPPER     = 0.15
+export ANTENNA_DIODE        = sg13g2_antennanp
+export ANTENNA_MARGIN       = 10
+export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------
+export KLAYOUT_TECH_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+export LAYER_MAP            = $(PLATFORM_DIR)/sg13g2.map
+export CELL_GDS             = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+                              $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                              $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/gds/$(m).gds)

@@ -17,4 +17,5 @@ area without fill.
    Run   Record                     Stage        WNS (ns)  TNS (ns)    Hold (ns) Overflow   DRC       Cell area    Commit
    ===== ========================== ============ ========= =========== ========= ========== ========= ============ ===============
    1     ``001_trial_placement``    placement    -10.67    -21.34      -0.53     n/a        n/a       0.637 mm2    d491c93
+   3     ``003_tree_and_route``     route        -0.80     -3.32       +0.11     220 (adj.) 0         0.996 mm2    pending
    ===== ========================== ============ ========= =========== ========= ========== ========= ============ ===============

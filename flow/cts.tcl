@@ -1,0 +1,230 @@
+# ----------------------------------------------------------------------
+# cts.tcl  Clock trees, scan enable tree and timing repair
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $::env(STAGE_INPUT)
+read_sdc $::env(POST_CTS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(SYNTH_DONT_USE)
+
+set report_dir $::env(STAGE_DIR)
+
+# ----------------------------------------------------------------------
+# Clock roots
+# ----------------------------------------------------------------------
+# Every clock reaches its registers through an input pad, a clock mux or
+# a clock gate, and each output net of these cells is the root of a tree
+# of its own. Without the list the builder traces clk through the muxes
+# into the other domains and balances them all as one tree.
+set clock_roots {}
+foreach clock [all_clocks] {
+  foreach cell [get_fanout -from [get_property $clock sources] -only_cells] {
+    if {[get_full_name $cell] eq ""} {
+      continue
+    }
+    set lib_cell [get_lib_cells -quiet -of_objects $cell]
+    if {[llength $lib_cell] == 0 || [get_property $lib_cell is_buffer]
+        || [get_property $lib_cell is_inverter]
+        || [llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]] > 0} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] > 0 && [llength [get_property $pin clocks]] > 0} {
+        lappend clock_roots [get_full_name $net]
+      }
+    }
+  }
+}
+set clock_roots [lsort -unique $clock_roots]
+puts "clock roots: [llength $clock_roots]"
+foreach net $clock_roots {
+  puts "  $net"
+}
+
+# ----------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------
+# The fanout limit of 8 in the cell views binds the tree as well, so the
+# leaf clusters hold 8 sinks at most. Strong cells keep the trunk across
+# the macro field short: the core tree took 3.0 ns with the default choice
+# and 2.3 ns with these.
+clock_tree_synthesis -clk_nets $clock_roots \
+  -buf_list                     $::env(CTS_BUF_LIST) \
+  -root_buf                     $::env(CTS_ROOT_BUF) \
+  -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers     $::env(CTS_BUF_DISTANCE) \
+  -max_skew                     $::env(CTS_MAX_SKEW)
+report_cts -out_file $report_dir/cts.rpt
+
+# ----------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------
+# A tree behind a clock gate is built on its own, so its registers end
+# later than the core tree by the delay of that tree. Each gate is moved to
+# the net of the core tree whose rising arrival leads the core registers by
+# that delay, among the nets near the gate with room for one more load.
+estimate_parasitics -placement
+
+proc rising_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc mean_arrival {pins} {
+  set times {}
+  foreach pin $pins {
+    set time [rising_arrival $pin]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+
+proc pin_location {pin} {
+  set block [ord::get_db_block]
+  set inst  [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set dbu   [$block getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+set clock_pad  [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports clk]]]]
+set core_root  [get_nets -of_objects [get_pins -of_objects $clock_pad -filter "direction == output"]]
+set gates      [get_cells -filter "ref_name == $::env(CLOCK_GATE_CELL)"]
+set gated      {}
+foreach gate $gates {
+  set gated_pin [get_pins -of_objects $gate -filter "direction == output"]
+  dict set gated [get_full_name $gate] [get_pins -quiet [get_fanout -from $gated_pin -endpoints_only] \
+                                          -filter "is_register_clock == 1"]
+}
+set gated_names {}
+foreach pins [dict values $gated] {
+  foreach pin $pins {
+    dict set gated_names [get_full_name $pin] 1
+  }
+}
+set core_registers {}
+foreach pin [get_pins -quiet [get_fanout -from $core_root -endpoints_only] -filter "is_register_clock == 1"] {
+  if {![dict exists $gated_names [get_full_name $pin]]} {
+    lappend core_registers $pin
+  }
+}
+set core_mean  [mean_arrival $core_registers]
+puts [format "core tree: %d registers, mean arrival %.3f ns" [llength $core_registers] $core_mean]
+
+set taps {}
+foreach cell [get_fanout -from $core_root -only_cells] {
+  set lib_cell [get_lib_cells -quiet -of_objects $cell]
+  if {[llength $lib_cell] == 0
+      || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+    continue
+  }
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set loads  [llength [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+  set time   [rising_arrival $output]
+  if {$loads < $::env(CTS_CLUSTER_SIZE) && $time ne ""} {
+    lappend taps [list $output $time {*}[pin_location $output]]
+  }
+}
+
+foreach gate $gates {
+  set clock_pin [get_pins -of_objects $gate -filter "direction == input && is_clock == 1"]
+  set gated_registers [dict get $gated [get_full_name $gate]]
+  if {[llength $gated_registers] == 0} {
+    continue
+  }
+  set gated_delay [expr {[mean_arrival $gated_registers] - [rising_arrival $clock_pin]}]
+  set target [expr {$core_mean - $gated_delay}]
+  lassign [pin_location $clock_pin] gate_x gate_y
+
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap output time x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance > $::env(CLOCK_GATE_REACH)} {
+      continue
+    }
+    set cost [expr {abs($time - $target)}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    puts "clock gate [get_full_name $gate]: no core tree net within reach"
+    continue
+  }
+  set net [get_nets -of_objects [lindex $best 0]]
+  puts [format "clock gate %s: tree %.3f ns, moved to %s at %.3f ns for %.3f ns" \
+          [get_full_name $gate] $gated_delay [get_full_name $net] [lindex $best 1] $target]
+  set block [ord::get_db_block]
+  set iterm [[$block findInst [get_full_name $gate]] findITerm [get_property $clock_pin name]]
+  $iterm disconnect
+  $iterm connect [$block findNet [get_full_name $net]]
+  set taps [lsearch -all -inline -not -exact $taps $best]
+}
+
+# ----------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------
+# scan_en reaches every scan register. It stands under case analysis in
+# sign-off, which would leave its net out of the repair without the option.
+repair_design -case_ports
+
+# ----------------------------------------------------------------------
+# Timing after the tree
+# ----------------------------------------------------------------------
+# Port budgets count from the clock arrival at the registers, which only
+# the built tree gives, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(POST_CTS_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Routing takes most of a 0.1 ns hold margin at the memory inputs, so the
+# memories get that margin on top of the registers' one. A hold uncertainty
+# on their clock pins carries it into hold repair alone.
+set sram_clock_pins [get_pins *.u_mem/*_CLK]
+set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN)}] $sram_clock_pins
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+unset_clock_uncertainty -hold $sram_clock_pins
+
+write_db  $report_dir/$::env(DESIGN_TOP).odb
+write_def $report_dir/$::env(DESIGN_TOP).def
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+  -corner slow > $report_dir/timing_setup.rpt
+report_checks -path_delay min -group_path_count 5 -corner fast > $report_dir/timing_hold.rpt
+report_worst_slack -max >  $report_dir/slack.rpt
+report_worst_slack -min >> $report_dir/slack.rpt
+report_tns >> $report_dir/slack.rpt
+report_tns -min >> $report_dir/slack.rpt
+report_checks -path_delay max -corner slow -format slack_only >  $report_dir/slack_groups.rpt
+report_checks -path_delay min -corner fast -format slack_only >> $report_dir/slack_groups.rpt
+report_clock_skew  > $report_dir/clock_skew.rpt
+report_clock_latency > $report_dir/clock_latency.rpt
+report_design_area > $report_dir/area.rpt
+
+source [file join [file dirname [info script]] clock_report.tcl]

@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------------
+# route.tcl  Global route, antenna repair, detailed route, fillers
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(POST_CTS_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(SYNTH_DONT_USE)
+
+set report_dir $::env(STAGE_DIR)
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+# Signals use Metal2 to Metal5 and the TopMetal1 tracks between the grid's
+# straps, which the router sees as obstructions. Metal2 and Metal3 keep
+# spare room for the pin access of the dense rows.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max >  $report_dir/slack_groute.rpt
+report_worst_slack -min >> $report_dir/slack_groute.rpt
+
+# ----------------------------------------------------------------------
+# Timing repair on global routes
+# ----------------------------------------------------------------------
+# The routes take most of the hold margin that the memory inputs had after
+# the tree, so hold is repaired again with the same extra margin on the
+# memory clock pins.
+set sram_clock_pins [get_pins *.u_mem/*_CLK]
+set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN)}] $sram_clock_pins
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max >> $report_dir/slack_groute.rpt
+report_worst_slack -min >> $report_dir/slack_groute.rpt
+
+# ----------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------
+global_route -start_incremental
+repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+write_db $report_dir/$::env(DESIGN_TOP)_groute.odb
+
+# ----------------------------------------------------------------------
+# Fillers
+# ----------------------------------------------------------------------
+# Plain fill cells only, because the decap cells break Metal1 spacing
+# (M1.b) beside some neighbours. They go in before detailed routing,
+# where they route clean.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------
+# Timing repair on extracted routes
+# ----------------------------------------------------------------------
+# The repair's own slew and load rounds stopped the router with an internal
+# error on one netlist, so those limits are left to the repair on global
+# routes.
+set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules]
+repair_routed_timing -extract_args $extract_args -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -skip_design -route_args [list -output_drc $report_dir/route_drc.rpt]
+set_thread_count $::env(STAGE_THREADS)
+
+# The reports show the plain hold check at the memories.
+unset_clock_uncertainty -hold $sram_clock_pins
+
+write_db  $report_dir/$::env(DESIGN_TOP).odb
+write_def $report_dir/$::env(DESIGN_TOP).def
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+set wiring_faults [check_wiring]
+set antenna_faults [check_antennas]
+set drc_file [open $report_dir/route_checks.rpt w]
+puts $drc_file "wiring faults  $wiring_faults"
+puts $drc_file "antenna nets   $antenna_faults"
+close $drc_file
+
+extract_parasitics -for_timing {*}$extract_args
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+  -corner slow > $report_dir/timing_setup.rpt
+report_checks -path_delay min -group_path_count 5 -corner fast > $report_dir/timing_hold.rpt
+report_worst_slack -max >  $report_dir/slack.rpt
+report_worst_slack -min >> $report_dir/slack.rpt
+report_tns >> $report_dir/slack.rpt
+report_tns -min >> $report_dir/slack.rpt
+report_checks -path_delay max -corner slow -format slack_only >  $report_dir/slack_groups.rpt
+report_checks -path_delay min -corner fast -format slack_only >> $report_dir/slack_groups.rpt
