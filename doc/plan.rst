@@ -374,7 +374,7 @@ The latency of section 2.7 is counted below for a record that meets no other.
    Lane-sum station, partial and final sums, scale, threshold 5
    Response bus station, peak detection, elastic buffer       4
    Label bus station, labeling, closure test                  4
-   Closed-label queue, entry from the cache                   2
+   Closed-label queue, entry read from the table              2
    Division of both centroids                                 8
    Start of the serializer on a ``rec_div`` edge              2
    Eight bytes at two cycles each                             16
@@ -516,3 +516,27 @@ kernel lanes cost about 1,300 cells each. K = 7 would remove two lanes and two l
 2,700 cells, and would still leave the chip 36% above the plan while giving up two rows of
 vertical reach and two of the twelve macros. K therefore stays at 9, and the area is listed as an
 open item in the review.
+
+12 RTL freeze and outline
+=========================
+
+The RTL is frozen at commit 2ab0eed, the last change that the layout and sign-off runs called
+for. A later change needs a reason from a report, a review or a failing test. The outline follows
+from the measured area of the placed chip at that commit, as listed below.
+
+.. table:: Outline at RTL freeze
+
+   ============================================= ======================
+   Figure                                        Value
+   ============================================= ======================
+   Macro area                                    2.83 mm2
+   Placed cell area (scan and repair included)   0.94 mm2
+   Core edge                                     2,680 um
+   Core utilization after placement              52.6%
+   Die edge (core, ring space, pads, seal ring)  3,410 um
+   Die area                                      11,628,100 um2
+   ============================================= ======================
+
+The core of 2,680 um a side, the trial core, already gives 53% after placement, so the outline did
+not move at freeze. The die adds 45 um of ring space, 180 um of pads, 70 um of bond pads and 70 um
+of seal-ring margin on each side to the core.
