@@ -78,7 +78,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # ----------------------------------------------------------------------
 # The constraints are read again once the tree is built, so that port
 # budgets count from the clock arrival at the registers.
-export POST_CTS_SDC        ?= $(FLOW_SDC)
+export POST_CTS_SDC        ?= constraints/minivet_flow_cts.sdc
 
 # Hold is repaired at the fast corner as well, so its views are read beside
 # the slow ones. The memories have no view at -40 C and take their -55 C one.
