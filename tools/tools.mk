@@ -20,3 +20,8 @@ LAYOUT_RUN    = $(LAYOUT_TOOL) -exit
 # Versions
 # ----------------------------------------------------------------------
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; eqcheck --version; poppy --version
+
+# ----------------------------------------------------------------------
+# Repair settings of the layout tool
+# ----------------------------------------------------------------------
+export ROUTE_REPAIR_TCL = tools/route_repair.tcl
