@@ -72,7 +72,7 @@ endef
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
-.PHONY: all synth pads floorplan pdn place picture cts route finish signoff layout-check \
+.PHONY: all synth pads floorplan pdn place picture cts route eco finish signoff layout-check \
         ci ci-flow tool-versions clean
 
 all: place
@@ -136,7 +136,7 @@ CTS_INPUTS       = $(BUILD)/place/$(DESIGN_TOP).odb $(POST_CTS_SDC) \
                    flow/corners.tcl flow/cts.tcl flow/clock_report.tcl
 CTS_SETTINGS     = FAST_LIB_FILES SLOW_LIB_FILES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                    CTS_BUF_DISTANCE CTS_MAX_SKEW CLOCK_GATE_CELL CLOCK_GATE_REACH HOLD_SLACK_MARGIN \
-                   SRAM_HOLD_MARGIN \
+                   SRAM_HOLD_MARGIN INPUT_HOLD_CELL \
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER SYNTH_DONT_USE
 CTS_COMMAND      = STAGE_DIR=$(BUILD)/cts STAGE_INPUT=$(BUILD)/place/$(DESIGN_TOP).odb \
                    STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/cts.tcl
@@ -150,8 +150,8 @@ cts: place
 # ----------------------------------------------------------------------
 STAGES          += route
 
-ROUTE_INPUTS     = $(BUILD)/cts/$(DESIGN_TOP).odb $(POST_CTS_SDC) \
-                   flow/corners.tcl flow/route.tcl
+ROUTE_INPUTS     = $(BUILD)/cts/$(DESIGN_TOP).odb $(POST_CTS_SDC) $(SHIFT_SDC) \
+                   flow/corners.tcl flow/route.tcl $(ROUTE_REPAIR_TCL)
 ROUTE_SETTINGS   = FAST_LIB_FILES SLOW_LIB_FILES HOLD_SLACK_MARGIN SRAM_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                    GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER ANTENNA_DIODE \
                    ANTENNA_MARGIN FILL_CELLS ROUTE_THREADS SYNTH_DONT_USE
@@ -161,6 +161,22 @@ ROUTE_COMMAND    = STAGE_DIR=$(BUILD)/route STAGE_INPUT=$(BUILD)/cts/$(DESIGN_TO
 route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS),ROUTE_COMMAND)
 	@cat $(BUILD)/route/slack.rpt $(BUILD)/route/route_checks.rpt
+
+# ----------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------
+STAGES          += eco
+
+ECO_INPUTS       = $(BUILD)/route/$(DESIGN_TOP).odb $(POST_CTS_SDC) \
+                   flow/corners.tcl flow/eco.tcl
+ECO_SETTINGS     = FAST_LIB_FILES SLOW_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                   ANTENNA_DIODE ANTENNA_MARGIN ROUTE_THREADS SYNTH_DONT_USE
+ECO_COMMAND      = STAGE_DIR=$(BUILD)/eco STAGE_INPUT=$(BUILD)/route/$(DESIGN_TOP).odb \
+                   STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/eco.tcl
+
+eco: route
+	$(call run_stage,eco,$(ECO_INPUTS),$(ECO_SETTINGS),ECO_COMMAND)
+	@cat $(BUILD)/eco/slack.rpt $(BUILD)/eco/route_checks.rpt
 
 # ----------------------------------------------------------------------
 # Final database, GDS and picture
@@ -176,10 +192,10 @@ KIT_SCRIPTS      = $(KLAYOUT_TECH_DIR)/tech/scripts
 KLAYOUT_RUN      = PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH_DIR) \
                    klayout -n sg13g2 -zz
 
-FINISH_INPUTS    = $(BUILD)/route/$(DESIGN_TOP).odb flow/finish.tcl flow/final_picture.tcl \
+FINISH_INPUTS    = $(BUILD)/eco/$(DESIGN_TOP).odb flow/finish.tcl flow/final_picture.tcl \
                    scripts/stream_gds.py scripts/fill_activ.py $(CELL_GDS) $(LAYER_MAP)
 FINISH_SETTINGS  = CELL_LEFS CELL_GDS LAYER_MAP KLAYOUT_TECH_DIR MAX_ROUTING_LAYER
-FINISH_COMMAND   = STAGE_DIR=$(FINAL_DIR) STAGE_INPUT=$(BUILD)/route/$(DESIGN_TOP).odb \
+FINISH_COMMAND   = STAGE_DIR=$(FINAL_DIR) STAGE_INPUT=$(BUILD)/eco/$(DESIGN_TOP).odb \
                    STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/finish.tcl && \
                    $(PYTHON_EXE) scripts/stream_gds.py --def $(FINAL_DIR)/$(DESIGN_TOP).def \
                      --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(LAYER_MAP) \
@@ -198,7 +214,7 @@ FINISH_COMMAND   = STAGE_DIR=$(FINAL_DIR) STAGE_INPUT=$(BUILD)/route/$(DESIGN_TO
                      STAGE_INPUT=$(FINAL_DIR)/$(DESIGN_TOP).def \
                      openroad -no_init -no_splash -exit flow/final_picture.tcl
 
-finish: route
+finish: eco
 	$(call run_stage,final,$(FINISH_INPUTS),$(FINISH_SETTINGS),FINISH_COMMAND)
 	@ls -l $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).gds
 

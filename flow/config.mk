@@ -80,6 +80,10 @@ export MAX_ROUTING_LAYER = TopMetal1
 # budgets count from the clock arrival at the registers.
 export POST_CTS_SDC        ?= constraints/minivet_flow_cts.sdc
 
+# Hold after routing is repaired in scan shift as well, with the sign-off
+# constraints of that mode loaded as a second mode.
+export SHIFT_SDC           = constraints/minivet_shift.sdc
+
 # Hold is repaired at the fast corner as well, so its views are read beside
 # the slow ones. The memories have no view at -40 C and take their -55 C one.
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -97,6 +101,7 @@ export CLOCK_GATE_CELL      = sg13g2_slgcp_1
 export CLOCK_GATE_REACH     = 400
 export HOLD_SLACK_MARGIN    = 0.05
 export SRAM_HOLD_MARGIN     = 0.10
+export INPUT_HOLD_CELL      = sg13g2_dlygate4sd3_1
 
 # ----------------------------------------------------------------------
 # Routing

@@ -182,6 +182,71 @@ foreach gate $gates {
 repair_design -case_ports
 
 # ----------------------------------------------------------------------
+# Frame interrupt register
+# ----------------------------------------------------------------------
+# The frame_irq pad alone takes 4.2 ns into the board load, and behind the
+# full tree its register misses the 6 ns output budget. The register is
+# therefore placed beside its pad and clocked ahead of the tree, from the
+# clk pad through a short chain of buffers of its own (useful skew).
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set inset [expr {10 * $dbu}]
+
+proc core_point_near {inst_name} {
+  upvar core core inset inset
+  set box [[[ord::get_db_block] findInst $inst_name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  return [list $x $y]
+}
+
+set irq_name     {u_core.u_spi_regs.frame_irq$_DFF_PN0_}
+set irq_register [$block findInst $irq_name]
+lassign [core_point_near u_pad_frame_irq.u_pad] irq_x irq_y
+$irq_register setLocation $irq_x $irq_y
+$irq_register setPlacementStatus PLACED
+
+set irq_clock_pin [get_pins -of_objects [get_cells $irq_name] -filter "is_register_clock == 1"]
+set irq_iterm     [$irq_register findITerm [get_property $irq_clock_pin name]]
+$irq_iterm disconnect
+$irq_iterm connect [$block findNet [get_full_name [lindex $core_root 0]]]
+
+# One buffer every 600 um at most, laid back from the register to the pad
+lassign [core_point_near u_pad_clk.u_pad] pad_x pad_y
+set branch_length [expr {(abs($irq_x - $pad_x) + abs($irq_y - $pad_y)) / double($dbu)}]
+set branch_steps  [expr {max(1, int(ceil($branch_length / 600.0)))}]
+set load_pin      $irq_clock_pin
+set irq_buffers   {}
+for {set step $branch_steps} {$step >= 0} {incr step -1} {
+  set share [expr {double($step) / $branch_steps}]
+  set x [expr {($pad_x + $share * ($irq_x - $pad_x)) / double($dbu)}]
+  set y [expr {($pad_y + $share * ($irq_y - $pad_y)) / double($dbu)}]
+  set buffer [insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -load_pins $load_pin \
+                -location [list $x $y] -buffer_name irq_clkbuf]
+  set buffer [get_cells [get_full_name $buffer]]
+  lappend irq_buffers $buffer
+  set load_pin [get_pins -of_objects $buffer -filter "direction == input"]
+}
+set_dont_touch $irq_buffers
+puts [format "frame_irq clock branch: %d buffers over %.0f um" [llength $irq_buffers] $branch_length]
+
+# ----------------------------------------------------------------------
+# Input hold
+# ----------------------------------------------------------------------
+# The pixel and SPI capture registers sit 1.4 to 3.2 ns behind their clock
+# pads, more than the 1.0 ns minimum input delay, and hold repair leaves the
+# nets right behind the input pads alone. Each of these pads gets one delay
+# cell, so that the repair can pad the rest of the path.
+foreach port [get_ports {pix_data[*] pix_lv pix_fv spi_mosi spi_cs_n}] {
+  set pad     [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port]]]
+  set pad_net [get_nets -of_objects [get_pins -of_objects $pad -filter "direction == output"]]
+  insert_buffer -buffer_cell $::env(INPUT_HOLD_CELL) -net $pad_net -buffer_name input_hold
+}
+
+# ----------------------------------------------------------------------
 # Timing after the tree
 # ----------------------------------------------------------------------
 # Port budgets count from the clock arrival at the registers, which only

@@ -5,6 +5,10 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 read_db $::env(STAGE_INPUT)
+
+# The functional constraints get a named mode, because the first mode read
+# by name would replace an unnamed one and drop its constraints.
+set_mode func
 set ::clock_tree_built 1
 read_sdc $::env(POST_CTS_SDC)
 set_propagated_clock [all_clocks]
@@ -43,6 +47,27 @@ set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN)}] $sram_clock
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------
+# Shift mode hold
+# ----------------------------------------------------------------------
+# In scan shift the clock muxes put clk on every register, so the pointer
+# synchronizers and the other crossings become one-clock paths between the
+# core tree and the pixel and SPI trees, which start far from the clk pad.
+# Their hold is repaired with the shift constraints loaded as a second
+# mode, after the functional repair. The later repairs keep both modes.
+read_sdc -mode shift $::env(SHIFT_SDC)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_scene shift_slow
+set_propagated_clock [all_clocks]
+set_scene slow
+
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
@@ -86,6 +111,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 # error on one netlist, so those limits are left to the repair on global
 # routes.
 set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules]
+source $::env(ROUTE_REPAIR_TCL)
 repair_routed_timing -extract_args $extract_args -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -skip_design -route_args [list -output_drc $report_dir/route_drc.rpt]
 set_thread_count $::env(STAGE_THREADS)
