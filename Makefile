@@ -72,7 +72,7 @@ endef
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
-.PHONY: all synth pads floorplan pdn place picture cts route eco finish signoff layout-check \
+.PHONY: all synth pads floorplan pdn place picture cts route eco finish signoff handoff layout-check \
         ci ci-flow tool-versions clean
 
 all: place
@@ -232,6 +232,22 @@ signoff: finish
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+# One session a corner, so that each timing model takes its own corner.
+HANDOFF_DIR      = $(BUILD)/handoff
+HANDOFF_RUN      = STAGE_DIR=$(HANDOFF_DIR) STAGE_INPUT=$(FINAL_DIR)/$(DESIGN_TOP).odb \
+                   STAGE_THREADS=$(CTS_THREADS) HANDOFF_SDC=constraints/minivet_func.sdc \
+                   $(LAYOUT_RUN) flow/handoff.tcl
+
+handoff: finish
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_CORNER=slow CORNER_LIB_FILES="$(SLOW_LIB_FILES)" $(HANDOFF_RUN) > $(HANDOFF_DIR)/slow.log 2>&1
+	HANDOFF_CORNER=fast CORNER_LIB_FILES="$(FAST_LIB_FILES)" $(HANDOFF_RUN) > $(HANDOFF_DIR)/fast.log 2>&1
+	cp $(FINAL_DIR)/$(DESIGN_TOP).gds constraints/minivet_func.sdc constraints/minivet_shift.sdc $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
 
 # Layout checks of the routed DEF alone, without timing and rule decks.
 layout-check: finish

@@ -66,6 +66,12 @@ name   = ["u_pad_rec_clk.u_pad/pad", "u_pad_rec_valid.u_pad/pad", "u_pad_rec_dat
           "u_pad_frame_irq.u_pad/pad", "u_pad_spi_miso.u_pad/pad"]
 reason = "the board load of 8 pF lies above the output pad's own capacitance limit but inside its delay tables"
 
+# The frame interrupt register is clocked from the clk pad ahead of the
+# core tree, since its pad alone takes 4.2 ns of the 6 ns budget into 8 pF.
+[[timing.offset]]
+name   = ["u_core.u_spi_regs.frame_irq$_DFF_PN0_"]
+reason = "clocked from the clk pad ahead of the core tree, because the frame_irq pad alone takes 4.2 ns of the 6 ns output budget into 8 pF"
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
