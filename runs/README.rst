@@ -19,7 +19,7 @@ area without fill.
    1     ``001_trial_placement``    placement    -10.67    -21.34      -0.53     n/a        n/a       0.637 mm2    d491c93
    2     ``002_sizing``             synthesis    n/a       n/a         n/a       n/a        n/a       0.726 mm2    fd1ee71
    3     ``003_tree_and_route``     route        -0.80     -3.32       +0.11     220 (adj.) 0         0.996 mm2    2ab0eed
-   4     ``004_first_signoff``      sign-off     -0.40     -2.04       -0.64     0          DRC4      0.996 mm2    2ab0eed
+   4     ``004_first_signoff``      sign-off     -0.40     -2.04       -0.64     0          7 (dens.) 0.996 mm2    2ab0eed
    5     ``005_ci_placement``       placement    -0.14     -0.36       -0.54     n/a        n/a       0.935 mm2    3257c00
-   6     ``006_timing_closure``     sign-off     +0.012    0.00        +0.056    161 (adj.) 1         n/a          pending
+   6     ``006_timing_closure``     sign-off     +0.012    0.00        +0.056    161 (adj.) 1         n/a          7cbf270
    ===== ========================== ============ ========= =========== ========= ========== ========= ============ ===============

@@ -8,44 +8,49 @@ blend flag and the streak-midpoint centroid in 1/16 pixel) on an 8-bit source-sy
 The host sets the kernel and the threshold over SPI. The chip is one flat level, `minivet`, with
 twelve SRAM macros, about 43,000 logic cells and a 72-pad ring.
 
-<img src="doc/img/layout_placed.png" width="360" alt="Placed layout of minivet">
+<img src="doc/img/layout_routed.png" width="360" alt="Routed layout of minivet">
 
 ## Status
 
-The RTL is frozen at commit 2ab0eed. The chip has been taken through clock trees, routing, seal
-ring and fill to a GDS, and the first whole run of the sign-off command on that layout (run 4 in
-`runs/`, layout of commit 2ab0eed) gives **SIGNOFF FAIL: the chip is not signed off**. The
-function checks pass: the testbench on RTL and on the synthesized and routed netlists, coverage,
-equivalence of the routed netlist with the RTL, power and static IR drop. Open are timing (setup
--0.40 ns on the labeler-to-table path, the frame interrupt's output budget, input hold at the
-pixel and SPI pins, hold and port skew in scan shift), 5 of 30 mutants, the bus plan's layers, and
-two latency cases of requirement 5 (regions in the last searched row, and a region of 40 peaks).
-Every open item stands with its figure in `signoff/pending` and in the review's list of open
+The RTL is frozen at commit 2ab0eed. **The chip is not signed off.** The layout was taken through
+clock trees, routing, seal ring and fill to a GDS, and the first whole run of the sign-off command
+on it (run 4 in `runs/`, layout of 2ab0eed) ended in SIGNOFF FAIL. The function, equivalence,
+power, IR-drop and LVS checks passed there. The timing misses of that run were then closed in the
+flow (run 6, commit 7cbf270): on the new routed layout every setup and hold item of both modes and
+all three corners passes, checked with `signoff run --only slack,clocks,electrical`. The whole
+command has not yet been run on that layout, and DRC has not been seen to pass on any layout.
+
+Open, each with its figure in `signoff/pending`: port skew in scan shift at the slow corner, 5 of
+30 mutants, the bus plan's layers (TopMetal1 on 12 of 20 buses), the rerun of the reset crossing
+check after a scan-stitch fix, DRC density, and two cases of the latency limit of requirement 5
+(regions in the last searched row, and a region of 40 peaks). The review lists them as open
 weaknesses (`doc/design_review.rst`).
 
 ## Targets and results
 
-The table gives the specification's targets against the figures of run 4 (sign-off command,
-layout of commit 2ab0eed) and of the testbench at the same commit.
+The table gives the specification's targets against the figures of the runs named, all at the
+layout or RTL of the commit in the run record.
 
-| Target | Specification | Measured | Met |
-|---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, mode func | 10 ns, slack >= 0 | -0.40 ns (20 endpoints) | no |
-| Hold, every corner and mode | slack >= 0 | -0.64 ns (pixel inputs), -1.11 ns (shift) | no |
-| Record port window at the pins | 9.0 ns setup, 2.0 ns hold | met | yes |
-| Frame interrupt output budget | 4.0 ns before clk | -1.90 ns | no |
-| Sustained workload, 2048 x 16 strip at 90 MHz | 32,768 pixels, 0 overflows | 32,768, 0 (RTL and both netlists) | yes |
-| Record latency, isolated records | 80 core cycles | 51 | yes |
-| Record latency, last searched row | 80 core cycles | 138 | no |
-| Record latency, region of 40 peaks | 80 core cycles | 158 | no |
-| Static IR drop per rail | 3% | VDD 0.46%, VSS 0.54% | yes |
-| Cells | about 30,000 (limit 60,000) | 43,412 logic cells | limit yes, plan no |
-| Core utilization | 53% | 52.6% after placement | yes |
-| Die | square, 72 pads, seal ring, fill | 3,410 um, 72 pads, sealed and filled | yes |
-| Mutants caught, all modules | 26 of 30 | 25 of 30 | no |
-| Line and branch coverage | 90% | passed | yes |
-| Power, workload at typical | none | 62.7 mW | - |
-| DRC and LVS | clean | see run 4 | DRC_LVS |
+| Target | Specification | Measured | Run | Met |
+|---|---|---|---|---|
+| Core clock, setup at slow 1.08 V 125 C, mode func | 10 ns, slack >= 0 | +0.012 ns | 6 | yes |
+| Hold, every corner, modes func and shift | slack >= 0 | +0.056 ns | 6 | yes |
+| Record port window at the pins | 9.0 ns setup, 2.0 ns hold | met | 6 | yes |
+| Frame interrupt output budget | 4.0 ns before clk | +0.245 ns | 6 | yes |
+| Port-register skew, shift, slow | 1.2 ns | 1.75 ns | 6 | no |
+| Sustained workload, 2048 x 16 strip at 90 MHz | 32,768 pixels, 0 overflows | 32,768, 0 on RTL and both netlists | 4 | yes |
+| Record latency, isolated records | 80 core cycles | 51 | 4 | yes |
+| Record latency, last searched row | 80 core cycles | 138 | 4 | no |
+| Record latency, region of 40 peaks | 80 core cycles | 158 (RTL) | bench | no |
+| Static IR drop per rail | 3% | VDD 0.46%, VSS 0.54% | 4 | yes |
+| LVS | clean | 25 of 25 items | 4 | yes |
+| DRC | clean, density included | 7 density markers; main and extra rules unfinished | 4 | no |
+| Cells | about 30,000 (limit 60,000) | 43,412 logic cells | 2 | limit yes, plan no |
+| Core utilization | 53% | 52.6% after placement | 5 | yes |
+| Die | square, 72 pads, seal ring, fill | 3,410 um, 72 pads, sealed and filled | 3 | yes |
+| Mutants caught, all modules | 26 of 30 | 25 of 30 | 4 | no |
+| Line and branch coverage | 90% | passed | 4 | yes |
+| Power, workload at typical | none | 62.7 mW | 4 | - |
 
 ## Building and testing
 
