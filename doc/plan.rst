@@ -540,3 +540,6 @@ from the measured area of the placed chip at that commit, as listed below.
 The core of 2,680 um a side, the trial core, already gives 53% after placement, so the outline did
 not move at freeze. The die adds 45 um of ring space, 180 um of pads, 70 um of bond pads and 70 um
 of seal-ring margin on each side to the core.
+
+The chip is signed off as one flat level, so the sign-off command times the whole chip at once,
+and no script of flat timing across levels is needed.
