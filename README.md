@@ -67,7 +67,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command on the lock, the design, the testbench, coverage and mutants, then
 the flow through placement with its checks, the equivalence of the placed netlist with the RTL,
 the four-state reset check, the early sign-off check on the placed DEF and the floorplan and scan
-check. It takes about 11 minutes on 15 cores. `make signoff` rebuilds the chip from a clean
+check. It took 14 minutes on 15 cores from an empty build folder, with other jobs running. `make signoff` rebuilds the chip from a clean
 checkout to a sealed, filled GDS and runs the whole sign-off command and the project's own checks.
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) before a
 long run.
