@@ -8,7 +8,7 @@ blend flag and the streak-midpoint centroid in 1/16 pixel) on an 8-bit source-sy
 The host sets the kernel and the threshold over SPI. The chip is one flat level, `minivet`, with
 twelve SRAM macros, about 43,000 logic cells and a 72-pad ring.
 
-<img src="doc/img/layout_routed.png" width="360" alt="Routed layout of minivet">
+<img src="doc/img/layout_routed.png" width="360" alt="Routed layout of minivet, run 6">
 
 ## Status
 
