@@ -148,3 +148,21 @@ Open items
   pessimistic and the input hold delay longer than needed.
 - The final stage (GDS, fill) was not run on this database, and DRC, LVS,
   antenna and IR checks of the sign-off command were not run on it.
+
+Layout checks and GDS
+=====================
+
+The layout checks of the sign-off command on the DEF after the ECO stage gave::
+
+    PASS  placement    3 of 3 items passed
+    PASS  grid         11 of 11 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  macros       11 of 11 items passed
+    FAIL  routing      4 of 6 items passed
+          fail rules/Metal_Spacing/TopMetal1: 1 ... net7125 at 1815.380 1538.460 um
+          fail top_layer: 34 nets above TopMetal1: clk on TopMetal2 ...
+
+The 34 nets are the signal port pins on the bond pads, which the finish stage moves down to
+TopMetal1, so that item holds only for the DEF before finishing. The spacing marker on
+``net7125`` is open. The finish stage then streamed, sealed and filled the GDS of this layout.
+DRC, LVS and the rest of the sign-off command were not run on it.
