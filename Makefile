@@ -223,11 +223,14 @@ finish: eco
 # ----------------------------------------------------------------------
 # OWN_CHECKS lists the make targets of the project's own checks, which
 # run after the sign-off command whatever its verdict.
+# SIGNOFF_FLAGS takes more options of the command, such as --record.
 OWN_CHECKS      ?= checks
+SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS   ?=
 
 signoff: finish
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || status=1; \
 	done; \

@@ -59,6 +59,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 workload = "case=workload"
 
 # ----------------------------------------------------------------------
+# Rule decks
+# ----------------------------------------------------------------------
+# The chip has over 10,000 cells, so the kit's extra rules are left out,
+# as a release run does; the main, back-end and density rules run in full.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------
 # Pads
 # ----------------------------------------------------------------------
 [[timing.macro_pin]]
