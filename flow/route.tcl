@@ -107,13 +107,9 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 # ----------------------------------------------------------------------
 # Timing repair on extracted routes
 # ----------------------------------------------------------------------
-# The repair's own slew and load rounds stopped the router with an internal
-# error on one netlist, so those limits are left to the repair on global
-# routes.
 set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules]
 source $::env(ROUTE_REPAIR_TCL)
-repair_routed_timing -extract_args $extract_args -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -skip_design -route_args [list -output_drc $report_dir/route_drc.rpt]
+repair_on_routes $extract_args $::env(HOLD_SLACK_MARGIN) $report_dir/route_drc.rpt
 set_thread_count $::env(STAGE_THREADS)
 
 # The reports show the plain hold check at the memories.
