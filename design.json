@@ -88,7 +88,8 @@
       "+case=overflow",
       "+case=irq",
       "+case=reuse",
-      "+case=clockstop"
+      "+case=clockstop",
+      "+case=capture"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,7 +25,7 @@ listed below. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
    ============== ===== ============ ======================================================
    clk            in    --           core clock, 100 MHz (25 MHz in scan shift)
    rst_n          in    async        chip reset, active low
-   test_mode      in    static       1 selects scan shift mode
+   test_mode      in    clk          1 selects test mode (section 8)
    scan_en        in    clk          scan shift enable
    pix_clk        in    --           forwarded sensor clock, up to 90 MHz
    pix_fv         in    pix_clk      frame valid
@@ -283,3 +283,19 @@ tester timing is listed below.
    Outputs valid                 10 ns before the next rising edge
    Outputs held                  0 ns after the rising edge
    ============================= ============================================
+
+
+8.1 Capture
+-----------
+
+With ``test_mode`` high and ``scan_en`` low, ``clk`` still replaces the pixel, SPI and record
+clocks and the resets follow ``rst_n`` alone, but ``rec_data`` carries the record port again. The
+memories are held, so pixels taken in this mode give no defined records or counts. The record port
+sends one byte at each rising edge of ``clk``, and ``rec_clk`` keeps running at half that rate
+without timing the bytes, so the board timing of section 2 does not apply. A record that is being
+sent when ``test_mode`` rises is finished at this rate with its content unchanged, and
+``rec_valid`` falls after its eighth byte. A frame end that waited for that record then sets
+STATUS.frame_done as in functional mode.
+
+``test_mode`` changes just after a falling edge of ``clk``, so that the clock muxes make no short
+pulse, and only while no pixel line and no SPI transfer is under way.

@@ -458,6 +458,8 @@ each run takes one case. The runs are listed below.
                 alone, frame heights of 17 to 22 rows in a row, a frame discarded by enable
    clockstop    ``rst_n`` while ``pix_clk`` is stopped, and an ``rst_n`` pulse between two ``clk``
                 edges in test mode, each followed by reads of STATUS and OVERFLOW_COUNT
+   capture      ``test_mode`` raised with ``scan_en`` low after the first byte of a record, whose
+                other bytes then follow on ``clk``, with STATUS and RECORD_COUNT read afterwards
    ============ ===================================================================================
 
 The sign-off command runs the same cases on the synthesized and the routed netlists. A scan shift
@@ -471,8 +473,9 @@ This is an open miss of the labeler, and section 9.2 does not yet count such hol
 stays out of the run list, because a failing run would stop the mutant check, and it runs alone
 with ``+case=comb``.
 
-The mutant check catches 25 of the 30 mutants drawn over all modules, against the 26 that it
-needs, and 17 of 20 in control logic. The five survivors below change nothing at the pins that
+The mutant check catches 26 of the 30 mutants drawn over all modules, the 26 that it needs, and
+17 of 20 in control logic. The capture run catches the record clock mux input of test mode stuck
+high, which holds the record in flight. The four survivors below change nothing at the pins that
 the specification fixes, in any mode that it describes.
 
 .. list-table:: Surviving mutants
@@ -486,8 +489,6 @@ the specification fixes, in any mode that it describes.
      - the extra step forms the response of column 0, which lies outside the searched area, before the row's first pixel or the frame end arrives, so a record can leave one cycle earlier and nothing else changes
    * - Row slot not cleared at a frame start
      - every lane takes its offset pair from the same row slot that placed its row, so any start slot gives the same responses (checked with heights of 17 to 22)
-   * - Record clock mux input of test mode stuck high
-     - only the record clock in test mode changes, where the memories are held off and the RTL has no scan chains. On the netlist the record flops shift on this clock in the scan shift simulation
    * - Read enable of a region-table macro high during writes
      - the macro then shows written data after a write, and the read data are only taken in the cycle after a read
 

@@ -30,6 +30,9 @@ class TimedCase(base.Case):
     def test_mode(self, at, test_mode, scan_en=0):
         self.add_line(at, f"testmode {int(round(at))} {test_mode} {scan_en}")
 
+    def test_mode_at_record(self, at, test_mode, scan_en=0):
+        self.add_line(at, f"testrec {int(round(at))} {test_mode} {scan_en}")
+
     def known_read(self, address, value, mask=0xFFFFFFFF, at=None):
         time = self.spi_time(at)
         self.add_line(time, f"spir {int(round(time))} {address:02X} {value & mask:08X} {mask:08X}",
@@ -199,4 +202,33 @@ def case_clockstop():
     return case
 
 
-CASES = [case_reuse, case_comb, case_clockstop]
+# ---------------------------------------------------------------
+# Record finished in capture mode
+# ---------------------------------------------------------------
+def case_capture():
+    case = TimedCase("capture", [
+        "test_mode rises with scan_en low after the first byte of a record: its other bytes follow on clk, one a cycle",
+        "the frame end behind that record is flagged in STATUS.frame_done, read once test_mode is low again",
+    ])
+    start, end = identity_set()
+    case.write_set(200, 0, start, end, at=1000.0)
+
+    # The region lies in the last searched row at the right edge, so the
+    # labeler has queued the frame end before the record starts. Test mode
+    # then meets only the record port busy, and no later record reads the
+    # held memories.
+    width, height = 64, 16
+    pixels = flat(width, height, 100)
+    pixels[height - 2:height, width - 12:width - 10] = 1500
+    frame_at = case.spi_free + 3000.0
+    finish = case.frame(pixels, 16, at=frame_at, expect_foreground=mask_of(pixels, 100))
+    case.test_mode_at_record(frame_at, 1)
+    case.test_mode(finish + 4000.0, 0)
+
+    case.spi_free = finish + 6000.0
+    case.read(model.ADDR_STATUS, model.STATUS_FRAME_DONE)
+    case.read(model.ADDR_RECORD_COUNT)
+    return case
+
+
+CASES = [case_reuse, case_comb, case_clockstop, case_capture]

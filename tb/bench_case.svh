@@ -242,15 +242,16 @@ class bench_case;
           stop.duration_ns = decimal(words[2]);
           clock_stops.push_back(stop);
         end
-        "testmode": begin
+        "testmode", "testrec": begin
           mode_command_t mode;
           if (words.size() != 4 || !(words[2] inside {"0", "1"}) || !(words[3] inside {"0", "1"})) begin
-            complain(path, number, "expected 'testmode T TEST_MODE SCAN_EN'");
+            complain(path, number, $sformatf("expected '%s T TEST_MODE SCAN_EN'", words[0]));
             break;
           end
           mode.time_ns   = time_ns;
           mode.test_mode = (words[2] == "1");
           mode.scan_en   = (words[3] == "1");
+          mode.at_record = (words[0] == "testrec");
           modes.push_back(mode);
         end
         "end": begin

@@ -193,11 +193,18 @@ module minivet_tb;
   endtask
 
   // The pins change just after a falling edge of clk, so that a clock mux
-  // that switches to clk makes no rising edge of its own.
+  // that switches to clk makes no rising edge of its own. A change at a
+  // record waits for the first record byte that rec_clk takes after T,
+  // since rec_clk rises with a falling edge of clk.
   task automatic drive_modes();
     foreach (stimulus.modes[i]) begin
       wait_until(stimulus.modes[i].time_ns);
-      @(negedge clk);
+      if (stimulus.modes[i].at_record)
+        do
+          @(posedge rec_clk);
+        while (rec_valid !== 1'b1);
+      else
+        @(negedge clk);
       #1.0;
       test_mode = stimulus.modes[i].test_mode;
       scan_en   = stimulus.modes[i].scan_en;
@@ -378,8 +385,9 @@ module minivet_tb;
   realtime     clock_rose     = -1000.0;
   bit          rose_in_record = 1'b0;
 
+  // In test mode clk clocks the record port, and rec_clk no longer times it
   always @(posedge rec_clk) begin
-    if (armed && rst_n === 1'b1) begin
+    if (armed && rst_n === 1'b1 && test_mode !== 1'b1) begin
 
       // board window at the pins
       if ($realtime - valid_changed < RECORD_SETUP_NS)
@@ -389,45 +397,58 @@ module minivet_tb;
         fail_once("data_setup", $sformatf("rec_data changed %0.2f ns before rec_clk rose (setup %0.1f ns)",
                                           $realtime - data_changed, RECORD_SETUP_NS));
 
-      // record assembly
-      if (rec_valid === 1'b1) begin
-        if ($isunknown(rec_data))
-          fail_once("data_unknown", $sformatf("rec_data is %b in a record", rec_data));
-        record_value = {record_value[55:0], rec_data};
-        record_bytes++;
-        if (record_bytes == 8) begin
-          record_bytes = 0;
-          take_record(record_value, $realtime);
-        end
-      end else if (rec_valid === 1'b0) begin
-        if (record_bytes != 0)
-          fail($sformatf("rec_valid fell after %0d bytes of a record", record_bytes));
-        record_bytes = 0;
-      end else begin
-        fail_once("valid_unknown", "rec_valid is unknown at a rec_clk edge");
-      end
+      take_byte("rec_clk");
     end
     clock_rose     = $realtime;
     rose_in_record = (rec_valid === 1'b1);
   end
+
+  // Capture mode sends a byte each clk cycle, taken in the middle of it
+  always @(negedge clk)
+    if (armed && rst_n === 1'b1 && test_mode === 1'b1 && scan_en === 1'b0)
+      take_byte("clk");
+
+  always @(negedge test_mode)
+    if (armed && rst_n === 1'b1 && record_bytes != 0)
+      fail($sformatf("test_mode fell after %0d bytes of a record", record_bytes));
 
   // A record cut by rst_n is lost, not judged
   always @(negedge rst_n)
     record_bytes = 0;
 
   always @(rec_valid) begin
-    if (armed && rst_n === 1'b1 && $realtime - clock_rose < RECORD_HOLD_NS)
+    if (armed && rst_n === 1'b1 && test_mode !== 1'b1 && $realtime - clock_rose < RECORD_HOLD_NS)
       fail_once("valid_hold", $sformatf("rec_valid changed %0.2f ns after rec_clk rose (hold %0.1f ns)",
                                         $realtime - clock_rose, RECORD_HOLD_NS));
     valid_changed = $realtime;
   end
 
   always @(rec_data) begin
-    if (armed && rst_n === 1'b1 && rose_in_record && $realtime - clock_rose < RECORD_HOLD_NS)
+    if (armed && rst_n === 1'b1 && test_mode !== 1'b1 && rose_in_record && $realtime - clock_rose < RECORD_HOLD_NS)
       fail_once("data_hold", $sformatf("rec_data changed %0.2f ns after rec_clk rose (hold %0.1f ns)",
                                        $realtime - clock_rose, RECORD_HOLD_NS));
     data_changed = $realtime;
   end
+
+  // Record assembly
+  function automatic void take_byte(string clock);
+    if (rec_valid === 1'b1) begin
+      if ($isunknown(rec_data))
+        fail_once("data_unknown", $sformatf("rec_data is %b in a record", rec_data));
+      record_value = {record_value[55:0], rec_data};
+      record_bytes++;
+      if (record_bytes == 8) begin
+        record_bytes = 0;
+        take_record(record_value, $realtime);
+      end
+    end else if (rec_valid === 1'b0) begin
+      if (record_bytes != 0)
+        fail($sformatf("rec_valid fell after %0d bytes of a record", record_bytes));
+      record_bytes = 0;
+    end else begin
+      fail_once("valid_unknown", $sformatf("rec_valid is unknown at a %s edge", clock));
+    end
+  endfunction
 
   function automatic void take_record(bit [63:0] value, realtime last_byte);
     int    measured = scoreboard.latency_count;

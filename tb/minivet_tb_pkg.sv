@@ -46,6 +46,7 @@ package minivet_tb_pkg;
     longint      time_ns;
     bit          test_mode;
     bit          scan_en;
+    bit          at_record;
   } mode_command_t;
 
   typedef struct {
