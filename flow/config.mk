@@ -113,6 +113,7 @@ export GRT_ADJUST_UPPER     = 0.15
 export ANTENNA_DIODE        = sg13g2_antennanp
 export ANTENNA_MARGIN       = 10
 export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export ECO_FAULT_MARGIN     = 3
 
 # ----------------------------------------------------------------------
 # Finishing

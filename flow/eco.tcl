@@ -36,13 +36,18 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 # ----------------------------------------------------------------------
 # Second pass
 # ----------------------------------------------------------------------
-# A same-net spacing fault on TopMetal1 stayed through every round of the
-# router. The nets named in its report lose their wires and are routed
-# again from their guides, together with the antennas still open.
-set block [ord::get_db_block]
+# The nets named in the router's report lose their wires and are routed
+# again from their guides, together with the antennas still open. A
+# same-net spacing fault on the top routing layer, between two vias that
+# stand diagonally close, came back at the same place in every round, so a
+# fault on that layer also gets an obstruction around it for this pass.
+# No cell pin lies on that layer, so the obstruction blocks no pin access.
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
 set drc_report [open $report_dir/route_drc.rpt]
-set drc_nets [lsort -unique [regexp -all -inline {net:\S+} [read $drc_report]]]
+set drc_text   [read $drc_report]
 close $drc_report
+set drc_nets [lsort -unique [regexp -all -inline {net:\S+} $drc_text]]
 foreach name $drc_nets {
   set net [$block findNet [string range $name 4 end]]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -50,9 +55,27 @@ foreach name $drc_nets {
   }
 }
 puts "nets routed again: [llength $drc_nets]"
+
+set top_layer    [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+set obstructions {}
+set margin       [expr {$::env(ECO_FAULT_MARGIN) * $dbu}]
+foreach {-> x1 y1 x2 y2 layer} [regexp -all -inline \
+    {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} $drc_text] {
+  if {$layer ne $::env(MAX_ROUTING_LAYER)} {
+    continue
+  }
+  lappend obstructions [odb::dbObstruction_create $block $top_layer \
+    [expr {round($x1 * $dbu - $margin)}] [expr {round($y1 * $dbu - $margin)}] \
+    [expr {round($x2 * $dbu + $margin)}] [expr {round($y2 * $dbu + $margin)}]]
+}
+puts "obstructions on $::env(MAX_ROUTING_LAYER): [llength $obstructions]"
+
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
 global_connect
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 set_thread_count $::env(STAGE_THREADS)
 check_placement -verbose
 
