@@ -135,8 +135,7 @@ STAGES          += cts
 CTS_INPUTS       = $(BUILD)/place/$(DESIGN_TOP).odb $(POST_CTS_SDC) \
                    flow/corners.tcl flow/cts.tcl flow/clock_report.tcl
 CTS_SETTINGS     = FAST_LIB_FILES SLOW_LIB_FILES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-                   CTS_BUF_DISTANCE CTS_MAX_SKEW CLOCK_GATE_CELL CLOCK_GATE_REACH CLOCK_MUX_CELL CLOCK_MUX_SLACK \
-                   HOLD_SLACK_MARGIN \
+                   CTS_BUF_DISTANCE CTS_MAX_SKEW CLOCK_GATE_CELL CLOCK_GATE_REACH HOLD_SLACK_MARGIN \
                    SRAM_HOLD_MARGIN INPUT_HOLD_CELL \
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER SYNTH_DONT_USE
 CTS_COMMAND      = STAGE_DIR=$(BUILD)/cts STAGE_INPUT=$(BUILD)/place/$(DESIGN_TOP).odb \
@@ -169,8 +168,9 @@ route: cts
 STAGES          += eco
 
 ECO_INPUTS       = $(BUILD)/route/$(DESIGN_TOP).odb $(POST_CTS_SDC) \
-                   flow/corners.tcl flow/eco.tcl
+                   flow/corners.tcl flow/clock_branch.tcl flow/eco.tcl
 ECO_SETTINGS     = FAST_LIB_FILES SLOW_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                   CTS_ROOT_BUF CLOCK_MUX_CELL CLOCK_MUX_SLACK CLOCK_MUX_DELAY_CELL FILL_CELLS \
                    ANTENNA_DIODE ANTENNA_MARGIN ECO_FAULT_MARGIN ROUTE_THREADS SYNTH_DONT_USE
 ECO_COMMAND      = STAGE_DIR=$(BUILD)/eco STAGE_INPUT=$(BUILD)/route/$(DESIGN_TOP).odb \
                    STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/eco.tcl

@@ -99,8 +99,6 @@ export CTS_BUF_DISTANCE     = 160
 export CTS_MAX_SKEW         = 0.28
 export CLOCK_GATE_CELL      = sg13g2_slgcp_1
 export CLOCK_GATE_REACH     = 400
-export CLOCK_MUX_CELL       = sg13g2_mux2_2
-export CLOCK_MUX_SLACK      = 1.0
 export HOLD_SLACK_MARGIN    = 0.05
 export SRAM_HOLD_MARGIN     = 0.10
 export INPUT_HOLD_CELL      = sg13g2_dlygate4sd3_1
@@ -116,6 +114,15 @@ export ANTENNA_DIODE        = sg13g2_antennanp
 export ANTENNA_MARGIN       = 10
 export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ECO_FAULT_MARGIN     = 3
+
+# ----------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------
+# A clock mux whose tree ends this much later than the core registers in
+# scan shift gets a clock branch of its own from the clk pad.
+export CLOCK_MUX_CELL       = sg13g2_mux2_2
+export CLOCK_MUX_SLACK      = 1.0
+export CLOCK_MUX_DELAY_CELL = sg13g2_dlygate4sd2_1
 
 # ----------------------------------------------------------------------
 # Finishing

@@ -203,45 +203,6 @@ proc core_point_near {inst_name} {
   return [list $x $y]
 }
 
-# One buffer every 600 um at most, laid back from the load to the clk pad.
-# The branch runs along the core edge first and then straight to the load,
-# so that its buffers stay off the macro field. The load pin is moved to
-# the source net first.
-proc clock_branch {load_pin load_x load_y buffer_name source_net} {
-  upvar core core inset inset dbu dbu block block
-  set inst  [$block findInst [get_full_name [get_cells -of_objects $load_pin]]]
-  set iterm [$inst findITerm [get_property $load_pin name]]
-  $iterm disconnect
-  $iterm connect [$block findNet $source_net]
-
-  lassign [core_point_near u_pad_clk.u_pad] pad_x pad_y
-  set length [expr {(abs($load_x - $pad_x) + abs($load_y - $pad_y)) / double($dbu)}]
-  set steps  [expr {max(1, int(ceil($length / 600.0)))}]
-  set buffers {}
-  set run_x   [expr {abs($load_x - $pad_x)}]
-  set run_y   [expr {abs($load_y - $pad_y)}]
-  set sign_x  [expr {$load_x >= $pad_x ? 1 : -1}]
-  set sign_y  [expr {$load_y >= $pad_y ? 1 : -1}]
-  for {set step $steps} {$step >= 0} {incr step -1} {
-    set along [expr {double($step) / $steps * ($run_x + $run_y)}]
-    if {$along <= $run_x} {
-      set x [expr {($pad_x + $sign_x * $along) / double($dbu)}]
-      set y [expr {$pad_y / double($dbu)}]
-    } else {
-      set x [expr {$load_x / double($dbu)}]
-      set y [expr {($pad_y + $sign_y * ($along - $run_x)) / double($dbu)}]
-    }
-    set buffer [insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -load_pins $load_pin \
-                  -location [list $x $y] -buffer_name $buffer_name]
-    set buffer [get_cells [get_full_name $buffer]]
-    lappend buffers $buffer
-    set load_pin [get_pins -of_objects $buffer -filter "direction == input"]
-  }
-  set_dont_touch $buffers
-  puts [format "clock branch %s: %d buffers over %.0f um" $buffer_name [llength $buffers] $length]
-  return $buffers
-}
-
 set irq_name     {u_core.u_spi_regs.frame_irq$_DFF_PN0_}
 set irq_register [$block findInst $irq_name]
 lassign [core_point_near u_pad_frame_irq.u_pad] irq_x irq_y
@@ -249,59 +210,28 @@ $irq_register setLocation $irq_x $irq_y
 $irq_register setPlacementStatus PLACED
 
 set irq_clock_pin [get_pins -of_objects [get_cells $irq_name] -filter "is_register_clock == 1"]
-set irq_buffers   [clock_branch $irq_clock_pin $irq_x $irq_y irq_clkbuf [get_full_name [lindex $core_root 0]]]
+set irq_iterm     [$irq_register findITerm [get_property $irq_clock_pin name]]
+$irq_iterm disconnect
+$irq_iterm connect [$block findNet [get_full_name [lindex $core_root 0]]]
 
-# ----------------------------------------------------------------------
-# Clock mux inputs of scan shift
-# ----------------------------------------------------------------------
-# In scan shift the pixel and record muxes pass clk, and the trees behind
-# them take 1.7 to 1.9 ns, so a mux input on a leaf of the core tree put
-# their registers that much after the core registers, over the port skew
-# limit. A mux whose tree ends later than the core registers by more than
-# CLOCK_MUX_SLACK takes clk from a branch of its own, which starts at the
-# first buffer of the frame_irq branch, so that the pad's load and the core
-# tree stay as they are.
-proc clock_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
-  if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
+# One buffer every 600 um at most, laid back from the register to the pad
+lassign [core_point_near u_pad_clk.u_pad] pad_x pad_y
+set branch_length [expr {(abs($irq_x - $pad_x) + abs($irq_y - $pad_y)) / double($dbu)}]
+set branch_steps  [expr {max(1, int(ceil($branch_length / 600.0)))}]
+set load_pin      $irq_clock_pin
+set irq_buffers   {}
+for {set step $branch_steps} {$step >= 0} {incr step -1} {
+  set share [expr {double($step) / $branch_steps}]
+  set x [expr {($pad_x + $share * ($irq_x - $pad_x)) / double($dbu)}]
+  set y [expr {($pad_y + $share * ($irq_y - $pad_y)) / double($dbu)}]
+  set buffer [insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -load_pins $load_pin \
+                -location [list $x $y] -buffer_name irq_clkbuf]
+  set buffer [get_cells [get_full_name $buffer]]
+  lappend irq_buffers $buffer
+  set load_pin [get_pins -of_objects $buffer -filter "direction == input"]
 }
-
-estimate_parasitics -placement
-set core_mean [mean_arrival $core_registers]
-foreach mux [get_cells -hierarchical *.u_cell -filter "ref_name == $::env(CLOCK_MUX_CELL)"] {
-  set shift_pin [get_pins [get_full_name $mux]/A1]
-  set func_pin  [get_pins [get_full_name $mux]/A0]
-  set out_pin   [get_pins [get_full_name $mux]/X]
-  set registers [get_pins -quiet [get_fanout -from $out_pin -endpoints_only] -filter "is_register_clock == 1"]
-  set shift_net [get_nets -quiet -of_objects $shift_pin]
-  set clocks    {}
-  foreach clock [get_property $shift_pin clocks] {
-    lappend clocks [get_full_name $clock]
-  }
-  if {[llength $registers] == 0 || [llength $shift_net] == 0 || "clk" ni $clocks} {
-    continue
-  }
-  set times {}
-  foreach pin $registers {
-    set time [clock_arrival $pin]
-    if {$time ne ""} {
-      lappend times $time
-    }
-  }
-  set tree_delay [expr {[tcl::mathop::+ {*}$times] / double([llength $times]) - [clock_arrival $func_pin]}]
-  set late       [expr {[rising_arrival $shift_pin] + $tree_delay - $core_mean}]
-  puts [format "clock mux %s: tree %.3f ns, %d registers %.3f ns after the core registers in shift" \
-          [get_full_name $mux] $tree_delay [llength $registers] $late]
-  if {$late > $::env(CLOCK_MUX_SLACK)} {
-    lassign [[$block findInst [get_full_name $mux]] getLocation] mux_x mux_y
-    set first_buffer [lindex $irq_buffers end]
-    set branch_net   [get_nets -of_objects [get_pins -of_objects $first_buffer -filter "direction == output"]]
-    clock_branch $shift_pin $mux_x $mux_y shift_clkbuf [get_full_name $branch_net]
-  }
-}
+set_dont_touch $irq_buffers
+puts [format "frame_irq clock branch: %d buffers over %.0f um" [llength $irq_buffers] $branch_length]
 
 # ----------------------------------------------------------------------
 # Input hold

@@ -17,6 +17,116 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set report_dir $::env(STAGE_DIR)
 
 # ----------------------------------------------------------------------
+# Clock mux inputs of scan shift
+# ----------------------------------------------------------------------
+# In scan shift the pixel and record muxes pass clk, and the trees behind
+# them take 1.7 to 1.9 ns, so with the mux input on a leaf of the core tree
+# their registers end that much after the core registers, over the port
+# skew limit. A mux whose registers end later than the core registers by
+# more than CLOCK_MUX_SLACK takes clk from a branch of its own, which starts
+# at the frame_irq branch's buffer beside the clk pad. The branch ends in a
+# delay cell, so that its registers still come a little after the core
+# registers, as the hold of the shift crossings from them wants. Without it
+# the pixel pointer crossings missed hold by 0.012 ns at the fast corner.
+#
+# The branches are added on the routed layout, so that the functional trees
+# and their timing stay as routed. Only the new cells are placed, and only
+# the nets that they touch are routed again.
+source [file join [file dirname [info script]] clock_branch.tcl]
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set pad_net   [get_nets -of_objects [get_pins u_pad_clk.u_pad/p2c]]
+set core_pins {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock == 1"] {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    lappend core_pins [expr {($early + $late) / 2.0}]
+  }
+}
+set core_mean [expr {[tcl::mathop::+ {*}$core_pins] / double([llength $core_pins])}]
+puts [format "core registers: %d, mean arrival %.3f ns" [llength $core_pins] $core_mean]
+
+set branch_source ""
+foreach buffer [get_cells irq_clkbuf*] {
+  set input [get_pins -of_objects $buffer -filter "direction == input"]
+  if {[get_full_name [get_nets -of_objects $input]] eq [get_full_name $pad_net]} {
+    set branch_source [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+  }
+}
+
+set moves {}
+foreach mux [get_cells -hierarchical *.u_cell -filter "ref_name == $::env(CLOCK_MUX_CELL)"] {
+  set shift_pin [get_pins [get_full_name $mux]/A1]
+  set out_pin   [get_pins [get_full_name $mux]/X]
+  set registers [get_pins -quiet [get_fanout -from $out_pin -endpoints_only] -filter "is_register_clock == 1"]
+  set clocks    {}
+  foreach clock [get_property $shift_pin clocks] {
+    lappend clocks [get_full_name $clock]
+  }
+  if {[llength $registers] == 0 || "clk" ni $clocks} {
+    continue
+  }
+  set times {}
+  foreach pin $registers {
+    lappend times [clock_arrival $pin]
+  }
+  set tree_delay [expr {[tcl::mathop::+ {*}$times] / double([llength $times]) \
+                        - [clock_arrival [get_pins [get_full_name $mux]/A0]]}]
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $shift_pin]
+  regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late
+  set late [expr {($early + $late) / 2.0 + $tree_delay - $core_mean}]
+  puts [format "clock mux %s: tree %.3f ns, %d registers %.3f ns after the core registers in shift" \
+          [get_full_name $mux] $tree_delay [llength $registers] $late]
+  if {$late > $::env(CLOCK_MUX_SLACK)} {
+    lappend moves [list $mux [get_full_name [get_nets -of_objects $shift_pin]]]
+  }
+}
+
+if {[llength $moves] > 0} {
+  if {$branch_source eq ""} {
+    error "no frame_irq branch buffer on the clk pad net"
+  }
+  remove_fillers
+  global_route -start_incremental
+
+  set old_insts {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend old_insts $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set touched [list $branch_source]
+  foreach move $moves {
+    lassign $move mux old_net
+    lassign [[$block findInst [get_full_name $mux]] getLocation] mux_x mux_y
+    clock_branch [get_pins [get_full_name $mux]/A1] $mux_x $mux_y shift_clkbuf $branch_source
+    set delay [insert_buffer -buffer_cell $::env(CLOCK_MUX_DELAY_CELL) -load_pins [get_pins [get_full_name $mux]/A1] \
+                 -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]] \
+                 -buffer_name shift_clkdelay]
+    set_dont_touch [get_cells [get_full_name $delay]]
+    lappend touched $old_net
+  }
+  detailed_placement
+  foreach inst $old_insts {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  check_placement -verbose
+}
+
+# ----------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------
 # The repair on extracted routes mends antennas only after a round of its
