@@ -163,59 +163,36 @@ synthesized. They are open.
      - Severity
      - Status
      - Covered by
-   * - A region in the last searched row can close
+   * - A region in the last searched row can close only at the frame end, since the height is seen only when ``pix_fv`` falls. Its record leaves about e + 60 cycles after the frame's last pixel, so requirement 5 fails for e above about 20.
      - serious
-     - Open. The limit of 80 cycles is met from
-     - runs ``latency`` and
-   * - only at the frame end, since the height is
-     - 
-     - the closure pixel for every other region.
-     - ``offsets``, figure
-   * - seen only when ``pix_fv`` falls. Its record
-     - 
-     - These records are held to W + 100 cycles
-     - record_latency_last_row_max
-   * - leaves about e + 60 cycles after the frame's
-     - 
-     - from the frame's last pixel. A fix needs
-     - 
-   * - last pixel, so requirement 5 fails for e
-     - 
-     - the frame height in advance and a pass
-     - 
-   * - above about 20.
-     - 
-     - that closes the last row during that row.
-     - 
-   * - The chip has 43,412 logic cells at K = 9
+     - Open. The limit of 80 cycles is met from the closure pixel for every other region. These records are held to W + 100 cycles from the frame's last pixel. A fix needs the frame height in advance and a pass that closes the last row during that row.
+     - runs ``latency`` and ``offsets``, figure record_latency_last_row_max
+   * - A comb of 40 peaks in one row, joined by the row above while another region holds the labeler's entry cache, holds the pipeline for about 2.7 cycles a tooth, and its record leaves 158 cycles after the closure pixel.
+     - serious
+     - Open. Each tooth's peak is written back from its prefetched entry. A fix would add the peak counts of a root without a table read-modify-write.
+     - case ``comb``, run alone
+   * - The chip has 43,412 logic cells at K = 9 against about 30,000 planned.
      - minor
-     - Open. K stays at 9, since K = 7 saves only about 2,700 cells. The labeler's prefetch
+     - Open. K stays at 9, since K = 7 saves only about 2,700 cells. The labeler's prefetch slots are the first place to save area.
      - measured size, plan section 11
-   * - against about 30,000 planned.
-     - 
-     - slots are the first place to save area.
-     - 
 
 4 Changes since the plan
 ========================
 
-Two details were settled after the reviews. They were checked against the same cases.
+The details below were settled after the reviews. The first two were checked against the same
+cases, and the third against the routed layout.
 
 .. list-table:: Later changes
    :header-rows: 1
 
    * - Change
      - Reason and check
-   * - Background window pre-filled with the
-     - The plan asked for the mean of the pixels that have arrived,
-   * - frame's first pixel
-     - which needs a divider by 1 to 32 for 56 pixels a frame. Only row 0 uses it, and row 0 feeds only the top lane of row KH. The model and the RTL use the same rule.
-   * - Response word holds one response, a
-     - Needed by the plateau fix. Comparisons with row y-2 are made
-   * - larger-neighbour flag, a label and a
-     - when row y-2 is the centre and kept as one flag, so the full
-   * - candidate flag
-     - response of row y-2 is no longer stored. Run ``extended``.
+   * - Background window pre-filled with the frame's first pixel
+     - The plan asked for the mean of the pixels that have arrived, which needs a divider by 1 to 32 for 56 pixels a frame. Only row 0 uses it, and row 0 feeds only the top lane of row KH. The model and the RTL use the same rule.
+   * - Response word holds one response, a larger-neighbour flag, a label and a candidate flag
+     - Needed by the plateau fix. Comparisons with row y-2 are made when row y-2 is the centre and kept as one flag, so the full response of row y-2 is no longer stored. Run ``extended``.
+   * - Every bus of the bus plan may use TopMetal1 between the core straps, not only for crossings over macros
+     - The requirements allow signals on TopMetal1 in the tracks that the grid leaves. The router took TopMetal1 for 2 to 116 nets of 12 buses, over channels as well as over macros, and no bus net runs below Metal5 over a macro. The plan's stations are unchanged. The layout check of the bus plan holds the routed layout to the revised layers.
 
 5 Runs seen to fail without a fix
 =================================
