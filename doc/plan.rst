@@ -308,7 +308,9 @@ clock mux behind a wrapper replaces ``pix_clk``, ``spi_sclk`` and ``rec_div`` by
 25 MHz. Eight chains enter on ``pix_data[7:0]`` and leave on ``rec_data[7:0]`` through output
 muxes in the RTL. Scan flops are swapped in after the floorplan and stitched by location after
 global placement. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable tied
-to ``scan_en``.
+to ``scan_en``. The trees behind the pixel and record muxes take about 1.8 ns, so the clk inputs
+of these two muxes are fed by a buffer branch of their own from the ``clk`` pad, ending in a
+delay cell, so that in shift their registers no longer end 1.8 ns after the core registers.
 
 6 Floorplan
 ===========
