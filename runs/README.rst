@@ -22,4 +22,8 @@ area without fill.
    4     ``004_first_signoff``      sign-off     -0.40     -2.04       -0.64     0          7 (dens.) 0.996 mm2    2ab0eed
    5     ``005_ci_placement``       placement    -0.14     -0.36       -0.54     n/a        n/a       0.935 mm2    3257c00
    6     ``006_timing_closure``     sign-off     +0.012    0.00        +0.056    161 (adj.) 1         n/a          7cbf270
+   7     ``007_clean_signoff``      sign-off     +0.012    0.00        +0.056    161 (adj.) 8         1.003 mm2    23c55d7
    ===== ========================== ============ ========= =========== ========= ========== ========= ============ ===============
+
+``signoff.csv`` holds the main figures of the last whole sign-off run that was given
+``--record``. The sign-off command writes it, and its ``record`` check compares later runs with it.
