@@ -183,9 +183,10 @@ eco: route
 # Final database, GDS and picture
 # ----------------------------------------------------------------------
 # The GDS is streamed from the final DEF with the kit's cell layouts, then
-# the kit's seal ring and metal fill go into its top cell. The kit's Activ
-# fill took over 14 GB and was killed on this die, so Activ is filled by an
-# own script.
+# the kit's seal ring and TopMetal fill go into its top cell. The kit's
+# metal pattern left six 800 um windows of the east half under the minimum
+# coverage of Metal1 to Metal5, and its Activ fill took over 14 GB and was
+# killed on this die, so those layers are filled by own scripts.
 STAGES          += final
 
 FINAL_DIR        = $(BUILD)/final
@@ -194,7 +195,7 @@ KLAYOUT_RUN      = PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TE
                    klayout -n sg13g2 -zz
 
 FINISH_INPUTS    = $(BUILD)/eco/$(DESIGN_TOP).odb flow/finish.tcl flow/final_picture.tcl \
-                   scripts/stream_gds.py scripts/fill_activ.py $(CELL_GDS) $(LAYER_MAP)
+                   scripts/stream_gds.py scripts/fill_metal.py scripts/fill_activ.py $(CELL_GDS) $(LAYER_MAP)
 FINISH_SETTINGS  = CELL_LEFS CELL_GDS LAYER_MAP KLAYOUT_TECH_DIR MAX_ROUTING_LAYER
 FINISH_COMMAND   = STAGE_DIR=$(FINAL_DIR) STAGE_INPUT=$(BUILD)/eco/$(DESIGN_TOP).odb \
                    STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/finish.tcl && \
@@ -206,9 +207,11 @@ FINISH_COMMAND   = STAGE_DIR=$(FINAL_DIR) STAGE_INPUT=$(BUILD)/eco/$(DESIGN_TOP)
                    $(KLAYOUT_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
                      -rd input=$(FINAL_DIR)/$(DESIGN_TOP)_cells.gds \
                      -rd output=$(FINAL_DIR)/$(DESIGN_TOP)_sealed.gds && \
-                   $(KLAYOUT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
-                     -rd output_file=$(FINAL_DIR)/$(DESIGN_TOP)_metal.gds \
+                   $(KLAYOUT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
+                     -rd output_file=$(FINAL_DIR)/$(DESIGN_TOP)_top_metal.gds \
                      $(FINAL_DIR)/$(DESIGN_TOP)_sealed.gds && \
+                   $(PYTHON_EXE) scripts/fill_metal.py $(FINAL_DIR)/$(DESIGN_TOP)_top_metal.gds \
+                     $(FINAL_DIR)/$(DESIGN_TOP)_metal.gds && \
                    $(PYTHON_EXE) scripts/fill_activ.py $(FINAL_DIR)/$(DESIGN_TOP)_metal.gds \
                      $(FINAL_DIR)/$(DESIGN_TOP).gds && \
                    QT_QPA_PLATFORM=offscreen STAGE_DIR=$(FINAL_DIR) \
