@@ -232,9 +232,9 @@ On the placed layout all 20 rows hold their stations and reach every sink pin::
 On the routed layout of run 8 (``build/minivet/final/minivet.def``) all 20 rows hold their
 stations and layers, and no bus net runs below Metal5 over a macro::
 
-    PASS     read_0                     stations 1    (  26 regs) nets   282 repeaters 1 layers Metal1:715 Metal2:2241
-             Metal3:1182 Metal4:295 Metal5:165 TopMetal1:24
-    PASS     table_write                stations 0    (   0 regs) nets 10703 ... TopMetal1:909
+    PASS     read_0                     stations 1    (  26 regs) nets   282 repeaters 1 layers Metal1:715 Metal2:2238
+             Metal3:1146 Metal4:295 Metal5:164 TopMetal1:24
+    PASS     table_write                stations 0    (   0 regs) nets 10727 ... TopMetal1:909
     bus plan: 20 of 20 buses match on routed DEF build/minivet/final/minivet.def
 
 Thirteen buses use TopMetal1 for some of their wires, from 5 segments (live_pixel) to 909

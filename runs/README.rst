@@ -23,6 +23,7 @@ area without fill.
    5     ``005_ci_placement``       placement    -0.14     -0.36       -0.54     n/a        n/a       0.935 mm2    3257c00
    6     ``006_timing_closure``     sign-off     +0.012    0.00        +0.056    161 (adj.) 1         n/a          7cbf270
    7     ``007_clean_signoff``      sign-off     +0.012    0.00        +0.056    161 (adj.) 8         1.003 mm2    23c55d7
+   8     ``008_clean_signoff``      sign-off     +0.012    0.00        +0.056    161 (adj.) 0         1.004 mm2    5c65a11
    ===== ========================== ============ ========= =========== ========= ========== ========= ============ ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was given
