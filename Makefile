@@ -133,7 +133,7 @@ picture: place
 STAGES          += cts
 
 CTS_INPUTS       = $(BUILD)/place/$(DESIGN_TOP).odb $(POST_CTS_SDC) \
-                   flow/corners.tcl flow/cts.tcl flow/clock_report.tcl
+                   flow/corners.tcl flow/clock_branch.tcl flow/cts.tcl flow/clock_report.tcl
 CTS_SETTINGS     = FAST_LIB_FILES SLOW_LIB_FILES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                    CTS_BUF_DISTANCE CTS_MAX_SKEW CLOCK_GATE_CELL CLOCK_GATE_REACH HOLD_SLACK_MARGIN \
                    SRAM_HOLD_MARGIN INPUT_HOLD_CELL \

@@ -188,20 +188,10 @@ repair_design -case_ports
 # full tree its register misses the 6 ns output budget. The register is
 # therefore placed beside its pad and clocked ahead of the tree, from the
 # clk pad through a short chain of buffers of its own (useful skew).
+source [file join [file dirname [info script]] clock_branch.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
-set inset [expr {10 * $dbu}]
-
-proc core_point_near {inst_name} {
-  upvar core core inset inset
-  set box [[[ord::get_db_block] findInst $inst_name] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
-  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
-  return [list $x $y]
-}
 
 set irq_name     {u_core.u_spi_regs.frame_irq$_DFF_PN0_}
 set irq_register [$block findInst $irq_name]
