@@ -134,6 +134,13 @@ with those of run 7.
    Lines and branches covered     98.2%, 96.5%       98.2%, 96.5%
    ============================== ================== ==================
 
+Hand-off views
+==============
+
+``make handoff`` in the same folder then wrote the hand-off views from the final database in
+41 s: the GDS, a LEF abstract, Liberty views and SPEF at the slow and fast corners, each corner
+in a session of its own, the netlist and both SDC files. They were not read back by any check.
+
 Not checked
 ===========
 
