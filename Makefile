@@ -72,7 +72,7 @@ endef
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
-.PHONY: all synth pads floorplan pdn place picture cts route eco finish signoff handoff layout-check \
+.PHONY: all synth pads floorplan pdn place picture cts route eco finish signoff handoff layout-check bus-plan \
         ci ci-flow tool-versions clean
 
 all: place
@@ -228,7 +228,7 @@ finish: eco
 # OWN_CHECKS lists the make targets of the project's own checks, which
 # run after the sign-off command whatever its verdict.
 # SIGNOFF_FLAGS takes more options of the command, such as --record.
-OWN_CHECKS      ?= checks
+OWN_CHECKS      ?= checks bus-plan
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS   ?=
 
@@ -255,6 +255,10 @@ handoff: finish
 	HANDOFF_CORNER=fast CORNER_LIB_FILES="$(FAST_LIB_FILES)" $(HANDOFF_RUN) > $(HANDOFF_DIR)/fast.log 2>&1
 	cp $(FINAL_DIR)/$(DESIGN_TOP).gds constraints/minivet_func.sdc constraints/minivet_shift.sdc $(HANDOFF_DIR)/
 	@ls -l $(HANDOFF_DIR)
+
+# Stations and layers of the long buses on the final DEF
+bus-plan: finish
+	python3 scripts/check_bus_plan.py --def $(FINAL_DIR)/$(DESIGN_TOP).def
 
 # Layout checks of the routed DEF alone, without timing and rule decks.
 layout-check: finish

@@ -218,7 +218,9 @@ placed DEF is checked for stations and net membership only. The check prints one
 
     python3 scripts/check_bus_plan.py --def build/minivet/place/minivet.def
 
-It takes about 15 s on the placed DEF and 20 s on the routed one.
+It takes about 15 s on the placed DEF and 20 s on the routed one. ``make bus-plan`` runs it on
+the final DEF, and ``make signoff`` runs that target after the sign-off command, with the other
+own checks. Run 8 predates that target and ran the script by hand.
 
 4.2 Results
 -----------
