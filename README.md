@@ -19,7 +19,8 @@ RTL to the sealed and filled GDS and ran the whole sign-off command in the modes
 command ended in SIGNOFF PASS** (29 checks passed, none failed or open), and the own checks
 that `make signoff` runs passed: equivalence, the four-state reset check and the scan shift
 through all eight chains. The bus plan check, run by hand on the final DEF, matched all 20
-buses. Since commit 535981f `make signoff` runs it as well. A release run (`signoff run --release`) has not been made.
+buses. Since commit 535981f `make signoff` runs it as well. A release run (`signoff run
+--release`) has not been made.
 
 Open, each in `signoff/pending` with its figure, are two cases of the record latency limit of
 requirement 5, which the sign-off command does not measure: regions in the last searched row
