@@ -61,14 +61,15 @@ checked with ``signoff run --only slack`` (and ``clocks`` where shown) on their 
    Same, with a delay cell at each mux           +0.012 ns      0          0.71 ns
    ============================================= ============== ========== ===================
 
-(*) The router's own figure. (**) Shift hold then missed, as said below. The later macro clock raised the hold need of the table inputs by
+(*) The router's own figure. The later macro clock raised the hold need of the table inputs by
 about as much as it gave their setup, and hold repair put 1.2 ns of delay cells on a data input
-that also carried the critical setup path, so the trial was dropped unsigned.
+that also carried the critical setup path, so the trial was dropped unsigned. (**) Shift hold
+then missed, as said below.
 
 The router's own slack stays 0.2 to 0.3 ns more optimistic than sign-off's on these paths,
 because sign-off's slow corner takes 12% more wire capacitance. Its repair on extracted routes
 also makes no useful round, because its worst paths are the ``frame_irq`` output (-0.97 ns in
-its view, +0.25 ns at sign-off, from the bond pad's 1.6 pF that its extraction adds to the clk
+its view, +0.22 ns at sign-off, from the bond pad's 1.6 pF that its extraction adds to the clk
 port) and the ``scan_en`` tree. Neither was changed in this run.
 
 The branches went into the routed repair stage instead, where they change no functional clock
