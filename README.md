@@ -71,7 +71,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command on the lock, the design, the testbench, coverage and mutants, then
 the flow through placement with its checks, the equivalence of the placed netlist with the RTL,
 the four-state reset check, the early sign-off check on the placed DEF and the floorplan and scan
-check. It took 8 minutes on 15 cores from an empty build folder at commit 14cdb11.
+check. It took 9.5 minutes on 15 cores from an empty build folder at commit 7fd7f2c.
 
 `make signoff` rebuilds the chip from a clean checkout to a sealed, filled GDS and runs the whole
 sign-off command and the project's own checks (103 minutes in run 8). Make `build/` a link to
