@@ -87,9 +87,9 @@
       "+case=resets",
       "+case=overflow,irq",
       "+case=reuse",
-      "+case=clockstop,capture",
-      "+case=comb,holds,last_row",
-      "+case=linked_comb"
+      "+case=clockstop",
+      "+case=capture",
+      "+case=comb,holds,linked_comb,last_row"
     ]
   },
   "spec": "doc/interface.rst",

@@ -17,6 +17,7 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   input  logic                col_fg_next,
   input  logic [LABEL_W-1:0]  col_label,
   input  logic [LABEL_W-1:0]  col_label_next,
+  input  logic [LABEL_W-1:0]  col_label_stored,
   input  logic                col_cand_up,
   input  logic                col_cand_up_next,
   input  logic                col_provisional,
@@ -59,7 +60,12 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   input  logic                free_valid,
   input  logic [LABEL_W-1:0]  free_label,
 
-  output logic                region_drop
+  output logic                region_drop,
+
+  // Last link made or read, for the label row
+  output logic                link_valid,
+  output logic [LABEL_W-1:0]  link_label,
+  output logic [LABEL_W-1:0]  link_root
 );
 
   // ---------------------------------------------------------------
@@ -98,6 +104,7 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
 
   logic               left_fg;
   logic [LABEL_W-1:0] left_label;
+  logic [LABEL_W-1:0] left_label_stored;
   logic               left_cand;
   logic               left_cand_up;
   logic               left_provisional;
@@ -143,6 +150,9 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   logic signed [11:0] above_peaks;
   logic               drop_free_valid;
   logic [LABEL_W-1:0] drop_free_label;
+
+  logic               link_made;
+  logic [LABEL_W-1:0] link_made_label;
 
   // Prefetched entries of label-row runs ahead of the scan
   logic               slot_valid   [SLOTS];
@@ -211,6 +221,7 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   logic               fg;
   logic               fg_left;
   logic [LABEL_W-1:0] up_left;
+  logic [LABEL_W-1:0] up_left_stored;
   logic               cand_left;
   logic               cand_up_left;
   logic               provisional_left;
@@ -223,6 +234,7 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   assign fg                     = (col_resp != '0);
   assign fg_left                = col_sol ? 1'b0 : left_fg;
   assign up_left                = col_sol ? '0 : left_label;
+  assign up_left_stored         = col_sol ? '0 : left_label_stored;
   assign cand_left              = col_sol ? 1'b0 : left_cand;
   assign cand_up_left           = col_sol ? 1'b0 : left_cand_up;
   assign provisional_left       = col_sol ? 1'b0 : left_provisional;
@@ -856,6 +868,8 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   assign table_written = table_req & table_write;
   assign slot_retire   = finish & ~col_end & need_close;
 
+  // A slot is retired by the label as stored, because the label row can
+  // reach the scan through the last link as the root of the slot's label.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -912,7 +926,7 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
         if ((table_written && table_addr == slot_label[s])
             || (written_now && written_label == slot_label[s]
                 && !(fetch_claim && fetch_free_slot == SLOT_W'(s)))
-            || (slot_retire && slot_label[s] == up_left) || (finish && col_end)) begin
+            || (slot_retire && slot_label[s] == up_left_stored) || (finish && col_end)) begin
           slot_valid[s]   <= 1'b0;
           slot_arrived[s] <= 1'b0;
         end
@@ -936,23 +950,22 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
 
   always_comb begin
     logic [LABEL_W-1:0] freed;
-    logic [LABEL_W-1:0] linked;
     logic               freeing;
     logic               taking;
-    logic               linking;
 
     freed   = free_valid ? free_label : drop_free_label;
     freeing = free_valid | drop_free_valid;
     taking  = col_valid & (wait_state == WAIT_IDLE) & v_allocate;
-    linking = (op_write & (op_kind == OP_MERGE))
-            | (col_valid & (wait_state == WAIT_IDLE) & step_link);
-    linked  = (wait_state == WAIT_DATA) ? op_label : step_addr;
     for (int i = 1; i <= 254; i++) begin
       free_set[i]   = freeing & (freed == LABEL_W'(i));
       free_clear[i] = taking & (lowest_free == LABEL_W'(i));
-      link_set[i]   = linking & (linked == LABEL_W'(i));
+      link_set[i]   = link_made & (link_made_label == LABEL_W'(i));
     end
   end
+
+  // Links made in a step or by a merge read
+  assign link_made       = (op_write & (op_kind == OP_MERGE)) | (col_valid & (wait_state == WAIT_IDLE) & step_link);
+  assign link_made_label = (wait_state == WAIT_DATA) ? op_label : step_addr;
 
   // Open labels: taken and neither closed nor linked away. Takes,
   // closures and links during the row reach the map a cycle later, which
@@ -964,6 +977,7 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   logic [LABEL_W-1:0] open_close_label;
   logic               open_link;
   logic [LABEL_W-1:0] open_link_label;
+  logic               open_link_by_op;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -973,14 +987,16 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
       open_close_label <= '0;
       open_link        <= 1'b0;
       open_link_label  <= '0;
+      open_link_by_op  <= 1'b0;
       open_map         <= '0;
     end else begin
       open_take        <= col_valid & (wait_state == WAIT_IDLE) & v_allocate;
       open_take_label  <= lowest_free;
       open_close       <= close_queued | close_dropped;
       open_close_label <= close_root;
-      open_link        <= (op_write & (op_kind == OP_MERGE)) | (col_valid & (wait_state == WAIT_IDLE) & step_link);
-      open_link_label  <= (wait_state == WAIT_DATA) ? op_label : step_addr;
+      open_link        <= link_made;
+      open_link_label  <= link_made_label;
+      open_link_by_op  <= (wait_state == WAIT_DATA);
       for (int i = 1; i <= 254; i++) begin
         if (open_take && open_take_label == LABEL_W'(i)) begin
           open_map[i] <= 1'b1;
@@ -1015,6 +1031,61 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
     end
   end
 
+  // ---------------------------------------------------------------
+  // Last link
+  // ---------------------------------------------------------------
+  // The label row passes through the last link on its way to the scan, so
+  // the later runs of a linked label arrive as its root. Every source of the
+  // register is itself a register, which keeps the column steps free of it.
+  // A link made in a step is taken a cycle late from the open-map registers,
+  // with its root still in run_label or op_keep, and is passed on directly
+  // in that cycle. A link that an operation or a prefetch reads comes from
+  // the read register. A linked entry stays as it is until its label is
+  // freed, and taking the label again clears the register.
+  logic               last_valid;
+  logic [LABEL_W-1:0] last_label;
+  logic [LABEL_W-1:0] last_root;
+  logic [LABEL_W-1:0] open_link_root;
+  logic               read_link;
+  logic [LABEL_W-1:0] read_link_label;
+
+  assign open_link_root = open_link_by_op ? op_keep : run_label;
+
+  always_comb begin
+    read_link       = (wait_state == WAIT_DATA) & read_linked;
+    read_link_label = op_label;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (fetch_busy[1] && fetch_slot[1] == SLOT_W'(s) && slot_valid[s] && read_linked) begin
+        read_link       = 1'b1;
+        read_link_label = slot_label[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      last_label <= '0;
+      last_root  <= '0;
+    end else if (col_valid && col_end) begin
+      last_valid <= 1'b0;
+    end else if (open_link) begin
+      last_valid <= 1'b1;
+      last_label <= open_link_label;
+      last_root  <= open_link_root;
+    end else if (read_link) begin
+      last_valid <= 1'b1;
+      last_label <= read_link_label;
+      last_root  <= read_entry.link;
+    end else if (open_take && open_take_label == last_label) begin
+      last_valid <= 1'b0;
+    end
+  end
+
+  assign link_valid = open_link | last_valid;
+  assign link_label = open_link ? open_link_label : last_label;
+  assign link_root  = open_link ? open_link_root : last_root;
+
   // A label dropped at closure is freed in a cycle the record path
   // leaves free.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1036,6 +1107,7 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
     if (!rst_n) begin
       left_fg          <= 1'b0;
       left_label       <= '0;
+      left_label_stored <= '0;
       left_cand        <= 1'b0;
       left_cand_up     <= 1'b0;
       left_provisional       <= 1'b0;
@@ -1169,6 +1241,7 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
         end else begin
           left_fg                <= fg;
           left_label             <= col_label;
+          left_label_stored      <= col_label_stored;
           left_cand              <= col_cand;
           left_cand_up           <= col_cand_up;
           left_provisional       <= col_provisional;

@@ -31,6 +31,7 @@ module nms import minivet_pkg::*; (
   output logic                col_fg_next,
   output logic [LABEL_W-1:0]  col_label,
   output logic [LABEL_W-1:0]  col_label_next,
+  output logic [LABEL_W-1:0]  col_label_stored,
   output logic                col_cand_up,
   output logic                col_cand_up_next,
   output logic                col_provisional,
@@ -42,7 +43,12 @@ module nms import minivet_pkg::*; (
 
   // Label-row run starting at the item, three columns ahead of the column
   output logic                ahead_start,
-  output logic [LABEL_W-1:0]  ahead_label
+  output logic [LABEL_W-1:0]  ahead_label,
+
+  // Last link of the labeler
+  input  logic                link_valid,
+  input  logic [LABEL_W-1:0]  link_label,
+  input  logic [LABEL_W-1:0]  link_root
 );
 
   localparam logic [1:0] KIND_COLUMN = 2'd0;
@@ -131,6 +137,15 @@ module nms import minivet_pkg::*; (
   // last searched row
   assign provisional = (resp_1 != '0) & ~upgt & (resp_1 >= resp_2_eff) & (resp_1 >= item_resp);
 
+  // A label that the labeler has linked away is passed on as its root, so
+  // the later runs of a comb need no entry of their own. The prefetch three
+  // columns ahead still sees the label as stored, which keeps the compare
+  // off its path to the macros. A link learned after a label has passed is
+  // followed by the labeler itself.
+  function automatic logic [LABEL_W-1:0] through_link(input logic [LABEL_W-1:0] label);
+    return (link_valid && label == link_label) ? link_root : label;
+  endfunction
+
   // ---------------------------------------------------------------
   // Column registers, two stages
   // The second stage gives the prefetch of the labeler three columns
@@ -198,8 +213,9 @@ module nms import minivet_pkg::*; (
       col_resp                   <= early_resp;
       col_cand                   <= early_cand;
       col_fg_next                <= early_fg_next;
-      col_label                  <= early_label;
-      col_label_next             <= early_label_next;
+      col_label                  <= through_link(early_label);
+      col_label_next             <= through_link(early_label_next);
+      col_label_stored           <= early_label;
       col_cand_up                <= early_cand_up;
       col_cand_up_next           <= early_cand_up_next;
       col_provisional            <= early_provisional;

@@ -41,6 +41,7 @@ module region_path import minivet_pkg::*; (
   logic                col_fg_next;
   logic [LABEL_W-1:0]  col_label;
   logic [LABEL_W-1:0]  col_label_next;
+  logic [LABEL_W-1:0]  col_label_stored;
   logic                col_cand_up;
   logic                col_cand_up_next;
   logic                col_provisional;
@@ -51,6 +52,9 @@ module region_path import minivet_pkg::*; (
   logic                col_wb_upgt;
   logic                ahead_start;
   logic [LABEL_W-1:0]  ahead_label;
+  logic                link_valid;
+  logic [LABEL_W-1:0]  link_label;
+  logic [LABEL_W-1:0]  link_root;
 
   logic                wb_valid;
   logic [COLUMN_W-1:0] wb_column;
@@ -138,6 +142,7 @@ module region_path import minivet_pkg::*; (
     .col_fg_next            (col_fg_next),
     .col_label              (col_label),
     .col_label_next         (col_label_next),
+    .col_label_stored       (col_label_stored),
     .col_cand_up            (col_cand_up),
     .col_cand_up_next       (col_cand_up_next),
     .col_provisional        (col_provisional),
@@ -147,7 +152,10 @@ module region_path import minivet_pkg::*; (
     .col_wb_resp            (col_wb_resp),
     .col_wb_upgt            (col_wb_upgt),
     .ahead_start            (ahead_start),
-    .ahead_label            (ahead_label)
+    .ahead_label            (ahead_label),
+    .link_valid             (link_valid),
+    .link_label             (link_label),
+    .link_root              (link_root)
   );
 
   labeler u_labeler (
@@ -164,6 +172,7 @@ module region_path import minivet_pkg::*; (
     .col_fg_next           (col_fg_next),
     .col_label             (col_label),
     .col_label_next        (col_label_next),
+    .col_label_stored      (col_label_stored),
     .col_cand_up           (col_cand_up),
     .col_cand_up_next      (col_cand_up_next),
     .col_provisional       (col_provisional),
@@ -195,7 +204,10 @@ module region_path import minivet_pkg::*; (
     .close_full            (close_full),
     .free_valid            (free_valid),
     .free_label            (free_label),
-    .region_drop           (region_drop)
+    .region_drop           (region_drop),
+    .link_valid            (link_valid),
+    .link_label            (link_label),
+    .link_root             (link_root)
   );
 
   region_table u_region_table (

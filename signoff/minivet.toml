@@ -217,7 +217,7 @@ fails = "bench:run/case=resets"
 
 [[fault]]
 patch = "tests/faults/lost_link_write.patch"
-fails = "bench:run/case=merges"
+fails = "bench:run/case=comb,holds,linked_comb,last_row"
 
 [[fault]]
 patch = "tests/faults/commit_from_shadow.patch"
@@ -233,16 +233,28 @@ fails = "bench:run/case=latency"
 
 [[fault]]
 patch = "tests/faults/tooth_write_back.patch"
-fails = "bench:run/case=comb,holds,last_row"
+fails = "bench:run/case=comb,holds,linked_comb,last_row"
 
 [[fault]]
 patch = "tests/faults/merge_hold.patch"
-fails = "bench:run/case=comb,holds,last_row"
+fails = "bench:run/case=comb,holds,linked_comb,last_row"
 
 [[fault]]
 patch = "tests/faults/fetch_unguarded.patch"
 fails = "bench:run/case=merges"
 
 [[fault]]
+patch = "tests/faults/label_row_unlinked.patch"
+fails = "bench:run/case=comb,holds,linked_comb,last_row"
+
+[[fault]]
+patch = "tests/faults/link_kept_after_reuse.patch"
+fails = "bench:run/case=merges"
+
+[[fault]]
+patch = "tests/faults/link_read_ignored.patch"
+fails = "bench:run/case=comb,holds,linked_comb,last_row"
+
+[[fault]]
 patch = "tests/faults/frame_end_overfill.patch"
-fails = "bench:run/case=comb,holds,last_row"
+fails = "bench:run/case=comb,holds,linked_comb,last_row"
