@@ -173,7 +173,7 @@ them to 80 cycles and failed (run 9).
    * - A comb of 40 peaks in one row, joined by the row above while another region holds the labeler's entry cache, held the pipeline for about 2.7 cycles a tooth, and its record left 158 cycles after the closure pixel.
      - serious
      - Fixed after freeze. The teeth go to a second held entry (the upper entry), merges no longer stop the column, and prefetch reads no longer compete with link writes (specification sections 3.2 and 9.2). The comb record leaves after 50 cycles and the worst case of section 9.2 after 55.
-     - run ``comb,holds,last_row``; faults ``tooth_write_back``, ``merge_hold`` and ``fetch_unguarded``
+     - run ``comb,holds,linked_comb,last_row``; faults ``tooth_write_back``, ``merge_hold`` and ``fetch_unguarded``
    * - The chip had 43,412 logic cells at K = 9 against about 30,000 planned, and 49,024 after the labeler change.
      - minor
      - Open. K stays at 9, since K = 7 saves only about 2,700 cells. The outline fixed at freeze is kept, so the core utilization rises. The labeler's prefetch slots and held entries are the first place to save area.
@@ -207,7 +207,7 @@ testbench run was seen to fail with the patch and to pass without it. The sign-o
 lists every patch as a planted fault, so the check is repeated by ``signoff run --only faults``.
 The faults are listed below by finding (2.3 is the third finding of the second review, 3.1 the
 first weakness of section 3, 6.1 the first finding of section 6), with the first error that the
-run reported. The run ``comb`` in the table is the list run ``comb,holds,last_row``.
+run reported. The run ``comb`` in the table is the list run ``comb,holds,linked_comb,last_row``.
 
 .. table:: Planted faults
 
@@ -235,7 +235,8 @@ run reported. The run ``comb`` in the table is the list run ``comb,holds,last_ro
    2.2     plateau_tie_rule           extended   record 4 blend 1 on a sheared plateau
    2.3     spi_hold_cleared           resets     SCALE read 0 after a write cut at clock 40,
                                                  expected 4
-   2.4     lost_link_write            merges     record 294 has 44 pixels, expected 59
+   2.4     lost_link_write            comb       holds record 1 flux 18,700 and 16 pixels,
+                                                 expected 25,600 and 25
    2.5     commit_from_shadow         offsets    ACTIVE_THRESHOLD read 0x150, expected 0x500
    --      soft_reset_counters        resets     FRAME_COUNT read 1 after a soft reset,
                                                  expected 3
@@ -246,6 +247,12 @@ run reported. The run ``comb`` in the table is the list run ``comb,holds,last_ro
    3.2     merge_hold                 comb       record 1 has 2 pixels, expected 80 with
                                                  overflow (pixels lost in the FIFO)
    3.2     fetch_unguarded            merges     record 9 flux 42,977, expected 42,907
+   6.1     label_row_unlinked         comb       linked_comb record 261 cycles after its
+                                                 reference pixel, limit 80
+   6.1     link_kept_after_reuse      merges     record 9 flux 41,807 and 40 pixels, expected
+                                                 42,907 and 41
+   6.1     link_read_ignored          comb       linked_comb record 113 cycles after its
+                                                 reference pixel, limit 80
    6.3     frame_end_overfill         comb       last_row RECORD_COUNT read 0x12, expected
                                                  0x14
    ======= ========================== ========== ==================================================
@@ -294,8 +301,8 @@ them were then built as cases and run. The findings are listed below.
      - Covered by
    * - 6.1 A comb whose root was linked away by a merge in the scan row held the labeler at every later tooth (1 or 4 cycles), since each tooth read or followed the link again. With 61 teeth at a 90 MHz pixel clock 656 pixels were lost and the record left 260 cycles after its closure pixel. The fault was older than the change.
      - serious
-     - Open. A register that kept the last link made or followed, with the label row passed through it, fixed the case on the RTL (51 cycles, no pixel lost), but the labeler's paths then missed setup by 1.05 ns at global route and 0.76 ns after routing, so it was taken out. The run fails and stands in the pending list.
-     - run ``linked_comb``
+     - Fixed. The last link that the labeler made or read is kept in a register whose inputs all come from registers, and the label row passes through it at the column register in front of the labeler (specification section 3.2). The record now leaves after 51 cycles and no pixel is lost. A first version also passed the prefetch label through the register and took the links that a step followed from the step logic. It lengthened the prefetch path into the region-table macros by 3 to 11 logic levels over four synthesis seeds and missed routed setup by 0.76 ns in a scratch layout run, so it was taken out before run 13.
+     - run ``comb,holds,linked_comb,last_row``, case ``linked_comb``; faults ``label_row_unlinked``, ``link_kept_after_reuse`` and ``link_read_ignored``
    * - 6.2 A record read or a labeler write in the cycle before a direct prefetch delays it a cycle, which the hold table did not list. Merges at every second column then hold about once in 18 columns.
      - minor
      - Listed in the hold table of specification section 9.2. The rule on the spacing of holds still holds.
@@ -319,8 +326,13 @@ them were then built as cases and run. The findings are listed below.
    * - 6.7 Regions of the last searched row at its first and last searched column, several of them, one merged in the last row, a linked label still in the label row at the frame end, a frame end with an access in flight, back-to-back frames, the provisional peak terms and their correction, saturation near +31, +63 and -32, combs held in the cache or the upper entry, a merge and a closure in one column, a prefetched entry that shows a link, reads against writes in the pin registers, and record reads against labeler accesses.
      - no fault
      - Worked through by hand; the last-row cases were also simulated.
-     - runs ``latency``, ``offsets``, ``reuse``, ``merges`` and ``comb,holds,last_row``
+     - runs ``latency``, ``offsets``, ``reuse``, ``merges`` and ``comb,holds,linked_comb,last_row``
 
-Finding 6.1 stays open, and its run fails. Five mutants in the changed labeler's cache,
-allocation and slot logic survived the bench on the RTL with the last-link register, where the
-mutant check passed at 14 of 20 in control logic, its bar.
+Five mutants in the changed labeler's cache, allocation and slot logic survive the bench (the
+mutant check passes at 14 of 20 in control logic, its bar). Three weaknesses remain after the
+fixes. The register holds one link, so two combs linked away in one row whose teeth alternate
+would still hold at every tooth. With the register in place, no run reaches the touch on a
+prefetched slot that shows a link or a table read that returns one, which the runs reached
+before. No run fails when the slots are retired by the label that reaches the scan instead of the
+label as stored, although a slot whose label then arrives as its root stays taken until the
+frame end and stops later prefetches.

@@ -269,9 +269,21 @@ per-pixel loop. The current region's entry is kept in a cache across successive 
 and written once. A second entry register, the upper entry, holds the region of the label-row
 runs that the cache does not hold. It takes their peak sums and closure tests, so the teeth of a
 comb cost no table access, and it is written back once, when the region closes or another region
-needs the register. Three prefetch slots read the entries of label-row runs three columns ahead,
-and a table write drops the copy of its label. When a run joins two regions, the region of the
-label row is linked to the run's region and its link is written at once. Its sums are added to
+needs the register. The last link that the labeler made or read, the linked label and its
+target, is kept in a register. The label row passes through it at the column register in front
+of the labeler, so a label that was linked away reaches the scan as its target. The teeth of a
+comb whose root was linked away therefore cost nothing either, apart from the first tooth after
+another link. Every input of the register comes from a register, so it adds no logic to the
+labeler's column steps. A link made in a step is taken a cycle later from the registers of the
+open-label map, with its target still in the run's label or the operation's kept label, and is
+passed on directly in that cycle. A link that an operation or a prefetch reads is taken from the
+table's read register. A label that passed the column register before its link was known is
+followed by the labeler itself, at the cost that section 9.2 lists. A linked entry does not
+change until its label is freed, so the register is cleared at the frame end and when the linked
+label is taken again. Three prefetch slots read the entries of label-row runs three columns
+ahead, under the label as stored, and a slot is retired by that label once the scan has passed
+its run. A table write drops the copy of its label. When a run joins two regions, the region of
+the label row is linked to the run's region and its link is written at once. Its sums are added to
 the cache in the next cycle, and only a column that needs the cache in that cycle waits. The
 labeler holds only while it waits for the table, and the elastic buffer and the pixel FIFO take
 up the hold.
@@ -458,8 +470,8 @@ cycles. The 32-entry FIFO therefore covers a single hold of 30 cycles. Holds mus
 than 9 times their length.
 
 The labeler takes one column a cycle except in the cases below. The teeth of a comb, whose peak
-sums go to the cache or the upper entry, a busy cache and merges cost nothing, unless a merge
-has linked the comb's root away (see below). A merge writes its link through the registers at the table pins, and the prefetch
+sums go to the cache, the upper entry or the root of the last link, a busy cache and merges cost
+nothing. A merge writes its link through the registers at the table pins, and the prefetch
 reads of section 3.2 take the cycles between. A prefetch claimed in the cycle after a labeler
 access or a record read is read one cycle late, though, and a touch at the lookahead limit then
 waits a cycle for it. Merges at every second column hold for this reason about once in 18
@@ -492,12 +504,11 @@ times, so about 20 regions can close at the frame end before a pixel of the next
 
 A hold delays a record by the backlog that is still left at its closure pixel. In the closure
 pass of a region only its own label-row runs are looked up, and a label that a merge in its last
-row linked away costs at most 5 cycles, once for each level of such links. Every later run of
-a label that a merge linked away in the scan row costs 1 cycle where its prefetched entry shows
-the link, or 4 where its prefetch was not claimed, so a long comb whose root was linked away is
-not sustained at a 90 MHz pixel clock (case ``linked_comb``, an open miss). Entries are read
-outside the prefetch only where a run joins a region whose label-row run came into view while
-the slots were full, or where a region left the cache or the upper entry for another one.
+row linked away costs at most 5 cycles, once for each level of such links. The link register of
+section 3.2 then holds the link, and later runs of that label cost nothing until another link
+is made or read. Entries are read outside the prefetch only where a run joins a region whose
+label-row run came into view while the slots were full, or where a region left the cache or the
+upper entry for another one.
 
 The testbench runs the worst case within the label and peak limits that it can check: a comb of
 60 teeth at W = 192 with 16 blanking cycles, a blob that holds the cache while the teeth close,
@@ -567,18 +578,17 @@ records in the order of section 2.5. The runs are listed below.
                 chip reset, frame interrupt, mask and write-one-to-clear, identification
    reuse        label reuse with 137 regions open, a peak sum that passes 31 from the label row
                 alone, frame heights of 17 to 22 rows in a row, a frame discarded by enable
-   clockstop,   ``rst_n`` while ``pix_clk`` is stopped, and an ``rst_n`` pulse between two ``clk``
-   capture      edges in test mode, each followed by reads of STATUS and OVERFLOW_COUNT; then
-                ``test_mode`` raised with ``scan_en`` low after the first byte of a record, whose
+   clockstop    ``rst_n`` while ``pix_clk`` is stopped, and an ``rst_n`` pulse between two ``clk``
+                edges in test mode, each followed by reads of STATUS and OVERFLOW_COUNT
+   capture      ``test_mode`` raised with ``scan_en`` low after the first byte of a record, whose
                 other bytes then follow on ``clk``, with STATUS and RECORD_COUNT read afterwards
    comb,holds,  a comb of 40 peaks in one row, joined by the row above, while another region
-   last_row     holds the labeler's entry cache; then a comb of 60 teeth at W = 192 with 16
-                blanking cycles, a nested region whose closure follows a link, a blob holding the
+   linked_comb, holds the labeler's entry cache; then a comb of 60 teeth at W = 192 with 16
+   last_row     blanking cycles, a nested region whose closure follows a link, a blob holding the
                 cache, a 70-tooth comb whose running peak sum stays at +63, and OVERFLOW_COUNT
-                read as 0; then 20 regions that close at the frame end, with RECORD_COUNT 20 and
-                DROP_COUNT 0
-   linked_comb  a comb of 61 teeth whose root is linked away at its first tooth, and a comb
-                whose link is followed after a second link, at a 90 MHz pixel clock
+                read as 0; then a comb of 61 teeth whose root is linked away at its first tooth,
+                and a comb whose link is followed after a second link, at a 90 MHz pixel clock;
+                then 20 regions that close at the frame end, with RECORD_COUNT 20 and DROP_COUNT 0
    ============ ===================================================================================
 
 The sign-off command runs the same cases on the synthesized and the routed netlists. A scan shift
@@ -589,24 +599,24 @@ region holds the labeler's entry cache. At RTL freeze each tooth's peak was writ
 prefetched entry, a read-modify-write that held the pipeline for about 2.7 cycles a tooth, and
 the record left 158 core cycles after its reference pixel. The teeth now go to the upper entry of
 section 3.2, and the record leaves after 50 cycles. The case ``holds`` is the worst case of
-section 9.2. It runs after ``comb`` in the run ``+case=comb,holds,last_row``.
+section 9.2. It runs after ``comb`` in the run ``+case=comb,holds,linked_comb,last_row``.
 
 The case ``linked_comb`` hangs a comb of 61 teeth, at every second column, from a zigzag region.
 A run of the scan row that starts left of the comb takes a new label and links the comb's root
-to it at the first tooth. Every later tooth then holds the labeler to read or follow the link
-again, 656 pixels are lost at a 90 MHz pixel clock and the record leaves 260 cycles after its
-closure pixel. This is an open miss of requirements 5 and 7, and the run fails. A register that
-kept the last link and passed the label row through it fixed the case on the RTL, but the
-labeler's paths then missed setup by 1.05 ns at global route and 0.76 ns after routing, and the
-change was taken out. The
-run stands in the pending list, and with it the mutant check, which needs every run to pass.
+to it at the first tooth. Before the last-link register of section 3.2, every later tooth held
+the labeler to read or follow the link again, 656 pixels were lost at a 90 MHz pixel clock and
+the record left 260 cycles after its closure pixel. It now leaves after 51 cycles and no pixel
+is lost. The second frame links the comb's root away, makes a second link in the same row and
+then has 25 more teeth and a touch on the comb. With only the links made in the register, 76
+pixels were lost and its record left after 113 cycles. The register also takes the link that
+the prefetch or the table read of the first of these teeth returns, and the record leaves after
+51 cycles.
 
 The case ``last_row`` has 20 single-pixel regions in the last searched row of a frame
 192 pixels wide. Before the frame-end closure waited for queue room, 2 of them were dropped.
 
-The mutant check cannot judge the RTL as it stands, since the ``linked_comb`` run fails without
-a mutant. On the RTL with the last-link register, where every run passed, it caught 26 of the 30
-mutants drawn over all modules and 14 of 20 in control logic, the numbers that it needs. The second frame of the ``holds`` case catches the positive
+The mutant check catches 26 of the 30 mutants drawn over all modules and 14 of 20 in control
+logic, the numbers that it needs. The second frame of the ``holds`` case catches the positive
 clamp of the running peak sum, and the first frame of the ``exhaustion`` case, whose last row
 links a label away, catches the frame-done flag stuck low. Five of the six survivors in control
 logic lie in the labeler, in its cache, allocation and slot logic as changed after freeze
@@ -666,8 +676,10 @@ for, and the outline was fixed there. The labeler was changed after freeze for t
 latency and comb runs. Regions of the last searched row now close at the frame end (sections 2.5
 and 3.2), and neither the peaks of a comb nor merges hold the pipeline (section 9.2). The
 region-table inputs were then moved into registers at the macro pins (section 3.2), because the
-labeler's writes met the setup of those pins by only 0.012 ns. A later
-change needs a reason from a report, a review or a failing test. The outline follows from the
+labeler's writes met the setup of those pins by only 0.012 ns. The last-link register of section
+3.2 followed for the ``linked_comb`` case, with every input taken from a register and the
+prefetch label left as stored, so that the labeler's paths gain no logic. A later change needs a
+reason from a report, a review or a failing test. The outline follows from the
 measured area of the placed chip at the freeze commit, as listed below.
 
 .. table:: Outline at RTL freeze
