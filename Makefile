@@ -154,10 +154,11 @@ STAGES          += route
 
 ROUTE_INPUTS     = $(BUILD)/cts/$(DESIGN_TOP).odb $(POST_CTS_SDC) $(SHIFT_SDC) \
                    flow/corners.tcl flow/rc_corners.tcl flow/route.tcl $(ROUTE_REPAIR_TCL) \
-                   flow/floorplan_areas.tcl $(NET_LAYERS_TCL) scripts/check_bus_plan.py flow/bus_plan.csv
+                   flow/floorplan_areas.tcl flow/channel_obstructions.tcl $(NET_LAYERS_TCL) \
+                   scripts/check_bus_plan.py flow/bus_plan.csv
 ROUTE_SETTINGS   = FAST_LIB_FILES SLOW_LIB_FILES HOLD_SLACK_MARGIN SRAM_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                    GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER SETUP_SLACK_MARGIN ANTENNA_DIODE \
-                   ANTENNA_MARGIN FILL_CELLS ROUTE_THREADS SYNTH_DONT_USE
+                   ANTENNA_MARGIN FILL_CELLS ROUTE_THREADS SYNTH_DONT_USE MACRO_HALO TOPMETAL_LANDING
 ROUTE_COMMAND    = STAGE_DIR=$(BUILD)/route STAGE_INPUT=$(BUILD)/cts/$(DESIGN_TOP).odb \
                    STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/route.tcl
 
@@ -172,10 +173,12 @@ STAGES          += eco
 
 ECO_INPUTS       = $(BUILD)/route/$(DESIGN_TOP).odb $(POST_CTS_SDC) $(SHIFT_SDC) \
                    flow/corners.tcl flow/rc_corners.tcl flow/clock_branch.tcl flow/eco.tcl $(ROUTE_REPAIR_TCL) \
-                   flow/floorplan_areas.tcl $(NET_LAYERS_TCL) scripts/check_bus_plan.py flow/bus_plan.csv
+                   flow/floorplan_areas.tcl flow/channel_obstructions.tcl $(NET_LAYERS_TCL) \
+                   scripts/check_bus_plan.py flow/bus_plan.csv
 ECO_SETTINGS     = FAST_LIB_FILES SLOW_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                    CTS_ROOT_BUF CLOCK_MUX_CELL CLOCK_MUX_SLACK CLOCK_MUX_DELAY_CELL FILL_CELLS \
-                   ANTENNA_DIODE ANTENNA_MARGIN ECO_FAULT_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN ROUTE_THREADS SYNTH_DONT_USE
+                   ANTENNA_DIODE ANTENNA_MARGIN ECO_FAULT_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN ROUTE_THREADS SYNTH_DONT_USE \
+                   MACRO_HALO TOPMETAL_LANDING
 ECO_COMMAND      = STAGE_DIR=$(BUILD)/eco STAGE_INPUT=$(BUILD)/route/$(DESIGN_TOP).odb \
                    STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/eco.tcl
 

@@ -71,12 +71,18 @@ Each wire of a bus therefore lies in one of two segments, which the plan gives s
 - The crossing segment is the area over a macro, less 1 um at the edge where the routes reach the
   pins. Only Metal5 (east to west, between the macro straps) and TopMetal1 (north to south,
   between the core straps) pass there. A crossing also owns the TopMetal1 that it takes over a
-  free band between two macros it crosses and where it comes down within the halo.
+  free band between two macros it crosses and where it comes down beside a macro, within the
+  landing band of 60 um along the edge of each channel and strip (``TOPMETAL_LANDING``).
 
 TopMetal1 is never planned inside a channel or strip, because Metal2 and Metal4 have the room for
 every north-south run there. The routing stage and the routed repair stage obstruct TopMetal1 over
-the channels and strips less the halo until their own repairs are done (``flow/route.tcl``,
-``flow/eco.tcl``), so that TopMetal1 stays over the macros and the bands between them.
+the channels and strips less the landing band until their own repairs are done
+(``flow/channel_obstructions.tcl``), so that TopMetal1 stays over the macros, the bands between
+them and the landing bands. The halo alone was too narrow to land in, because the pin access of
+the macro takes it. In run 13 a table_write net from the labeler north of RT0 to channel B came
+down only 780 um further west, in the gap beside LB5, and missed func setup by 2.47 ns. Routed again
+from the same clock tree database with a 60 um band, the chip had no such detour and read
+-0.21 ns before repair.
 
 A bus gets a crossing segment only where its ends lie on two sides of a macro. Five buses do:
 
@@ -314,7 +320,8 @@ path from a source to a sink.
 The areas are taken from the macro outlines in the DEF, between the macro edges of section 1.1,
 and a register lies in an area when its middle does. A wire or via lies in the crossing segment
 when it overlaps a macro outline shrunk by 1 um, or when it is on TopMetal1 outside the areas
-less the 12 um halo. Every other wire lies in the channel segment.
+less the landing band (``TOPMETAL_LANDING``, which the check reads from the flow's settings and
+fails without). Every other wire lies in the channel segment.
 
 The check fails (exit 1) on a bus when any of the following holds:
 

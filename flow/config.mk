@@ -115,6 +115,7 @@ export ROUTE_THREADS        = 8
 export GRT_ADJUST_METAL2    = 0.65
 export GRT_ADJUST_METAL3    = 0.50
 export GRT_ADJUST_UPPER     = 0.15
+export TOPMETAL_LANDING     = 60
 export ANTENNA_DIODE        = sg13g2_antennanp
 export ANTENNA_MARGIN       = 10
 export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

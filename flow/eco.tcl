@@ -23,12 +23,7 @@ set report_dir $::env(STAGE_DIR)
 # the database, so the stage puts them back until its own repair is done.
 # The layer ranges of the buses without a crossing are bound again on the
 # routed netlist, whose repair buffers are not in the placed one.
-source [file join [file dirname [info script]] floorplan_areas.tcl]
-set top_metal [[ord::get_db_tech] findLayer TopMetal1]
-set bus_plan_obstructions {}
-dict for {name box} $areas {
-  lappend bus_plan_obstructions [odb::dbObstruction_create $block $top_metal {*}$box]
-}
+source [file join [file dirname [info script]] channel_obstructions.tcl]
 
 write_def $report_dir/bus_nets.def
 puts [exec -ignorestderr python3 [file join [file dirname [info script]] .. scripts check_bus_plan.py] \

@@ -37,12 +37,7 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_
 # strips, where Metal2 and Metal4 carry the north-south runs. A capacity
 # adjustment alone left 15 mm of TopMetal1 there as accepted overflow. The
 # obstructions are taken out again before the database is written.
-source [file join [file dirname [info script]] floorplan_areas.tcl]
-set top_metal [[ord::get_db_tech] findLayer TopMetal1]
-set bus_plan_obstructions {}
-dict for {name box} $areas {
-  lappend bus_plan_obstructions [odb::dbObstruction_create $block $top_metal {*}$box]
-}
+source [file join [file dirname [info script]] channel_obstructions.tcl]
 
 # ----------------------------------------------------------------------
 # Bus plan: buses without a crossing kept off the macros

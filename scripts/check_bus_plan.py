@@ -33,10 +33,11 @@ SEGMENTS = ["channel", "crossing"]
 # is kept at or below Metal4 cannot pass over one.
 BELOW_MACROS = "Metal4"
 
-# The router gets no TopMetal1 in the channels and strips less the macro
-# halo, so TopMetal1 outside them belongs to a crossing: over a macro, over
-# a band between two macros, or coming down in the halo.
-LANDING = 12.0
+# The router gets no TopMetal1 in the channels and strips less a landing
+# band along their edges (the flow's TOPMETAL_LANDING, in um), so TopMetal1
+# outside them belongs to a crossing: over a macro, over a band between two
+# macros, or coming down beside one.
+LANDING_SETTING = "TOPMETAL_LANDING"
 
 # Areas of the floorplan as the macro edges that bound them: west, south,
 # east and north, each a macro and its edge or the core's own edge.
@@ -558,7 +559,10 @@ def main():
     if missing_areas:
         print("FAIL     bus_plan                   no macros for the areas %s" % ", ".join(missing_areas))
         return 1
-    margin = LANDING * scale
+    if routed and LANDING_SETTING not in os.environ:
+        print("FAIL     bus_plan                   %s is not set" % LANDING_SETTING)
+        return 1
+    margin = float(os.environ.get(LANDING_SETTING, "0")) * scale
     landing_free = [(box[0] + margin, box[1] + margin, box[2] - margin, box[3] - margin) for box in areas.values()]
     failed = 0
 
