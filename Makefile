@@ -134,11 +134,11 @@ picture: place
 STAGES          += cts
 
 CTS_INPUTS       = $(BUILD)/place/$(DESIGN_TOP).odb $(POST_CTS_SDC) \
-                   flow/corners.tcl flow/rc_corners.tcl flow/clock_branch.tcl flow/cts.tcl flow/table_clock.tcl \
+                   flow/corners.tcl flow/rc_corners.tcl flow/clock_branch.tcl flow/cts.tcl flow/late_clocks.tcl \
                    flow/clock_report.tcl
 CTS_SETTINGS     = FAST_LIB_FILES SLOW_LIB_FILES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                    CTS_BUF_DISTANCE CTS_MAX_SKEW CLOCK_GATE_CELL CLOCK_GATE_REACH HOLD_SLACK_MARGIN \
-                   SRAM_HOLD_MARGIN INPUT_HOLD_CELL TABLE_CLOCK_SKEW \
+                   SRAM_HOLD_MARGIN INPUT_HOLD_CELL TABLE_CLOCK_SKEW LATE_CLOCK_GROUPS \
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER SYNTH_DONT_USE
 CTS_COMMAND      = STAGE_DIR=$(BUILD)/cts STAGE_INPUT=$(BUILD)/place/$(DESIGN_TOP).odb \
                    STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/cts.tcl

@@ -78,7 +78,7 @@ proc rising_arrival {pin} {
   return ""
 }
 
-proc mean_arrival {pins} {
+proc arrival_times {pins} {
   set times {}
   foreach pin $pins {
     set time [rising_arrival $pin]
@@ -86,6 +86,11 @@ proc mean_arrival {pins} {
       lappend times $time
     }
   }
+  return $times
+}
+
+proc mean_arrival {pins} {
+  set times [arrival_times $pins]
   return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
 }
 
@@ -329,9 +334,9 @@ foreach port [get_ports {pix_data[*] pix_lv pix_fv spi_mosi spi_cs_n}] {
 }
 
 # ----------------------------------------------------------------------
-# Region-table input registers
+# Later clocks for long-path ends
 # ----------------------------------------------------------------------
-source [file join [file dirname [info script]] table_clock.tcl]
+source [file join [file dirname [info script]] late_clocks.tcl]
 
 # ----------------------------------------------------------------------
 # Timing after the tree
