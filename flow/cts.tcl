@@ -293,8 +293,8 @@ set dbu   [$block getDbUnitsPerMicron]
 set irq_name     {u_core.u_spi_regs.frame_irq$_DFF_PN0_}
 set irq_register [$block findInst $irq_name]
 lassign [core_point_near u_pad_frame_irq.u_pad] irq_x irq_y
-$irq_register setLocation $irq_x $irq_y
 $irq_register setPlacementStatus PLACED
+$irq_register setLocation $irq_x $irq_y
 
 set irq_clock_pin [get_pins -of_objects [get_cells $irq_name] -filter "is_register_clock == 1"]
 set irq_iterm     [$irq_register findITerm [get_property $irq_clock_pin name]]

@@ -111,6 +111,59 @@ foreach inst [$block getInsts] {
 puts [format "read registers: %d at their pins, farthest %.1f um, %d outputs without one" \
         $placed [expr {$worst / $dbu}] $skipped]
 
+# Nearest free site to a point by distance along x plus y, over the
+# nearest rows, within the columns x_low to x_high
+proc free_site_near {pin_x pin_y width x_low x_high} {
+  global rows row_h taken
+  set candidates {}
+  foreach row $rows {
+    lassign $row y x0 x1
+    lappend candidates [list [expr {abs($y + $row_h / 2.0 - $pin_y)}] {*}$row]
+  }
+  set spot ""
+  set best_cost 1e18
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate row_cost y x0 x1 orient site_w
+    if {$row_cost >= $best_cost} {
+      break
+    }
+    set x0 [expr {$x0 + $site_w * int(ceil(max(0, $x_low - $x0) / double($site_w)))}]
+    set x1 [expr {min($x1, $x_high)}]
+    if {$x1 - $x0 < $width} {
+      continue
+    }
+    set start [expr {$x0 + $site_w * round(($pin_x - $width / 2.0 - $x0) / double($site_w))}]
+    set last  [expr {$x0 + $site_w * int(floor(($x1 - $width - $x0) / double($site_w)))}]
+    set start [expr {min(max($start, $x0), $last)}]
+    for {set step 0} {$row_cost + $step * $width < $best_cost} {incr step} {
+      foreach x [list [expr {$start + $step * $width}] [expr {$start - $step * $width}]] {
+        if {$x < $x0 || $x + $width > $x1} {
+          continue
+        }
+        set free 1
+        if {[dict exists $taken $y]} {
+          foreach span [dict get $taken $y] {
+            lassign $span a b
+            if {$x < $b && $a < $x + $width} {
+              set free 0
+              break
+            }
+          }
+        }
+        set cost [expr {$row_cost + abs($x + $width / 2.0 - $pin_x)}]
+        if {$free && $cost < $best_cost} {
+          set spot [list $x $y $orient]
+          set best_cost $cost
+        }
+      }
+      if {$step * $width > $x1 - $x0} {
+        break
+      }
+    }
+  }
+  return $spot
+}
+
 # ----------------------------------------------------------------------
 # Write registers
 # ----------------------------------------------------------------------
@@ -163,54 +216,7 @@ dict for {net_name pins} $macro_inputs {
     set x_high [expr {max($x_high, [$macro_box xMax])}]
   }
   set width [[$driver getMaster] getWidth]
-  set candidates {}
-  foreach row $rows {
-    lassign $row y x0 x1
-    lappend candidates [list [expr {abs($y + $row_h / 2.0 - $pin_y)}] {*}$row]
-  }
-
-  # Nearest free site by distance along x plus y, over the nearest rows
-  set spot ""
-  set best_cost 1e18
-  foreach candidate [lsort -real -index 0 $candidates] {
-    lassign $candidate row_cost y x0 x1 orient site_w
-    if {$row_cost >= $best_cost} {
-      break
-    }
-    set x0 [expr {$x0 + $site_w * int(ceil(max(0, $x_low - $x0) / double($site_w)))}]
-    set x1 [expr {min($x1, $x_high)}]
-    if {$x1 - $x0 < $width} {
-      continue
-    }
-    set start [expr {$x0 + $site_w * round(($pin_x - $width / 2.0 - $x0) / double($site_w))}]
-    set last  [expr {$x0 + $site_w * int(floor(($x1 - $width - $x0) / double($site_w)))}]
-    set start [expr {min(max($start, $x0), $last)}]
-    for {set step 0} {$row_cost + $step * $width < $best_cost} {incr step} {
-      foreach x [list [expr {$start + $step * $width}] [expr {$start - $step * $width}]] {
-        if {$x < $x0 || $x + $width > $x1} {
-          continue
-        }
-        set free 1
-        if {[dict exists $taken $y]} {
-          foreach span [dict get $taken $y] {
-            lassign $span a b
-            if {$x < $b && $a < $x + $width} {
-              set free 0
-              break
-            }
-          }
-        }
-        set cost [expr {$row_cost + abs($x + $width / 2.0 - $pin_x)}]
-        if {$free && $cost < $best_cost} {
-          set spot [list $x $y $orient]
-          set best_cost $cost
-        }
-      }
-      if {$step * $width > $x1 - $x0} {
-        break
-      }
-    }
-  }
+  set spot [free_site_near $pin_x $pin_y $width $x_low $x_high]
   if {$spot eq ""} {
     error "no row near the macro pins of [$driver getName]"
   }
@@ -225,3 +231,55 @@ dict for {net_name pins} $macro_inputs {
 }
 puts [format "write registers: %d at their macro pins, farthest %.1f um from the middle of the pins" \
         $written [expr {$worst / $dbu}]]
+
+# ----------------------------------------------------------------------
+# Output registers
+# ----------------------------------------------------------------------
+# A register whose output drives an output pad alone goes to the nearest
+# free site to the pad's input pin. Placed by pull alone, the rec_clk
+# register stood 1 mm from its pad, and the pad's delay under the slow
+# edge of the long wire cost 0.5 ns of the half period that scan shift
+# gives rec_clk.
+set core [$block getCoreArea]
+set outputs 0
+set worst   0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPadOut* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm c2p]
+  set net   [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  set others 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      set driver [$load getInst]
+    } elseif {[$load getInst] ne $inst} {
+      incr others
+    }
+  }
+  if {$driver eq "" || $others > 0 || [$driver isFixed]
+      || ![dict exists $registers [string map {\\ {}} [$driver getName]]]} {
+    continue
+  }
+  set pin   [$iterm getBBox]
+  set pin_x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set pin_y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set width [[$driver getMaster] getWidth]
+  set spot  [free_site_near $pin_x $pin_y $width [$core xMin] [$core xMax]]
+  if {$spot eq ""} {
+    error "no row near the pad of [$driver getName]"
+  }
+  lassign $spot x y orient
+  dict lappend taken $y [list $x [expr {$x + $width}]]
+  $driver setOrient $orient
+  $driver setLocation $x $y
+  $driver setPlacementStatus FIRM
+  set worst [expr {max($worst, abs($x + $width / 2.0 - $pin_x) + abs($y + $row_h / 2.0 - $pin_y))}]
+  incr outputs
+}
+puts [format "output registers: %d beside their pads, farthest %.1f um from the core edge at the pad" \
+        $outputs [expr {$worst / $dbu}]]
