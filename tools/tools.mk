@@ -26,3 +26,4 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; eqcheck --vers
 # ----------------------------------------------------------------------
 export ROUTE_REPAIR_TCL = tools/route_repair.tcl
 export NET_LAYERS_TCL   = tools/net_layers.tcl
+export REPAIR_SETTINGS_TCL = tools/repair_settings.tcl
