@@ -135,10 +135,10 @@ STAGES          += cts
 
 CTS_INPUTS       = $(BUILD)/place/$(DESIGN_TOP).odb $(POST_CTS_SDC) \
                    flow/corners.tcl flow/rc_corners.tcl flow/clock_branch.tcl flow/cts.tcl flow/late_clocks.tcl \
-                   flow/clock_report.tcl
+                   flow/clock_report.tcl $(REPAIR_SETTINGS_TCL)
 CTS_SETTINGS     = FAST_LIB_FILES SLOW_LIB_FILES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                    CTS_BUF_DISTANCE CTS_MAX_SKEW CLOCK_GATE_CELL CLOCK_GATE_REACH HOLD_SLACK_MARGIN \
-                   SRAM_HOLD_MARGIN INPUT_HOLD_CELL TABLE_CLOCK_SKEW LATE_CLOCK_GROUPS \
+                   SRAM_HOLD_MARGIN INPUT_HOLD_CELL TABLE_CLOCK_SKEW LATE_CLOCK_GROUPS REPAIR_AREA_PER_PERIOD REPAIR_EFFORT \
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER SYNTH_DONT_USE
 CTS_COMMAND      = STAGE_DIR=$(BUILD)/cts STAGE_INPUT=$(BUILD)/place/$(DESIGN_TOP).odb \
                    STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/cts.tcl
@@ -153,12 +153,13 @@ cts: place
 STAGES          += route
 
 ROUTE_INPUTS     = $(BUILD)/cts/$(DESIGN_TOP).odb $(POST_CTS_SDC) $(SHIFT_SDC) \
-                   flow/corners.tcl flow/rc_corners.tcl flow/route.tcl $(ROUTE_REPAIR_TCL) \
+                   flow/corners.tcl flow/rc_corners.tcl flow/route.tcl $(ROUTE_REPAIR_TCL) $(REPAIR_SETTINGS_TCL) \
                    flow/floorplan_areas.tcl flow/channel_obstructions.tcl $(NET_LAYERS_TCL) \
                    scripts/check_bus_plan.py flow/bus_plan.csv
 ROUTE_SETTINGS   = FAST_LIB_FILES SLOW_LIB_FILES HOLD_SLACK_MARGIN SRAM_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                    GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER SETUP_SLACK_MARGIN ANTENNA_DIODE \
-                   ANTENNA_MARGIN FILL_CELLS ROUTE_THREADS SYNTH_DONT_USE MACRO_HALO TOPMETAL_LANDING
+                   ANTENNA_MARGIN FILL_CELLS ROUTE_THREADS SYNTH_DONT_USE MACRO_HALO TOPMETAL_LANDING \
+                   REPAIR_AREA_PER_PERIOD REPAIR_EFFORT
 ROUTE_COMMAND    = STAGE_DIR=$(BUILD)/route STAGE_INPUT=$(BUILD)/cts/$(DESIGN_TOP).odb \
                    STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/route.tcl
 
@@ -172,13 +173,13 @@ route: cts
 STAGES          += eco
 
 ECO_INPUTS       = $(BUILD)/route/$(DESIGN_TOP).odb $(POST_CTS_SDC) $(SHIFT_SDC) \
-                   flow/corners.tcl flow/rc_corners.tcl flow/clock_branch.tcl flow/eco.tcl $(ROUTE_REPAIR_TCL) \
+                   flow/corners.tcl flow/rc_corners.tcl flow/clock_branch.tcl flow/eco.tcl $(ROUTE_REPAIR_TCL) $(REPAIR_SETTINGS_TCL) \
                    flow/floorplan_areas.tcl flow/channel_obstructions.tcl $(NET_LAYERS_TCL) \
                    scripts/check_bus_plan.py flow/bus_plan.csv
 ECO_SETTINGS     = FAST_LIB_FILES SLOW_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                    CTS_ROOT_BUF CLOCK_MUX_CELL CLOCK_MUX_SLACK CLOCK_MUX_DELAY_CELL FILL_CELLS \
                    ANTENNA_DIODE ANTENNA_MARGIN ECO_FAULT_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN ROUTE_THREADS SYNTH_DONT_USE \
-                   MACRO_HALO TOPMETAL_LANDING
+                   MACRO_HALO TOPMETAL_LANDING REPAIR_AREA_PER_PERIOD REPAIR_EFFORT
 ECO_COMMAND      = STAGE_DIR=$(BUILD)/eco STAGE_INPUT=$(BUILD)/route/$(DESIGN_TOP).odb \
                    STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/eco.tcl
 

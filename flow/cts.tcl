@@ -9,6 +9,7 @@ read_sdc $::env(POST_CTS_SDC)
 source [file join [file dirname [info script]] rc_corners.tcl]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(SYNTH_DONT_USE)
+source $::env(REPAIR_SETTINGS_TCL)
 
 set report_dir $::env(STAGE_DIR)
 

@@ -11,6 +11,7 @@ read_sdc $::env(POST_CTS_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] rc_corners.tcl]
 set_dont_use $::env(SYNTH_DONT_USE)
+source $::env(REPAIR_SETTINGS_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

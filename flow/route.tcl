@@ -14,6 +14,7 @@ read_sdc $::env(POST_CTS_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] rc_corners.tcl]
 set_dont_use $::env(SYNTH_DONT_USE)
+source $::env(REPAIR_SETTINGS_TCL)
 
 set report_dir $::env(STAGE_DIR)
 
