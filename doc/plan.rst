@@ -542,6 +542,31 @@ The macros take 2.83 mm2. The cells were planned at about 1.0 mm2 after scan and
 gives a core of about 7.2 mm2 at 53% utilization and a die of about 3.26 mm a side. Tie cells and
 hold buffers on about 700 SRAM inputs add 1,000 to 4,000 cells after synthesis.
 
+9.6 Late clocks
+---------------
+
+The labeler's column steps take 7 to 9 ns of logic from the column registers of the peak
+detection (``u_nms.col_*``) in channel A to registers beside channel B, across RESP_O. Three
+groups of registers at the ends of these paths start only short paths, so their clock is set
+later than the mean arrival of the core registers, by delay buffers on their leaf nets once the
+tree is built. The table gives each offset with the slack of the paths that the group ended and
+started when the clock tree database of run 13, where only the region table had an offset
+(0.3 ns), was routed again with the TopMetal1 landing band of the bus plan.
+
+.. table:: Late clock groups
+
+   ============================================== ======== ============= =============
+   Registers                                      Offset   Paths in      Paths out
+   ============================================== ======== ============= =============
+   region-table inputs (``u_region_table.*_q``)   0.6 ns   -0.19 ns      +7.9 ns
+   link flags (``u_labeler.linked_now``)          0.4 ns   -0.12 ns      +7.7 ns
+   record queue count (``u_queue.count``)         0.3 ns   -0.07 ns      +3.3 ns
+   ============================================== ======== ============= =============
+
+None of these registers is on a port path, so the port skew limit does not bind them. The paths
+into them are repaired for hold after the tree, and the later launch of the region-table inputs
+adds to the hold margin at the macro pins.
+
 10 Verification
 ===============
 
