@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------
-# fill_activ.py  Activ fill between the placed cells
+# fill_activ.py  Activ and GatPoly fill between the placed cells
 # ----------------------------------------------------------------------
-"""Adds Activ fill squares to the top cell of a sealed GDS, inside the seal
-ring and outside every cell that has front-end layers."""
+"""Adds Activ fill squares, each under a GatPoly fill square, to the top cell
+of a sealed GDS, inside the seal ring and outside every cell that has
+front-end layers."""
 
 import argparse
 import sys
@@ -11,6 +12,7 @@ import klayout.db as db
 
 # Kit layers (number, datatype)
 ACTIV_FILL = (1, 22)
+GATPOLY_FILL = (5, 22)
 EDGE_SEAL = (39, 0)
 ACTIV = (1, 0)
 GATPOLY = (5, 0)
@@ -24,6 +26,12 @@ SPACING = 1.6
 # Largest spacing that the Activ fill rules ask from other layers (um),
 # from PWell block edges
 KEEP_OUT = 1.5
+
+# GatPoly fill overhang of each Activ square (um). The cells alone gave
+# 14.71% GatPoly over the die in run 14, under the 15% that rule GFil.g
+# asks. The overhang meets the 0.18 um end cap of GFil.j, and leaves 1.2 um
+# between squares (GFil.c, 0.8) and 1.3 um to the cells (GFil.f, 1.1).
+GATPOLY_OVERHANG = 0.2
 
 
 def main():
@@ -91,6 +99,9 @@ def main():
 
     square = layout.create_cell("activ_fill_square")
     square.shapes(layout.layer(*ACTIV_FILL)).insert(db.Box(0, 0, side, side))
+    overhang = units(GATPOLY_OVERHANG)
+    square.shapes(layout.layer(*GATPOLY_FILL)).insert(
+        db.Box(-overhang, -overhang, side + overhang, side + overhang))
     for box in squares.each():
         corner = box.bbox().p1
         top.insert(db.CellInstArray(square.cell_index(), db.Trans(corner.x, corner.y)))
@@ -98,8 +109,11 @@ def main():
     count = sum(1 for instance in top.each_inst() if instance.cell_index == square.cell_index())
     filled = count * SQUARE * SQUARE
     die = top.dbbox()
+    poly = count * (SQUARE + 2 * GATPOLY_OVERHANG) ** 2
     print(f"fill: {count} Activ squares, {filled / 1e6:.3f} mm2, "
           f"{100.0 * filled / (die.width() * die.height()):.2f} % of the die")
+    print(f"fill: {count} GatPoly squares, {poly / 1e6:.3f} mm2, "
+          f"{100.0 * poly / (die.width() * die.height()):.2f} % of the die")
     layout.write(args.output)
 
 
