@@ -350,16 +350,19 @@ which buffers added later on the net keep. A bus whose nets are not found stops 
 4.3 Results
 -----------
 
-On the final DEF of run 12 (``make bus-plan``) every bus holds its station count and its layers
-in both segments, every station, source and sink register that the plan binds lies in its area,
-and each of the 336 read registers stands 17.4 um to 21.1 um from its data pin with no buffer
-before it::
+On the final DEF of run 14 (``make bus-plan``, commit 408493e) every bus holds its station
+count and its layers in both segments, every station, source and sink register that the plan
+binds lies in its area, and each of the 336 read registers stands 17.4 um to 21.1 um from its
+data pin with no buffer before it::
 
-    PASS     read_3           stations 1    (  26 regs) nets   278 repeaters  1 before 0 reach 17.6 layers
-             channel Metal1:718 Metal2:2352 Metal3:1554 Metal4:212
-    PASS     table_write      stations 0-1  ( 138 regs) nets 16575 repeaters 18 layers channel ...
-             crossing Metal5:2735 TopMetal1:2393
-    bus plan: 20 of 20 buses match on routed DEF build/busplan2/final/minivet.def
+    PASS     table_write      stations 0-1  ( 138 regs) nets 17542 repeaters 16 layers channel ...
+             crossing Metal5:1011 TopMetal1:1884
+    PASS     table_record     stations 1    ( 128 regs) nets   509 repeaters  4 before 0 reach 21.1 layers
+             channel Metal1:1443 Metal2:6834 Metal3:11520 Metal4:4516
+    bus plan: 20 of 20 buses match on routed DEF build/minivet/final/minivet.def
+
+The global route of run 14 ended with 356 tracks over the adjusted capacity, against 1,574 in
+run 12, and the detailed router left no fault.
 
 Run 11 had failed six buses on layers, each with a few nets whose logic the placer had put
 beyond a macro and which the router took over it, and one net that the routed repair stage

@@ -722,8 +722,8 @@ measured area of the placed chip at the freeze commit, as listed below.
 
 The core of 2,680 um a side, the trial core, already gives 53% after placement, so the outline did
 not move at freeze. The outline was kept when the labeler grew after freeze, since the die area and
-its square shape are limits of the specification. The changed chip fills 54.3% of the core after
-placement (run 13), and routes without a fault. The die adds 45 um of ring space, 180 um of pads, 70 um of bond pads and 70 um
+its square shape are limits of the specification. The chip with the last-link register fills
+54.4% of the core after placement and 56.8% after routing (run 14), and routes without a fault. The die adds 45 um of ring space, 180 um of pads, 70 um of bond pads and 70 um
 of seal-ring margin on each side to the core.
 
 The chip is signed off as one flat level, so the sign-off command times the whole chip at once,
