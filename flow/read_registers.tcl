@@ -25,6 +25,34 @@ set rows  [lsort -integer -index 0 $rows]
 set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
 
 set taken   [dict create]
+
+# Whether a span of a row is clear of the registers fixed so far
+proc site_free {x y width} {
+  global taken
+  if {[dict exists $taken $y]} {
+    foreach span [dict get $taken $y] {
+      lassign $span a b
+      if {$x < $b && $a < $x + $width} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# A register fixed at a free site, which is then taken; the result is its
+# distance from the point it was placed for
+proc fix_at_site {register spot pin_x pin_y} {
+  global row_h taken
+  lassign $spot x y orient
+  set width [[$register getMaster] getWidth]
+  dict lappend taken $y [list $x [expr {$x + $width}]]
+  $register setOrient $orient
+  $register setLocation $x $y
+  $register setPlacementStatus FIRM
+  return [expr {abs($x + $width / 2.0 - $pin_x) + abs($y + $row_h / 2.0 - $pin_y)}]
+}
+
 set placed  0
 set skipped 0
 set worst   0
@@ -74,17 +102,7 @@ foreach inst [$block getInsts] {
       if {$x < $x0 || $x + $width > $x1} {
         continue
       }
-      set free 1
-      if {[dict exists $taken $y]} {
-        foreach span [dict get $taken $y] {
-          lassign $span a b
-          if {$x < $b && $a < $x + $width} {
-            set free 0
-            break
-          }
-        }
-      }
-      if {$free} {
+      if {[site_free $x $y $width]} {
         set spot [list $x $y $orient]
         break
       }
@@ -93,14 +111,8 @@ foreach inst [$block getInsts] {
       error "no row in front of [$inst getName]/[[$iterm getMTerm] getName]"
     }
 
-    lassign $spot x y orient
-    dict lappend taken $y [list $x [expr {$x + $width}]]
-    $register setOrient $orient
-    $register setLocation $x $y
-    $register setPlacementStatus FIRM
+    set distance [fix_at_site $register $spot $pin_x $pin_y]
     $net setDoNotTouch 1
-
-    set distance [expr {abs($x + $width / 2.0 - $pin_x) + abs($y + $row_h / 2.0 - $pin_y)}]
     if {$distance > $reach} {
       error "read register [$register getName] stands [expr {$distance / $dbu}] um from its pin"
     }
@@ -140,18 +152,8 @@ proc free_site_near {pin_x pin_y width x_low x_high} {
         if {$x < $x0 || $x + $width > $x1} {
           continue
         }
-        set free 1
-        if {[dict exists $taken $y]} {
-          foreach span [dict get $taken $y] {
-            lassign $span a b
-            if {$x < $b && $a < $x + $width} {
-              set free 0
-              break
-            }
-          }
-        }
         set cost [expr {$row_cost + abs($x + $width / 2.0 - $pin_x)}]
-        if {$free && $cost < $best_cost} {
+        if {$cost < $best_cost && [site_free $x $y $width]} {
           set spot [list $x $y $orient]
           set best_cost $cost
         }
@@ -221,12 +223,7 @@ dict for {net_name pins} $macro_inputs {
     error "no row near the macro pins of [$driver getName]"
   }
 
-  lassign $spot x y orient
-  dict lappend taken $y [list $x [expr {$x + $width}]]
-  $driver setOrient $orient
-  $driver setLocation $x $y
-  $driver setPlacementStatus FIRM
-  set worst [expr {max($worst, abs($x + $width / 2.0 - $pin_x) + abs($y + $row_h / 2.0 - $pin_y))}]
+  set worst [expr {max($worst, [fix_at_site $driver $spot $pin_x $pin_y])}]
   incr written
 }
 puts [format "write registers: %d at their macro pins, farthest %.1f um from the middle of the pins" \
@@ -273,12 +270,7 @@ foreach inst [$block getInsts] {
   if {$spot eq ""} {
     error "no row near the pad of [$driver getName]"
   }
-  lassign $spot x y orient
-  dict lappend taken $y [list $x [expr {$x + $width}]]
-  $driver setOrient $orient
-  $driver setLocation $x $y
-  $driver setPlacementStatus FIRM
-  set worst [expr {max($worst, abs($x + $width / 2.0 - $pin_x) + abs($y + $row_h / 2.0 - $pin_y))}]
+  set worst [expr {max($worst, [fix_at_site $driver $spot $pin_x $pin_y])}]
   incr outputs
 }
 puts [format "output registers: %d beside their pads, farthest %.1f um from the core edge at the pad" \
