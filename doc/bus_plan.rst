@@ -272,9 +272,8 @@ closed region is read again from the region table through ``addr_q`` and ``rdata
 from the labeler's cache as the step's name says. The address station of the region table added
 one cycle to that read. The testbench measured 51 cycles at most in the workload run on the RTL
 before that station and 52 with it (run 13), against 53 counted then, 54 now and the
-specification's limit of 80. Note that the label write-back bus gained bit 22 of the response
-word (the provisional candidate flag) with the labeler change, and the plan's pattern for that
-bus still ends at bit 21, so the check does not yet hold that one net.
+specification's limit of 80. The label write-back bus gained bit 22 of the response word (the
+provisional candidate flag) with the labeler change, and its pattern in the plan includes it.
 
 4 Check on the layout
 =====================
