@@ -10,10 +10,10 @@ Minivet-SDP is delivered as a full chip: a sealed and filled die of 3,410 um a s
 SG13G2, with 72 pads for the 72-lead ceramic quad flat pack of the previous detector. These notes
 give what the team that mounts and bonds the die needs beyond the Minivet-SDP interface
 description, which remains the reference for the pins, registers and records. Unless a section
-names another run, the figures come from run 8, a whole sign-off of commit 5c65a11, the last
-database that passed sign-off. The database of run 13, built from the changed labeler at commit
-01d8291, is not signed off (section 10), so its figures are given in the run record and in the
-project's README rather than here.
+names another run, the figures come from run 14, a clean build of commit 408493e with ``make
+signoff``, and from the hand-off reports that ``make handoff`` wrote from its database. Run 15,
+the release run of commit ffd3e35, rebuilt the same database from a clean checkout and differs
+from it only in the GatPoly fill of the GDS (section 9).
 
 1 Die and bonding
 =================
@@ -53,12 +53,12 @@ to it. The drop at the power of the sustained workload is listed below.
    ====== ============ =========== =========================================
    Rail   Drop         Share       Worst instance
    ====== ============ =========== =========================================
-   VDD    5.77 mV      0.48%       ``_54771_`` at (2182, 1822) um
-   VSS    7.23 mV      0.60%       ``_57300_`` at (2172, 1879) um
+   VDD    7.33 mV      0.61%       ``late_clkdelay35187`` at (2466, 1013) um
+   VSS    7.89 mV      0.66%       ``fanout53929`` at (554, 1637) um
    ====== ============ =========== =========================================
 
-The workload draws 69.7 mW at the typical corner, of which the pads take 5.2 mW and the twelve
-memories 7.2 mW. The drop leaves out the current of the pads themselves.
+The workload draws 81.95 mW at the typical corner, of which the clock network takes 29.1 mW, the
+pads 5.2 mW and the twelve memories 7.0 mW. The drop leaves out the current of the pads themselves.
 
 3 Power-up and resets
 =====================
@@ -86,17 +86,17 @@ the port paths, from the clock report of the hand-off, and port skew is the sign
    Clock      Pin      Frequency and relation         Insertion,     Insertion,   Port skew,
                                                       slow (ns)      fast (ns)    slow (ns)
    ========== ======== ============================== ============== ============ ============
-   clk        input    100 MHz, 25 MHz in scan shift  2.93           1.32         0.71 (shift)
-   pix_clk    input    up to 90 MHz, asynchronous     2.24           1.03         0.056
-   spi_sclk   input    up to 20 MHz, asynchronous     1.21           0.54         0.033
-   rec_clk    output   ``clk`` divided by 2           5.94 (data)    2.62 (data)  0.054
+   clk        input    100 MHz, 25 MHz in scan shift  2.52           1.18         0.63 (shift)
+   pix_clk    input    up to 90 MHz, asynchronous     2.05           0.92         0.080
+   spi_sclk   input    up to 20 MHz, asynchronous     2.17           1.00         0.048
+   rec_clk    output   ``clk`` divided by 2           4.46 (data)    2.05 (data)  0.081
    ========== ======== ============================== ============== ============ ============
 
 ``pix_clk`` may stop between frames and ``spi_sclk`` idles low between transfers. ``rec_clk``
 is forwarded from a register on the falling edge of ``clk``. It rises 15 ns after each record
 byte is launched, and the record registers are clocked by the internal divided clock
 ``rec_div``, whose insertion is the one listed. The ``clk`` figure includes the frame interrupt
-register, which is clocked from the ``clk`` pad ahead of the core tree (0.82 ns at the slow
+register, which is clocked from the ``clk`` pad ahead of the core tree (0.83 ns at the slow
 corner).
 
 5 Board timing
@@ -112,16 +112,16 @@ the worst slack of each interface over its ports are listed below.
    Interface                   Reference    Budget (ns)            Setup,     Setup,     Hold,
                                                                    slow (ns)  fast (ns)  fast (ns)
    =========================== ============ ====================== ========== ========== ==========
-   pix_data, pix_lv, pix_fv    pix_clk      input 1.0 to 5.0       +0.419     +3.690     +1.012
-   rec_data, rec_valid         rec_clk      output -2.0 to 9.0     +2.561     +4.316     +3.030
-   frame_irq                   clk          output 0.0 to 4.0      +0.224     +3.365     +1.747
-   spi_mosi, spi_cs_n,         spi_sclk     input 0.0 to 20.0,     +18.268    +21.993    +0.195
+   pix_data, pix_lv, pix_fv    pix_clk      input 1.0 to 5.0       +2.567     +4.058     +0.904
+   rec_data, rec_valid         rec_clk      output -2.0 to 9.0     +3.075     +4.602     +2.902
+   frame_irq                   clk          output 0.0 to 4.0      +0.145     +3.332     +1.754
+   spi_mosi, spi_cs_n,         spi_sclk     input 0.0 to 20.0,     +17.640    +21.659    +0.494
    spi_miso                                 output 0.0 to 25.0
    =========================== ============ ====================== ========== ========== ==========
 
 The worst SPI setup slack is that of ``spi_miso`` and the worst SPI hold slack that of
 ``spi_mosi``. In scan shift every port is held to the tester timing of section 6, with a worst
-setup slack of +0.237 ns (``rec_clk``) and a worst hold slack of +1.747 ns.
+setup slack of +1.532 ns (``rec_clk``) and a worst hold slack of +1.754 ns.
 
 The record port is source synchronous. The receiver samples ``rec_data`` and ``rec_valid`` on
 the rising edge of ``rec_clk``, so the traces of ``rec_clk`` and ``rec_data`` must be matched.
@@ -135,21 +135,21 @@ to one core period.
 
 Scan shift runs at 25 MHz with ``test_mode`` and ``scan_en`` high. The clock muxes then put
 ``clk`` on every register. The eight chains are listed below, with their lengths from the chain
-report of run 8.
+report of run 14.
 
 .. table:: Scan chains
 
    ====== ================ ================ ========= =========
    Chain  Scan in          Scan out         Flops     Lockups
    ====== ================ ================ ========= =========
-   0      ``pix_data[0]``  ``rec_data[0]``  1,049     3
-   1      ``pix_data[1]``  ``rec_data[1]``  1,049     2
-   2      ``pix_data[2]``  ``rec_data[2]``  1,048     2
-   3      ``pix_data[3]``  ``rec_data[3]``  1,049     2
-   4      ``pix_data[4]``  ``rec_data[4]``  1,049     1
-   5      ``pix_data[5]``  ``rec_data[5]``  1,049     2
-   6      ``pix_data[6]``  ``rec_data[6]``  1,048     2
-   7      ``pix_data[7]``  ``rec_data[7]``  1,049     1
+   0      ``pix_data[0]``  ``rec_data[0]``  1,136     2
+   1      ``pix_data[1]``  ``rec_data[1]``  1,136     1
+   2      ``pix_data[2]``  ``rec_data[2]``  1,136     1
+   3      ``pix_data[3]``  ``rec_data[3]``  1,136     2
+   4      ``pix_data[4]``  ``rec_data[4]``  1,136     2
+   5      ``pix_data[5]``  ``rec_data[5]``  1,136     2
+   6      ``pix_data[6]``  ``rec_data[6]``  1,136     2
+   7      ``pix_data[7]``  ``rec_data[7]``  1,136     3
    ====== ================ ================ ========= =========
 
 The tester drives inputs 5 to 15 ns after the rising edge of ``clk`` and samples outputs 10 ns
@@ -241,7 +241,7 @@ the model must take the byte period of 20 ns from ``rec_clk``.
 
 ``make handoff`` also writes the reports below into ``build/minivet/handoff/reports``. The timing
 reports come from the final database with the sign-off parasitics of each corner. The excerpts
-come from run 8 (commit 5c65a11) and must be taken again from the run that is handed off.
+come from run 14 (commit 408493e).
 
 .. table:: Hand-off reports
 
@@ -261,39 +261,38 @@ come from run 8 (commit 5c65a11) and must be taken again from the run that is ha
 The worst slack at the slow and fast corners, from ``summary.rpt``, is shown below::
 
     mode   corner                  setup         hold     sign-off     sign-off
-    func   slow_1p08V_125C        0.0109       0.2257       +0.012       +0.226
-    func   fast_1p32V_m40C        3.3647       0.0555       +3.365       +0.056
-    shift  slow_1p08V_125C        0.2373       0.2258       +0.237       +0.226
-    shift  fast_1p32V_m40C        4.4060       0.0555       +4.406       +0.056
+    func   slow_1p08V_125C        0.1305       0.3470       +0.132       +0.347
+    func   fast_1p32V_m40C        3.3319       0.0995       +3.332       +0.099
+    shift  slow_1p08V_125C        1.5323       0.3472       +1.532       +0.347
+    shift  fast_1p32V_m40C        3.6460       0.0994       +3.646       +0.099
 
-The worst setup path of the mode ``func`` at the slow corner, from
-``timing_func_slow_1p08V_125C.rpt``, ends at a region-table memory::
+The worst setup path of the mode ``func`` at the slow corner, from the sign-off command's slack
+check, runs from the labeler into a region-table input register::
 
-    Startpoint: u_core.u_region_path.u_nms.col_label[1]$_DFFE_PP_
-    Endpoint: u_core.u_region_path.u_region_table.u_rt_1.u_mem
-    Path Group: clk
-                                            0.0109   slack (MET)
+    setup/func/slow_1p08V_125C: 0.13204 ns (at least 0),
+      u_core.u_region_path.u_labeler.upper_label[4]$_DFFE_PN0P_/Q to
+      u_core.u_region_path.u_region_table.wdata_q[19]$_DFF_P_/D
 
 The record port at the slow corner, from ``ports.rpt``, is shown below::
 
     interface             mode   budget      corner             setup      hold  worst port
-    rec_data*,rec_valid   func   out -2/9    slow_1p08V_125C    +2.561    +3.471  rec_data[2] / rec_data[5]
+    rec_data*,rec_valid   func   out -2/9    slow_1p08V_125C    +3.075    +3.349  rec_data[5] / rec_data[7]
 
 The clock arrival in the mode ``func``, from ``clock_report_func.rpt``, is shown below::
 
     clock      corner registers      min     mean      max off mean
-    pix_clk    slow         20    2.202    2.244    2.292    0.048
-    rec_div    slow          9    5.894    5.939    5.967    0.045
-    spi_sclk   slow         83    1.195    1.205    1.215    0.010
-    Design area 3831593 um^2 53% utilization.
+    pix_clk    slow         21    1.994    2.045    2.097    0.052
+    rec_div    slow          9    4.400    4.464    4.482    0.063
+    spi_sclk   slow         83    2.136    2.169    2.174    0.034
+    Design area 4069856 um^2 57% utilization.
 
 The drop of the VSS rail, from ``ir_power.rpt``, is shown below::
 
-    drop/VSS   PASS  0.60275 % (at most 3), 7.23 mV at _57300_ (2172, 1878.95)
-    VSS: worst 7.23 mV, average 5.08 mV, 284923 pins
+    drop/VSS   PASS  0.65758 % (at most 3), 7.89 mV at fanout53929 (554.365, 1636.95)
+    VSS: worst 7.89 mV, average 5.97 mV, 286267 pins
 
 The clock report counts the scan enable tree only where ``scan_en`` is not held by case
-analysis, so its line reads 0 in both modes. The clock tree stage reports 2,490 buffers and
+analysis, so its line reads 0 in both modes. The clock tree stage reports 2,318 buffers and
 inverters with a largest fanout of 8.
 
 9 What was run
@@ -306,39 +305,44 @@ The runs behind these notes are listed below.
    ============================================ ======================================================
    Run or check                                 Result
    ============================================ ======================================================
-   run 8, ``make signoff`` of commit 5c65a11    SIGNOFF PASS, 29 checks, with the testbench of that
-                                                commit
-   own checks of run 8                          equivalence, four-state reset, scan shift through
-                                                all eight chains and the bus plan passed
+   run 14, ``make signoff`` of commit 408493e   29 checks passed; the density deck failed GFil.g,
+   with ``--record``                            14.71% of GatPoly over the die against 15%
+   own checks of run 14                         both equivalence proofs, four-state reset on the RTL
+                                                and the netlist, scan shift through all eight chains
+                                                with 0 mismatches, bus plan 20 of 20, hand-off check
+                                                16 of 16
+   run 15, ``make signoff`` of commit ffd3e35   SIGNOFF PASS as a release, 31 checks, 0 DRC
+   with ``--release``, GatPoly fill added       markers (GatPoly 25.10%), record 21 of 21
+   own checks of run 15                         the same checks as run 14 passed; hand-off check
+                                                16 of 16 on the views of this run
+   run 8, ``make signoff`` of commit 5c65a11    SIGNOFF PASS, 29 checks, before the labeler change
    run 9, testbench at RTL freeze               four runs fail the record latency of 80 cycles
-   hand-off check on the database of run 8      16 items passed
-   run 13, clean build of commit 01d8291        own checks passed (equivalence, reset, scan, bus
-                                                plan 20 of 20); sign-off open, see section 10
+   run 13, clean build of commit 01d8291        not signed off: func setup -2.47 ns
    ============================================ ======================================================
 
-The kit's extra rule deck, a release run of the sign-off command, a timing analysis with
-crosstalk and a board-level simulation were not run. The power and the drop rest on one
-simulated workload at the typical corner.
+The kit's extra rule deck, a timing analysis with crosstalk and a board-level simulation were not
+run. The power and the drop rest on one simulated workload at the typical corner.
 
 10 Open items and weaknesses
 ============================
 
-The items below are open at the time of writing. The first two stand in the pending list of
-the sign-off configuration and in the design review.
+No item of the sign-off is open. The items below are limits of the design or of the views that
+the team that mounts the die should know.
 
 .. table:: Open items
 
    =============================================== ===================================================
    Item                                            Status
    =============================================== ===================================================
-   Sign-off of the changed labeler                 run 13 misses func setup at the slow corner on a
-                                                   labeler net that the router sent round the
-                                                   TopMetal1 obstructions of the channels
-   Comb whose root a merge linked away             260 core cycles and 656 pixels lost at 90 MHz
-                                                   (case ``linked_comb``); coverage and the mutant
-                                                   check are open with it
-   Cell count                                      48,258 logic cells against about 30,000 planned
-   Hand-off reports of a signed-off database       the excerpts of section 8 come from run 8
+   Cell count                                      48,828 logic cells against about 30,000 planned,
+                                                   56.8% utilization after routing
+   Clock power                                     29.1 mW of the 81.95 mW at the workload, with
+                                                   807 delay buffers of the late clocks
+                                                   (specification section 9.6)
+   Two combs linked away in one row                the last-link register holds one link, so
+                                                   alternating teeth of two such combs would hold
+                                                   the labeler at each tooth (design review,
+                                                   finding 6.1)
    Timing model of the record port                 arcs from every rising edge of ``clk`` and no
                                                    common path credit (section 7)
    Timing model of ``rst_n`` and the scan inputs   recovery checks at the pins and functionally
@@ -347,9 +351,6 @@ the sign-off configuration and in the design review.
                                                    below the bond pad opening (section 7)
    =============================================== ===================================================
 
-The record latency of the last searched row and of the comb of 40 peaks, open in run 9, were
-closed by the labeler change (55 to 64 and 50 cycles on the RTL).
-
-The views that ``make handoff`` wrote before these notes took timing models with ideal clocks and
-no parasitics, one extraction for both corners and an abstract whose obstructions covered the
-pins. None of them was read back. The views of section 7 replace them.
+The views that ``make handoff`` wrote before these notes took timing models with ideal clocks and no
+parasitics, one extraction for both corners and an abstract whose obstructions covered the pins.
+None of them was read back. The views of section 7 replace them.

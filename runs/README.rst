@@ -30,6 +30,7 @@ area without fill.
    12    ``012_bus_plan_layers``    finish       +0.099    0.00        +0.053    1574       n/a       n/a          2e43c8c
    13    ``013_release_build``      sign-off     -2.47     n/a         met       n/a        not done  n/a          01d8291
    14    ``014_closure_signoff``    sign-off     +0.132    0.00        +0.099    356 (adj.) 1 (dens.) 1.242 mm2    408493e
+   15    ``015_release``            release      +0.132    0.00        +0.099    356 (adj.) 0         1.242 mm2    ffd3e35
    ===== ========================== ============ ========= =========== ========= ========== ========= ============ ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was given

@@ -6,71 +6,81 @@ camera, correlates every pixel along the streak that the gyro rate predicts, lab
 regions of the thresholded response and sends one 64-bit record for each region (flux, size,
 blend flag and the streak-midpoint centroid in 1/16 pixel) on an 8-bit source-synchronous port.
 The host sets the kernel and the threshold over SPI. The chip is one flat level, `minivet`, with
-twelve SRAM macros, about 43,000 logic cells and a 72-pad ring.
+twelve SRAM macros, about 49,000 logic cells and a 72-pad ring.
 
-<img src="doc/img/layout_routed.png" width="360" alt="Routed layout of minivet, run 8">
+<img src="doc/img/layout_routed.png" width="360" alt="Routed layout of minivet, run 14">
 
 ## Status
 
-**Not signed off.** The figures below come from run 13 in `runs/`: a clean checkout of commit
-01d8291 built from the RTL to the sealed and filled GDS with `make signoff`, and the sign-off
-command run on that database at commit bd1bbca, which changes only the pending list. Its verdict
-fails: its slack and electrical checks fail on items outside the pending list. Its DRC, faults,
-goals and record checks had not finished when this README was written. The release run (`signoff
-run --release`) was not made, because items are open.
-The layout picture is still that of run 8.
+**Release 1.0, signed off.** Run 15 in `runs/` is the release run: a clean checkout of commit
+ffd3e35 beside the lock folder, built from the RTL to the sealed and filled GDS and signed off
+with `make signoff SIGNOFF_FLAGS=--release`. It ended in SIGNOFF PASS as a release, with 31
+checks passed (the record check against run 14 among them) and the pending list empty. Its
+final DEF is byte for byte that of run 14, the clean build of commit 408493e with `--record`,
+which passed every check but the global GatPoly density (14.71% against 15%) before the fill of
+commit 90f4c16. The figures below are those of run 15, which equal run 14's. Commits after
+ffd3e35 change documents, a placement helper and a pattern of the bus plan check; each left the
+placed DEF of run 14 unchanged when rebuilt. The hand-off views and reports are written by `make
+handoff` into `build/minivet/handoff` (doc/integration.rst, sections 7 and 8). The layout
+picture is run 14's, drawn by the finish stage (`flow/final_picture.tcl`) and reduced to 560
+pixels with ImageMagick (`convert -resize 560x560 -colors 256`).
 
-Closed since run 8:
+Closed since run 13:
 
-- Requirement 5 for the last searched row: regions still open at the frame end close at once
-  from the labeler's label maps, with peak sums kept as if each row were the last. Last-row
-  records leave 55 to 64 cycles after the frame's last pixel (182 before, run 9).
-- The comb of 40 peaks: the teeth go to a second held entry and merges no longer stop the
-  column. Its record leaves after 50 cycles (158 before); the worst case of specification
-  section 9.2 (case `holds`) after 55.
-- The testbench holds every isolated record to 80 cycles, last-row records included, and runs
-  `comb` with the worst-case holds and 20 regions closing at the frame end.
-- The region-table inputs come from registers at the macro pins, the flow's timing agrees with
-  sign-off within 0.05 ns on run 8's database (run 10), and the bus plan binds layers, stations,
-  read registers and repeaters: 20 of 20 buses on the final DEF of run 13.
-- Hand-off views are written from the signed-off run and read back by `make handoff-check`.
+- Func setup at the slow corner: +0.132 ns, against -2.47 ns. The TopMetal1 obstructions of the
+  bus plan now leave a 60 um landing band for crossings beside the macros, the region-table
+  inputs, the labeler's link flags and the record queue count are clocked late where their own
+  paths have room (specification section 9.6), and the repairs price area low.
+- Scan-shift setup on the `rec_clk` output: +1.532 ns, against -0.315 ns, with the registers of
+  the output pads placed beside their pads. The slew and load limits pass (19 of 19).
+- Case `linked_comb` (review finding 6.1): the last link is kept in a register fed from
+  registers and the label row passes through it, so a comb whose root was linked away costs no
+  hold. Its record leaves after 51 cycles with no pixel lost (260 cycles and 656 pixels before).
+  Bench 17 of 17 on the RTL and gatesim 24 of 24 on both netlists; coverage 96.8% of lines and
+  95.5% of branches; mutants 26 of 30, 14 of 20 in control logic; 25 planted faults caught.
+- Closed earlier and held: every isolated record within 80 cycles (last searched row 64, worst
+  holds 55), the bus plan on the final DEF (20 of 20 buses), the hand-off views read back (16 of
+  16 items).
 
-Open, each in `signoff/pending` with its figure:
+Open and weak, none of them a sign-off item:
 
-- Func setup at the slow corner, -2.47 ns, on a labeler net that the router sent round the
-  TopMetal1 obstructions of the bus plan's channels (run 13, section 4). The slew and load limits
-  fail on the same nets. Scan-shift setup misses by 0.315 ns on the rec_clk output, which is not
-  in the pending list, so the verdict is a failure rather than open.
-- Case `linked_comb`, found by the review of the labeler change: a comb whose root a merge linked
-  away holds the labeler at each later tooth, 260 cycles and 656 pixels lost at 90 MHz. A fix
-  passed every run but missed routed setup by 0.76 ns and was taken out. Because this run fails,
-  coverage and the mutant check, which need every run to pass, are open too.
-- The area is above plan: 48,258 logic cells against about 30,000.
+- Area above plan: 48,828 logic cells against about 30,000, and 56.8% utilization after routing
+  on the outline fixed at freeze. The late clocks took 807 delay buffers, and the clock network
+  draws 29.1 mW of the 81.95 mW at the workload.
+- The last-link register holds one link, so two combs linked away in one row whose teeth
+  alternate would still hold at every tooth. No run reaches the touch on a prefetched slot that
+  shows a link, or a table read that returns one, and no run fails when slots are retired by
+  the label as it reaches the scan. Four of the 30 mutants that the check draws survive the
+  bench in run 14 (a line-buffer clock pin, a line-control constant, the line buffer's
+  `frame_begin` stuck at 0 and a region-table read enable stuck at 1).
+- The kit's extra rule deck, timing with crosstalk and a board-level simulation were not run.
+- The timing models of the record port, `rst_n` and the scan inputs carry the limits listed in
+  doc/integration.rst, section 10.
 
 ## Targets and results
 
-The table gives the specification's targets against the figures of run 13 unless another run is
-named.
+The table gives the specification's targets against the figures of run 15 (commit ffd3e35),
+which equal those of run 14.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, mode func | 10 ns, slack >= 0 | -2.47 ns (labeler net into the region-table registers) | no |
-| Scan shift at 25 MHz, setup | slack >= 0 | -0.315 ns (rec_clk output) | no |
-| Hold, every corner, modes func and shift | slack >= 0 | met (slack check: only the two setup items above fail) | yes |
-| Slew and load limits | none over | 10 of 19 electrical items fail, on the same detoured nets | no |
-| Clocks, port-register skew | limits of the specification | 16 of 16 clock items | yes |
-| Sustained workload, 2048 x 16 strip at 90 MHz | 32,768 pixels, 0 overflows | 32,768, 0 on the RTL; gate-level runs 22 of 24 (both misses are linked_comb) | yes |
-| Record latency, isolated records | 80 core cycles | 52 (workload), 64 last searched row, 55 worst-case holds, 62 frame end with 20 regions | yes |
-| Record latency, comb whose root was linked away | 80 core cycles, no pixel lost | 260 cycles, 656 pixels lost (case linked_comb) | no |
-| Static IR drop per rail | 3% | VDD 0.54%, VSS 0.64% | yes |
+| Core clock, setup at slow 1.08 V 125 C, mode func | 10 ns, slack >= 0 | +0.132 ns (labeler into the region-table input registers) | yes |
+| Scan shift at 25 MHz, setup | slack >= 0 | +1.532 ns (rec_clk output) | yes |
+| Hold, every corner, modes func and shift | slack >= 0 | +0.099 ns (fast corner) | yes |
+| Slew and load limits | none over | 19 of 19 electrical items | yes |
+| Clocks, port-register skew | limits of the specification | 16 of 16 clock items; shift port skew 0.63 ns against 1.2 | yes |
+| Sustained workload, 2048 x 16 strip at 90 MHz | 32,768 pixels, 0 overflows | 32,768, 0 on the RTL and both netlists | yes |
+| Record latency, isolated records | 80 core cycles | 52 (workload), 64 last searched row, 55 worst-case holds | yes |
+| Record latency, comb whose root was linked away | 80 core cycles, no pixel lost | 51 cycles, no pixel lost (case linked_comb) | yes |
+| Static IR drop per rail | 3% | VDD 0.61%, VSS 0.66% | yes |
 | LVS | clean | 25 of 25 items | yes |
-| DRC, main, back-end and density rules | clean | not finished when this was written (run 8: 0 markers) | - |
-| Cells | about 30,000 (sign-off limit 90,000) | 48,258 logic cells | limit yes, plan no |
-| Core utilization | 53% | 54.3% after placement on the outline fixed at freeze | yes |
+| DRC, main, back-end and density rules | clean | run 15: 3 of 3 items, 0 markers, GatPoly 25.10% and Activ 40.91% of the die (run 14: GFil.g, 14.71% GatPoly) | yes |
+| Cells | about 30,000 (sign-off limit 90,000) | 48,828 logic cells | limit yes, plan no |
+| Core utilization | 53% | 54.4% after placement, 56.8% after routing | plan no |
 | Die | square, at most 11,628,100 um2, seal ring, fill | 3,410 um a side, 11,628,100 um2, sealed and filled | yes |
 | Bus plan on the final DEF | every bus | 20 of 20 | yes |
 | Equivalence, RTL to synthesized to routed | proved | both proofs, and the sign-off command's equiv and rtl checks | yes |
-| Mutants and coverage | 26 of 30 and 14 of 20; 90% | open, since linked_comb fails; 26 of 30 and 14 of 20 on the RTL with the last-link register | open |
+| Mutants and coverage | 26 of 30 and 14 of 20; 90% | 26 of 30 and 14 of 20; 96.8% lines, 95.5% branches | yes |
 
 ## Building and testing
 
@@ -87,11 +97,11 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command on the lock, the design, the testbench, coverage and mutants, then
 the flow through placement with its checks, the equivalence of the placed netlist with the RTL,
 the four-state reset check, the early sign-off check on the placed DEF and the floorplan and scan
-check. It took 7.4 minutes with 4 threads from an empty build folder and an empty HOME at
-commit bd1bbca, where the bench, coverage and the mutant check are open on the listed rows.
+check. It passed in 11.0 minutes with 8 threads from an empty build folder and an empty HOME at
+commit 54bbb14, at low priority beside the sign-off of run 15.
 
 `make signoff` rebuilds the chip from a clean checkout to a sealed, filled GDS and runs the whole
-sign-off command and the project's own checks (103 minutes in run 8). `make handoff` then
+sign-off command and the project's own checks (116 minutes in run 14). `make handoff` then
 writes the hand-off views and reports, and `make handoff-check` reads the views back. Make `build/` a link to
 a folder outside the checkout (for example under /var/cache) before a long run.
 
