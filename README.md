@@ -19,7 +19,7 @@ checks passed (the record check against run 14 among them) and the pending list 
 final DEF is byte for byte that of run 14, the clean build of commit 408493e with `--record`,
 which passed every check but the global GatPoly density (14.71% against 15%) before the fill of
 commit 90f4c16. The figures below are those of run 15, which equal run 14's. Commits after
-ffd3e35 change documents, a placement helper and a pattern of the bus plan check; each left the
+ffd3e35 change documents, a placement procedure and a pattern of the bus plan check; each left the
 placed DEF of run 14 unchanged when rebuilt. The hand-off views and reports are written by `make
 handoff` into `build/minivet/handoff` (doc/integration.rst, sections 7 and 8). The layout
 picture is run 14's, drawn by the finish stage (`flow/final_picture.tcl`) and reduced to 560
