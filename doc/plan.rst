@@ -14,7 +14,7 @@ sends one 64-bit record for each, with the region's flux, size, a blend flag and
 the streak's midpoint in 1/16 pixel.
 
 The chip is built in IHP SG13G2 as one flat level, ``minivet``, with a core clock of 100 MHz,
-twelve SRAM macros, about 30,000 standard cells and 72 pads. The pins, the registers and the
+twelve SRAM macros, about 46,000 logic cells and 72 pads. The pins, the registers and the
 record format are given in the Minivet-SDP interface description. This document gives the
 function exactly enough for the reference model (``model/``) to be written from it, and then the
 implementation: pipeline, memories, clocking, floorplan, power grid and budgets.
@@ -372,7 +372,30 @@ clock mux behind a wrapper replaces ``pix_clk``, ``spi_sclk`` and ``rec_div`` by
 25 MHz. Eight chains enter on ``pix_data[7:0]`` and leave on ``rec_data[7:0]`` through output
 muxes in the RTL. Scan flops are swapped in after the floorplan and stitched by location after
 global placement. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable tied
-to ``scan_en``. The trees behind the pixel and record muxes take about 1.8 ns, so the clk inputs
+to ``scan_en``. The table lists the gated registers. Storage that is written a word at a time and
+read for many cycles has a gate for each word, so that only the word being written is clocked.
+Each enable comes from registers through a few gates, because the gate latches it at the clock.
+
+.. table:: Clock gates
+
+   ================================================ ======= ========== ======================================
+   Registers                                        Gates   Bits each  Enable
+   ================================================ ======= ========== ======================================
+   kernel lane windows (``u_lane_*``)               9                  pixel strobe
+   background history (``u_bg_sub``)                1                  pixel strobe
+   line-buffer read registers (``u_linebuf``)       8       32         read load, one gate for each buffer
+   pixel FIFO entries (``u_pix_if.u_fifo``)         32      15         write at the entry (``pix_clk``)
+   response FIFO entries (``u_resp_buf.u_fifo``)    24      15         push at the entry
+   SPI offset sets (``u_spi_regs``)                 9       10         offset register write
+   SPI pending and active sets (``u_spi_regs``)     2       106        commit, and frame start after commit
+   ================================================ ======= ========== ======================================
+
+The record queue keeps plain enables, because its push comes from the end of the labeler's
+longest paths.
+
+``scan_en`` is static in both modes. The tester changes it 5 to 15 ns after a shift clock edge
+and holds it for a whole shift or capture sequence, so it must reach every scan register within
+one 40 ns shift period. The layout times it so, and needs only the slew limits on its tree. The trees behind the pixel and record muxes take about 1.8 ns, so the clk inputs
 of these two muxes are fed by a buffer branch of their own from the ``clk`` pad, ending in a
 delay cell, so that in shift their registers no longer end 1.8 ns after the core registers.
 
@@ -525,7 +548,10 @@ The SRAM read path is the tightest path at the slow corner. Clock to output is 7
 two-port macro and 5.15 ns for the single-port one. With 0.3 ns uncertainty, 5% derate, scan-flop
 setup and clock slew, about 1.4 ns is left on a two-port read for the wire and skew. The read
 register therefore sits at the pins, and a macro's clock must not arrive later than its read
-register's. Inputs into the macros need up to 1.05 ns of hold at the slow corner and 0.4 ns at the
+register's. Each line buffer's 32 read registers have a clock gate of their own beside the macro,
+and the clock tree sets that gate so that the registers are clocked 0.15 to 0.6 ns after the
+latest clock of their memory. With one gate for four buffers, the gated tree reached across
+the macro column and the registers were clocked up to 1.74 ns after the memory. Inputs into the macros need up to 1.05 ns of hold at the slow corner and 0.4 ns at the
 fast one.
 
 9.4 Port margins
