@@ -86,7 +86,7 @@
       "+case=offsets",
       "+case=resets",
       "+case=overflow,irq",
-      "+case=reuse",
+      "+case=reuse,retired_slot,queue_drop,link_reads",
       "+case=clockstop",
       "+case=capture",
       "+case=comb,holds,linked_comb,last_row"

@@ -100,6 +100,7 @@ class Case:
         self.operations = []
         self.spi_free = 0.0
         self.subset = False
+        self.queue_drops = False
         self.end_time = 0.0
         self.crafted = []
 
@@ -140,6 +141,13 @@ class Case:
         time = at if at is not None else self.spi_free
         self.operations.append((time, "frame", pixels, blanking, expect_foreground))
         return time + self.frame_length(pixels, blanking)
+
+    def expect_queue_drops(self):
+        """Closures in a frame may find the closed-label queue full. Which
+        regions are dropped then depends on record timing, so records may be
+        missing and the drop count is only known to be nonzero."""
+        self.queue_drops = True
+        self.subset = True
 
     def reset(self, at, duration):
         self.operations.append((at, "rst", duration))
@@ -252,6 +260,10 @@ class Case:
                 if (address == model.ADDR_OVERFLOW_COUNT and self.pixel_period_ps < 10000
                         and not nonzero):
                     raise CaseError(f"{self.name}: the overflow count is only known to be nonzero")
+                dropped = (address in (model.ADDR_DROP_COUNT, model.ADDR_RECORD_COUNT)
+                           or (address == model.ADDR_STATUS and mask & model.STATUS_DROP))
+                if self.queue_drops and dropped and not nonzero:
+                    raise CaseError(f"{self.name}: with drops at a full queue, {address:#04x} is only known to be nonzero")
                 value = regs.read(address)
                 self.stim_reads[issued] = (address, value & mask, mask, nonzero)
                 if nonzero and not value & mask:
@@ -317,6 +329,8 @@ class Case:
                     unsettled.append((issued, done, model.STATUS_FIFO_OVERFLOW,
                                       (model.ADDR_OVERFLOW_COUNT,)))
                     regs.pixels_lost(1)
+                if self.queue_drops:
+                    regs.region_drop(1)
                 push(done, "retire", live)
                 self.end_time = max(self.end_time, done)
                 frame_index += 1

@@ -3,6 +3,8 @@
 # ---------------------------------------------------------------
 import math
 
+import numpy as np
+
 import make_cases as base
 import minivet_model as model
 from make_cases import CORE_NS, KH, SPI_RESET_RECOVERY, SPI_STEP, flat, identity_set, mask_of
@@ -284,6 +286,84 @@ def case_last_row():
     return case
 
 
+def retired_slot_frame():
+    """The comb of linked_comb_frame, whose teeth reach the scan through
+    the last link, and ten vertical lines right of it that need the
+    prefetch slots in the same rows."""
+    pixels = linked_comb_frame()
+    for column in range(146, 183, 4):
+        pixels[5:16, column] = 1200
+    return pixels
+
+
+def queue_drop_frame():
+    """Single pixels four columns apart along one row, each a region that
+    closes in the next row."""
+    width, height = 192, 16
+    pixels = flat(width, height, 100)
+    pixels[8, 10:width - 9:4] = 1500
+    return pixels
+
+
+def link_read_frame():
+    """A seeded random field, 35 percent foreground, whose merges leave
+    linked labels in the label row. Some of them are met through the
+    prefetch and some through table reads, by touches and closure tests."""
+    width, height = 128, 16
+    rng = np.random.default_rng(1312)
+    pixels = flat(width, height, 100)
+    foreground = rng.random((height, width)) < 0.35
+    foreground[:, :8] = False
+    foreground[:, width - 9:] = False
+    foreground[:KH, :] = False
+    pixels[foreground] = 1200
+    return pixels
+
+
+def case_retired_slot():
+    case = base.Case("retired_slot", [
+        "a slot of a label linked away is retired by the label as stored, though its run reaches the scan as the root",
+        "later label-row runs of the frame are still prefetched, 90 MHz pixel clock, no pixel lost",
+    ])
+    start, end = identity_set()
+    case.write_set(200, 0, start, end, at=1000.0)
+    pixels = retired_slot_frame()
+    finish = case.frame(pixels, 16, at=40000.0, expect_foreground=pixels > 0)
+    case.read(model.ADDR_OVERFLOW_COUNT, at=finish + 10000.0)
+    case.read(model.ADDR_RECORD_COUNT)
+    return case
+
+
+def case_queue_drop():
+    case = base.Case("queue_drop", [
+        "44 regions closing four columns apart fill the closed-label queue in the frame, so some are dropped",
+        "the records that leave keep their order, DROP_COUNT and STATUS.drop are set, no pixel is lost",
+    ])
+    case.expect_queue_drops()
+    start, end = identity_set()
+    case.write_set(200, 0, start, end, at=1000.0)
+    pixels = queue_drop_frame()
+    finish = case.frame(pixels, 16, at=40000.0, expect_foreground=mask_of(pixels, 100))
+    case.read(model.ADDR_DROP_COUNT, mask=0xFFFF, at=finish + 10000.0, nonzero=True)
+    case.read(model.ADDR_STATUS, mask=model.STATUS_DROP, nonzero=True)
+    case.read(model.ADDR_OVERFLOW_COUNT)
+    return case
+
+
+def case_link_reads():
+    case = base.Case("link_reads", [
+        "linked labels met through a prefetched slot and through table reads, by touches on both sides and closure tests",
+        "90 MHz pixel clock, no pixel lost",
+    ])
+    start, end = identity_set()
+    case.write_set(200, 0, start, end, at=1000.0)
+    pixels = link_read_frame()
+    finish = case.frame(pixels, 16, at=40000.0, expect_foreground=mask_of(pixels, 100))
+    case.read(model.ADDR_OVERFLOW_COUNT, at=finish + 10000.0)
+    case.read(model.ADDR_RECORD_COUNT)
+    return case
+
+
 # ---------------------------------------------------------------
 # Chip reset while the pixel clock is stopped, and in test mode
 # ---------------------------------------------------------------
@@ -358,4 +438,5 @@ def case_capture():
     return case
 
 
-CASES = [case_reuse, case_comb, case_holds, case_linked_comb, case_last_row, case_clockstop, case_capture]
+CASES = [case_reuse, case_comb, case_holds, case_linked_comb, case_last_row, case_clockstop, case_capture,
+         case_retired_slot, case_queue_drop, case_link_reads]

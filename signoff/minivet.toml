@@ -258,3 +258,7 @@ fails = "bench:run/case=comb,holds,linked_comb,last_row"
 [[fault]]
 patch = "tests/faults/frame_end_overfill.patch"
 fails = "bench:run/case=comb,holds,linked_comb,last_row"
+
+[[fault]]
+patch = "tests/faults/slot_retired_by_root.patch"
+fails = "bench:run/case=reuse,retired_slot,queue_drop,link_reads"
