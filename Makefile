@@ -43,6 +43,16 @@ PLACE_SETTINGS   = PLACE_DENSITY TIMING_DERATE MIN_ROUTING_LAYER MAX_ROUTING_LAY
                    SYNTH_DONT_USE MACRO_HALO READ_REGISTER_REACH
 
 # ----------------------------------------------------------------------
+# Cell breakdown
+# ----------------------------------------------------------------------
+# Cells, area and power of a DEF by class, run at the end of the place,
+# cts, route and finish commands and after the sign-off run.
+# Arguments: DEF, output file, more options.
+CORE_AREA_UM2    = 7170610
+cell_breakdown   = python3 scripts/cell_breakdown.py --def $(1) --netlist $(NETLIST) --lef $(CELL_LEFS) \
+                   --core-area-um2 $(CORE_AREA_UM2) --out $(2) $(3)
+
+# ----------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------
 # A stage runs again only when the digest of its input files and settings
@@ -112,7 +122,8 @@ pdn: floorplan
 	$(call run_stage,pdn,$(PDN_INPUTS),$(PDN_SETTINGS),PDN_COMMAND)
 
 PLACE_COMMAND = STAGE_DIR=$(BUILD)/place STAGE_INPUT=$(BUILD)/pdn/$(DESIGN_TOP).odb \
-                $(LAYOUT_RUN) flow/place.tcl
+                $(LAYOUT_RUN) flow/place.tcl && \
+                $(call cell_breakdown,$(BUILD)/place/$(DESIGN_TOP).def,$(BUILD)/place/breakdown.txt)
 
 place: pdn
 	$(call run_stage,place,$(PLACE_INPUTS),$(PLACE_SETTINGS),PLACE_COMMAND)
@@ -141,7 +152,8 @@ CTS_SETTINGS     = FAST_LIB_FILES SLOW_LIB_FILES CTS_BUF_LIST CTS_ROOT_BUF CTS_C
                    SRAM_HOLD_MARGIN INPUT_HOLD_CELL TABLE_CLOCK_SKEW LATE_CLOCK_GROUPS REPAIR_AREA_PER_PERIOD REPAIR_EFFORT \
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER SYNTH_DONT_USE
 CTS_COMMAND      = STAGE_DIR=$(BUILD)/cts STAGE_INPUT=$(BUILD)/place/$(DESIGN_TOP).odb \
-                   STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/cts.tcl
+                   STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/cts.tcl && \
+                   $(call cell_breakdown,$(BUILD)/cts/$(DESIGN_TOP).def,$(BUILD)/cts/breakdown.txt)
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(CTS_SETTINGS),CTS_COMMAND)
@@ -161,7 +173,8 @@ ROUTE_SETTINGS   = FAST_LIB_FILES SLOW_LIB_FILES HOLD_SLACK_MARGIN SRAM_HOLD_MAR
                    ANTENNA_MARGIN FILL_CELLS ROUTE_THREADS SYNTH_DONT_USE MACRO_HALO TOPMETAL_LANDING \
                    REPAIR_AREA_PER_PERIOD REPAIR_EFFORT
 ROUTE_COMMAND    = STAGE_DIR=$(BUILD)/route STAGE_INPUT=$(BUILD)/cts/$(DESIGN_TOP).odb \
-                   STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/route.tcl
+                   STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/route.tcl && \
+                   $(call cell_breakdown,$(BUILD)/route/$(DESIGN_TOP).def,$(BUILD)/route/breakdown.txt)
 
 route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS),ROUTE_COMMAND)
@@ -207,6 +220,7 @@ FINISH_INPUTS    = $(BUILD)/eco/$(DESIGN_TOP).odb flow/finish.tcl flow/final_pic
 FINISH_SETTINGS  = CELL_LEFS CELL_GDS LAYER_MAP KLAYOUT_TECH_DIR MAX_ROUTING_LAYER
 FINISH_COMMAND   = STAGE_DIR=$(FINAL_DIR) STAGE_INPUT=$(BUILD)/eco/$(DESIGN_TOP).odb \
                    STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/finish.tcl && \
+                   $(call cell_breakdown,$(FINAL_DIR)/$(DESIGN_TOP).def,$(FINAL_DIR)/breakdown.txt) && \
                    $(PYTHON_EXE) scripts/stream_gds.py --def $(FINAL_DIR)/$(DESIGN_TOP).def \
                      --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(LAYER_MAP) \
                      --lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) --top $(DESIGN_TOP) \
@@ -243,6 +257,8 @@ SIGNOFF_FLAGS   ?=
 signoff: finish
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(call cell_breakdown,$(FINAL_DIR)/$(DESIGN_TOP).def,$(BUILD)/signoff_breakdown.txt,--signoff $(SIGNOFF_OUT)/report.json) \
+	  > /dev/null || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || status=1; \
 	done; \
