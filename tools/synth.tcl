@@ -46,6 +46,7 @@ write_netlist -flat $result_dir/$::env(DESIGN_TOP).v
 report_cell_usage -flat > $result_dir/cell_usage.rpt
 report_design_area > $result_dir/area.rpt
 report_checks -path_count 5 > $result_dir/timing.rpt
+report_checks -path_count 100000 -slack_max 0 -format end > $result_dir/failing.rpt
 report_results > $result_dir/results.rpt
 
 # Logic cells leave out pads, macros, buffers and ties, which layout
@@ -66,8 +67,18 @@ foreach line [split [read $usage_file] \n] {
 }
 close $usage_file
 
+set failing_file [open $result_dir/failing.rpt]
+set failing 0
+foreach line [split [read $failing_file] \n] {
+  if {[regexp {^Endpoint } $line]} {
+    incr failing
+  }
+}
+close $failing_file
+
 set summary [open $result_dir/summary.rpt w]
 puts $summary [format "%-34s %12d" "logic cells (no buffers or ties)" $logic_cells]
 puts $summary [format "%-34s %12.0f um2" "logic cell area" $logic_area]
 puts $summary [format "%-34s %12.0f um2" "area with pads and macros" $all_area]
+puts $summary [format "%-34s %12d" "failing endpoints (slow corner)" $failing]
 close $summary
