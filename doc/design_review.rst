@@ -328,11 +328,13 @@ them were then built as cases and run. The findings are listed below.
      - Worked through by hand; the last-row cases were also simulated.
      - runs ``latency``, ``offsets``, ``reuse``, ``merges`` and ``comb,holds,linked_comb,last_row``
 
-Five mutants in the changed labeler's cache, allocation and slot logic survive the bench (the
-mutant check passes at 14 of 20 in control logic, its bar). Three weaknesses remain after the
-fixes. The register holds one link, so two combs linked away in one row whose teeth alternate
-would still hold at every tooth. With the register in place, no run reaches the touch on a
-prefetched slot that shows a link or a table read that returns one, which the runs reached
-before. No run fails when the slots are retired by the label that reaches the scan instead of the
-label as stored, although a slot whose label then arrives as its root stays taken until the
-frame end and stops later prefetches.
+The mutant check of release 1.1 catches 26 of 30 mutants over all modules and 14 of 20 in
+control logic, the numbers that it needs. Its survivors are listed with their reasons in the
+specification (section 10). None of them changes a value at the pins. Three (the kernel
+sequencer's step count, ``table_written`` inverted and the line-buffer read clock) change only
+when a record leaves or when a read is taken within a cycle, which the locked bench does not
+check, so they are left to release 1.2, whose bench is to check exact record times. The register holds
+one link, so two combs linked away in one row whose teeth alternate would still hold at every
+tooth. The cases ``retired_slot``, ``queue_drop`` and ``link_reads`` now reach a table read that
+returns a link and a prefetched slot that shows one, and catch a slot retired by the label that
+reaches the scan instead of the label as stored.

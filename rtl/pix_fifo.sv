@@ -6,7 +6,6 @@ module pix_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
-  input  logic             scan_en,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             full,
@@ -35,20 +34,9 @@ module pix_fifo #(
   // ---------------------------------------------------------------
   assign wr_bin_next = wr_bin + 1'b1;
 
-  // Each entry has a clock gate of its own, so that only the entry being
-  // written is clocked.
-  logic [DEPTH-1:0] entry_clk;
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    clock_gate u_entry_gate (
-      .clk         (wr_clk),
-      .enable      (wr_en & (wr_bin[PTR_W-2:0] == (PTR_W-1)'(i))),
-      .test_enable (scan_en),
-      .gclk        (entry_clk[i])
-    );
-
-    always_ff @(posedge entry_clk[i]) begin
-      entry[i] <= wr_data;
+  always_ff @(posedge wr_clk) begin
+    if (wr_en) begin
+      entry[wr_bin[PTR_W-2:0]] <= wr_data;
     end
   end
 

@@ -44,12 +44,9 @@ module record_out import minivet_pkg::*; import region_pkg::*; (
   logic               head_frame_end;
   logic [LABEL_W-1:0] head_label;
 
-  // The close label arrives late from the labeler, so the queue keeps
-  // plain enables rather than clock gates.
   sync_fifo #(.WIDTH(9), .DEPTH(16)) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (1'b0),
     .push      (close_push),
     .push_data ({close_frame_end, close_label}),
     .pop       (queue_pop),

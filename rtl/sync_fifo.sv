@@ -3,12 +3,10 @@
 // ---------------------------------------------------------------
 module sync_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 16,
-  parameter bit GATED = 1'b0
+  parameter int DEPTH = 16
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -31,28 +29,9 @@ module sync_fifo #(
   assign pop_data = store[read_ptr];
 
   // Storage
-  // A gated FIFO clocks only the entry being written. It needs its push
-  // early in the cycle, because the gate latches its enable at the clock.
-  if (GATED) begin : g_gated
-    logic [DEPTH-1:0] entry_clk;
-
-    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-      clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (do_push & (write_ptr == PTR_W'(i))),
-        .test_enable (scan_en),
-        .gclk        (entry_clk[i])
-      );
-
-      always_ff @(posedge entry_clk[i]) begin
-        store[i] <= push_data;
-      end
-    end
-  end else begin : g_plain
-    always_ff @(posedge clk) begin
-      if (do_push) begin
-        store[write_ptr] <= push_data;
-      end
+  always_ff @(posedge clk) begin
+    if (do_push) begin
+      store[write_ptr] <= push_data;
     end
   end
 
