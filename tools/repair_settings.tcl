@@ -2,6 +2,7 @@
 # repair_settings.tcl  Effort and area price of the layout tool's repairs
 # ----------------------------------------------------------------------
 
-# The flow settings give the prices and their reasons.
+# The core has more than twice the cells' area free, so area is cheap
+# against period in every repair.
 set_opt_config -area_per_period $::env(REPAIR_AREA_PER_PERIOD)
 set_effort $::env(REPAIR_EFFORT)
