@@ -98,36 +98,21 @@ export CTS_BUF_LIST         = sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv
 export CTS_ROOT_BUF         = sg13g2_buf_16
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 80
-# At 160 um between buffers the core tree of one placement took 58 levels
-# and 3.7 ns, with the trunk snaking to balance it. At 300 um it took 39
-# levels and 2.9 ns.
-export CTS_BUF_DISTANCE     = 300
+export CTS_BUF_DISTANCE     = 160
 export CTS_MAX_SKEW         = 0.28
 export CLOCK_GATE_CELL      = sg13g2_slgcp_1
 export CLOCK_GATE_REACH     = 400
-# The tree's repair aims at this margin too, because the labeler's paths
-# read 0.2 ns worse once routed: without it the tree stage left -0.02 ns
-# and the routed repair stopped at -0.08 ns.
 export SETUP_SLACK_MARGIN   = 0.10
-
-# Repairs price area low against period. The labeler's paths leave 1,300 to
-# 1,800 ends short when the tree is built, and with the layout tool's default
-# price, or with slack given back for area and power, the route stage ended
-# 0.97 ns short. High effort had read 1.2 ns worse.
 export REPAIR_AREA_PER_PERIOD = 20
 export REPAIR_EFFORT        = normal
-
 export HOLD_SLACK_MARGIN    = 0.05
 export SRAM_HOLD_MARGIN     = 0.10
 export INPUT_HOLD_CELL      = sg13g2_dlygate4sd3_1
 export TABLE_CLOCK_SKEW     = 0.60
 
 # Late clocks for the labeler's link flags and the record queue count,
-# whose own paths had 7.7 and 3.3 ns in hand on the run 13 netlist. One
-# delay cell on a leaf net gives each offset, where strong buffers took
-# six in a chain.
+# whose own paths had 7.7 and 3.3 ns in hand on the run 13 netlist.
 export LATE_CLOCK_GROUPS    = *u_labeler.linked_now*=0.40 *u_record_out.u_queue.count*=0.30
-export LATE_CLOCK_CELL      = sg13g2_dlygate4sd3_1
 
 # ----------------------------------------------------------------------
 # Routing

@@ -66,24 +66,23 @@ report_cts -out_file $report_dir/cts.rpt
 # Clock gates
 # ----------------------------------------------------------------------
 # A tree behind a clock gate is built on its own, so its registers end
-# later than the tree it hangs from by the delay of that tree. Each gate is
-# moved to the net of its own tree (core or pixel) whose rising arrival
-# leads that tree's registers by that delay, among the nets near the gate
-# with room for one more load.
+# later than the core tree by the delay of that tree. Each gate is moved to
+# the net of the core tree whose rising arrival leads the core registers by
+# that delay, among the nets near the gate with room for one more load.
 estimate_parasitics -placement
 
-proc rising_arrival {pin {clock clk}} {
+proc rising_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
-  if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+  if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
     return [expr {($early + $late) / 2.0}]
   }
   return ""
 }
 
-proc arrival_times {pins {clock clk}} {
+proc arrival_times {pins} {
   set times {}
   foreach pin $pins {
-    set time [rising_arrival $pin $clock]
+    set time [rising_arrival $pin]
     if {$time ne ""} {
       lappend times $time
     }
@@ -91,30 +90,9 @@ proc arrival_times {pins {clock clk}} {
   return $times
 }
 
-proc mean_arrival {pins {clock clk}} {
-  set times [arrival_times $pins $clock]
-  if {[llength $times] == 0} {
-    error "no $clock arrival at [get_full_name [lindex $pins 0]] and [expr {[llength $pins] - 1}] more pins"
-  }
+proc mean_arrival {pins} {
+  set times [arrival_times $pins]
   return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
-}
-
-# The net at the top of the tree that a clock pin hangs from: the output of
-# the first cell back from the pin that is not a buffer or an inverter
-proc tree_root {pin} {
-  set net [get_nets -of_objects $pin]
-  while 1 {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] == 0} {
-      return $net
-    }
-    set lib_cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $driver]]
-    if {[llength $lib_cell] == 0
-        || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
-      return $net
-    }
-    set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
-  }
 }
 
 proc pin_location {pin} {
@@ -140,51 +118,29 @@ foreach pins [dict values $gated] {
     dict set gated_names [get_full_name $pin] 1
   }
 }
-# Each tree that gates hang from has its own mean register arrival and its
-# own taps: the core tree of clk and the pixel tree behind its clock mux.
-proc tree_registers {root clock} {
-  set registers {}
-  foreach pin [get_pins -quiet [get_fanout -from $root -endpoints_only] -filter "is_register_clock == 1"] {
-    if {![dict exists $::gated_names [get_full_name $pin]]
-        && [rising_arrival $pin $clock] ne ""} {
-      lappend registers $pin
-    }
+set core_registers {}
+foreach pin [get_pins -quiet [get_fanout -from $core_root -endpoints_only] -filter "is_register_clock == 1"] {
+  if {![dict exists $gated_names [get_full_name $pin]]} {
+    lappend core_registers $pin
   }
-  return $registers
 }
+set core_mean  [mean_arrival $core_registers]
+puts [format "core tree: %d registers, mean arrival %.3f ns" [llength $core_registers] $core_mean]
 
-proc tree_taps {root clock} {
-  set taps {}
-  foreach cell [get_fanout -from $root -only_cells] {
-    set lib_cell [get_lib_cells -quiet -of_objects $cell]
-    if {[llength $lib_cell] == 0
-        || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
-      continue
-    }
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    set loads  [llength [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
-    set time   [rising_arrival $output $clock]
-    if {$loads < $::env(CTS_CLUSTER_SIZE) && $time ne ""} {
-      lappend taps [list $output $time {*}[pin_location $output]]
-    }
+set taps {}
+foreach cell [get_fanout -from $core_root -only_cells] {
+  set lib_cell [get_lib_cells -quiet -of_objects $cell]
+  if {[llength $lib_cell] == 0
+      || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+    continue
   }
-  return $taps
-}
-
-set trees [dict create]
-foreach gate $gates {
-  set clock_pin [get_pins -of_objects $gate -filter "direction == input && is_clock == 1"]
-  set root      [get_full_name [tree_root $clock_pin]]
-  if {![dict exists $trees $root]} {
-    set clock [get_full_name [lindex [get_property [lindex [get_pins -of_objects [get_nets $root] \
-                 -filter "direction == output"] 0] clocks] 0]]
-    set registers [tree_registers [get_nets $root] $clock]
-    set mean      [mean_arrival $registers $clock]
-    puts [format "%s tree: %d registers, mean arrival %.3f ns" $clock [llength $registers] $mean]
-    dict set trees $root [dict create clock $clock mean $mean taps [tree_taps [get_nets $root] $clock]]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set loads  [llength [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+  set time   [rising_arrival $output]
+  if {$loads < $::env(CTS_CLUSTER_SIZE) && $time ne ""} {
+    lappend taps [list $output $time {*}[pin_location $output]]
   }
 }
-set core_mean [dict get $trees [get_full_name $core_root] mean]
 
 # Read registers by the latest clock of the memories that feed them
 set memory_clock [dict create]
@@ -247,11 +203,8 @@ foreach gate $gates {
   if {[llength $gated_registers] == 0} {
     continue
   }
-  set root        [get_full_name [tree_root $clock_pin]]
-  set clock       [dict get $trees $root clock]
-  set taps        [dict get $trees $root taps]
-  set gated_delay [expr {[mean_arrival $gated_registers $clock] - [rising_arrival $clock_pin $clock]}]
-  set target      [expr {[dict get $trees $root mean] - $gated_delay}]
+  set gated_delay [expr {[mean_arrival $gated_registers] - [rising_arrival $clock_pin]}]
+  set target [expr {$core_mean - $gated_delay}]
   lassign [read_registers_of $gated_registers] read_pins memory_time
   if {[llength $read_pins] > 0} {
     set read_delay [expr {[earliest_arrival $read_pins] - [rising_arrival $clock_pin]}]
@@ -281,7 +234,7 @@ foreach gate $gates {
     }
   }
   if {$best eq ""} {
-    puts "clock gate [get_full_name $gate]: no $clock tree net within reach"
+    puts "clock gate [get_full_name $gate]: no core tree net within reach"
     continue
   }
   set net [get_nets -of_objects [lindex $best 0]]
@@ -291,7 +244,7 @@ foreach gate $gates {
   set iterm [[$block findInst [get_full_name $gate]] findITerm [get_property $clock_pin name]]
   $iterm disconnect
   $iterm connect [$block findNet [get_full_name $net]]
-  dict set trees $root taps [lsearch -all -inline -not -exact $taps $best]
+  set taps [lsearch -all -inline -not -exact $taps $best]
 
   # Delay buffers ahead of a read gate until its registers follow the
   # memories
@@ -404,7 +357,7 @@ set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN)}] $sram_clock
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -44,7 +44,7 @@ proc delay_clocks {name registers skew} {
     foreach net $early {
       set pins [dict get $leaf_pins $net]
       lassign [pin_location [lindex $pins 0]] x y
-      set buffer [insert_buffer -buffer_cell $::env(LATE_CLOCK_CELL) -load_pins $pins \
+      set buffer [insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $pins \
                     -location [list $x $y] -buffer_name late_clkdelay]
       lappend buffers [get_cells [get_full_name $buffer]]
     }

@@ -70,7 +70,7 @@ set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN)}] $sram_clock
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -192,35 +192,29 @@ module linebuf import minivet_pkg::*; (
   logic [CHANNEL_SPLIT-1:0][LB_DATA_W-1:0] read_upper;
   logic [LOWER_COUNT-1:0][LB_DATA_W-1:0]   read_lower;
   logic [LINE_BUFFERS-1:0][LB_DATA_W-1:0]  read_q;
-  logic [CHANNEL_SPLIT-1:0]                read_clk_upper;
-  logic [LOWER_COUNT-1:0]                  read_clk_lower;
+  logic                                    read_clk_upper;
+  logic                                    read_clk_lower;
 
-  // One gate for each buffer keeps each gated tree beside its macro, so
-  // that the read registers follow the memory clock closely.
-  for (genvar b = 0; b < CHANNEL_SPLIT; b++) begin : g_upper
-    clock_gate u_read_gate (
-      .clk         (clk),
-      .enable      (read_load),
-      .test_enable (scan_en),
-      .gclk        (read_clk_upper[b])
-    );
+  clock_gate u_read_gate_upper (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gclk        (read_clk_upper)
+  );
 
-    always_ff @(posedge read_clk_upper[b]) begin
-      read_upper[b] <= rd_data[b];
-    end
+  clock_gate u_read_gate_lower (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gclk        (read_clk_lower)
+  );
+
+  always_ff @(posedge read_clk_upper) begin
+    read_upper <= rd_data[CHANNEL_SPLIT-1:0];
   end
 
-  for (genvar b = 0; b < LOWER_COUNT; b++) begin : g_lower
-    clock_gate u_read_gate (
-      .clk         (clk),
-      .enable      (read_load),
-      .test_enable (scan_en),
-      .gclk        (read_clk_lower[b])
-    );
-
-    always_ff @(posedge read_clk_lower[b]) begin
-      read_lower[b] <= rd_data[CHANNEL_SPLIT + b];
-    end
+  always_ff @(posedge read_clk_lower) begin
+    read_lower <= rd_data[LINE_BUFFERS-1:CHANNEL_SPLIT];
   end
 
   assign read_q = {read_lower, read_upper};
