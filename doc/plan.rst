@@ -372,21 +372,7 @@ clock mux behind a wrapper replaces ``pix_clk``, ``spi_sclk`` and ``rec_div`` by
 25 MHz. Eight chains enter on ``pix_data[7:0]`` and leave on ``rec_data[7:0]`` through output
 muxes in the RTL. Scan flops are swapped in after the floorplan and stitched by location after
 global placement. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable tied
-to ``scan_en``. The table lists the gated registers.
-
-.. table:: Clock gates
-
-   ================================================ ======= ========== ======================================
-   Registers                                        Gates   Bits each  Enable
-   ================================================ ======= ========== ======================================
-   kernel lane windows (``u_lane_*``)               9                  pixel strobe
-   background history (``u_bg_sub``)                1                  pixel strobe
-   line-buffer read registers (``u_linebuf``)       8       32         read load, one gate for each buffer
-   ================================================ ======= ========== ======================================
-
-``scan_en`` is static in both modes. The tester changes it 5 to 15 ns after a shift clock edge
-and holds it for a whole shift or capture sequence, so it must reach every scan register within
-one 40 ns shift period. The layout times it so, and needs only the slew limits on its tree. The trees behind the pixel and record muxes take about 1.8 ns, so the clk inputs
+to ``scan_en``. The trees behind the pixel and record muxes take about 1.8 ns, so the clk inputs
 of these two muxes are fed by a buffer branch of their own from the ``clk`` pad, ending in a
 delay cell, so that in shift their registers no longer end 1.8 ns after the core registers.
 
@@ -539,10 +525,7 @@ The SRAM read path is the tightest path at the slow corner. Clock to output is 7
 two-port macro and 5.15 ns for the single-port one. With 0.3 ns uncertainty, 5% derate, scan-flop
 setup and clock slew, about 1.4 ns is left on a two-port read for the wire and skew. The read
 register therefore sits at the pins, and a macro's clock must not arrive later than its read
-register's. Each line buffer's 32 read registers have a clock gate of their own beside the macro,
-and the clock tree sets that gate so that the registers are clocked 0.15 to 0.6 ns after the
-latest clock of their memory. With one gate for four buffers, the gated tree reached across
-the macro column and the registers were clocked up to 1.74 ns after the memory. Inputs into the macros need up to 1.05 ns of hold at the slow corner and 0.4 ns at the
+register's. Inputs into the macros need up to 1.05 ns of hold at the slow corner and 0.4 ns at the
 fast one.
 
 9.4 Port margins
@@ -565,29 +548,24 @@ hold buffers on about 700 SRAM inputs add 1,000 to 4,000 cells after synthesis.
 The labeler's column steps take 7 to 9 ns of logic from the column registers of the peak
 detection (``u_nms.col_*``) in channel A to registers beside channel B, across RESP_O. Three
 groups of registers at the ends of these paths start only short paths, so their clock is set
-later than the mean arrival of the core registers once the tree is built. Each leaf net of a
-group gets one ``sg13g2_dlygate4sd3_1`` delay cell, the smallest cell that gives the largest
-offset in one step, where strong buffers had taken up to six in a chain. The delay cell drives an
-``sg13g2_buf_4``, which drives the registers, because the delay cell alone gave 159 ps of clock
-slew at the typical corner, over the 150 ps limit. The table gives each
-group with the path that needs the offset, the offset asked for and the one that the single
-cell gives after the tree (release 1.1 layout), and the slack that the group's own paths keep.
+later than the mean arrival of the core registers, by delay buffers on their leaf nets once the
+tree is built. The table gives each offset with the slack of the paths that the group ended and
+started when the clock tree database of run 13, where only the region table had an offset
+(0.3 ns), was routed again with the TopMetal1 landing band of the bus plan.
 
 .. table:: Late clock groups
 
-   ============================================== ================================ ======== ======== ==========
-   Registers                                      Path that needs it               Asked    Given    Paths out
-   ============================================== ================================ ======== ======== ==========
-   region-table inputs (``u_region_table.*_q``)   labeler step to the table write  0.6 ns   0.6 ns   +7.9 ns
-   link flags (``u_labeler.linked_now``)          labeler step to the link flags   0.4 ns   0.6 ns   +7.7 ns
-   record queue count (``u_queue.count``)         close label to the queue count   0.3 ns   0.6 ns   +3.3 ns
-   ============================================== ================================ ======== ======== ==========
+   ============================================== ======== ============= =============
+   Registers                                      Offset   Paths in      Paths out
+   ============================================== ======== ============= =============
+   region-table inputs (``u_region_table.*_q``)   0.6 ns   -0.19 ns      +7.9 ns
+   link flags (``u_labeler.linked_now``)          0.4 ns   -0.12 ns      +7.7 ns
+   record queue count (``u_queue.count``)         0.3 ns   -0.07 ns      +3.3 ns
+   ============================================== ======== ============= =============
 
-The paths out of these registers keep several ns in hand (run 13 netlist), so the extra 0.2 to
-0.3 ns that one delay cell gives beyond the asked offset costs nothing. None of these registers
-is on a port path, so the port skew limit does not bind them. The paths into them are repaired
-for hold after the tree, and the later launch of the region-table inputs adds to the hold margin
-at the macro pins.
+None of these registers is on a port path, so the port skew limit does not bind them. The paths
+into them are repaired for hold after the tree, and the later launch of the region-table inputs
+adds to the hold margin at the macro pins.
 
 10 Verification
 ===============
@@ -727,7 +705,7 @@ logic cells, for the upper entry, the open-label map, the provisional peak terms
 registers at the region-table pins.
 
 The planned size is therefore corrected to the measured one: about 49,000 logic cells at K = 9
-(49,090 in the release 1.1 synthesis). The difference from the plan's 30,000 is the labeler's
+(48,828 in synthesis). The difference from the plan's 30,000 is the labeler's
 three prefetch slots of 128-bit entries and its 254-bit label maps, which the throughput of dense
 merges needs. Nothing was added to reach a size, and no function was cut to reduce it.
 

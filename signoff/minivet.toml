@@ -262,3 +262,37 @@ fails = "bench:run/case=comb,holds,linked_comb,last_row"
 [[fault]]
 patch = "tests/faults/slot_retired_by_root.patch"
 fails = "bench:run/case=reuse,retired_slot,queue_drop,link_reads"
+
+# ----------------------------------------------------------------------
+# Release 1.1 targets
+# ----------------------------------------------------------------------
+# Same outline, pads, macros and function as release 1.0. A core
+# utilization of 53% with 2,828,034 um2 of macros leaves 972,000 um2 for
+# the standard cells.
+[[goal]]
+figure = "utilisation_pct"
+max    = 53.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 972000
+
+[[goal]]
+figure = "placed_cells"
+max    = 65000
+
+[[goal]]
+figure = "power_mw"
+max    = 74.0
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 23.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.10
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0

@@ -12,47 +12,51 @@ twelve SRAM macros, about 49,000 logic cells and a 72-pad ring.
 
 ## Status
 
-**Release 1.0, signed off.** Run 15 in `runs/` is the release run: a clean checkout of commit
-ffd3e35 beside the lock folder, built from the RTL to the sealed and filled GDS and signed off
-with `make signoff SIGNOFF_FLAGS=--release`. It ended in SIGNOFF PASS as a release, with 31
-checks passed (the record check against run 14 among them) and the pending list empty. Its
-final DEF is byte for byte that of run 14, the clean build of commit 408493e with `--record`,
-which passed every check but the global GatPoly density (14.71% against 15%) before the fill of
-commit 90f4c16. The figures below are those of run 15, which equal run 14's. Commits after
-ffd3e35 change documents, a placement procedure and a pattern of the bus plan check; each left the
-placed DEF of run 14 unchanged when rebuilt. The hand-off views and reports are written by `make
-handoff` into `build/minivet/handoff` (doc/integration.rst, sections 7 and 8). The layout
-picture is run 14's, drawn by the finish stage (`flow/final_picture.tcl`) and reduced to 560
-pixels with ImageMagick (`convert -resize 560x560 -colors 256`).
+**Release 1.0, signed off; release 1.1 open.** Release 1.0 is commit ffd3e35 (tag
+`release-1.0`), signed off by run 15 in `runs/`: a clean checkout beside the lock folder, built
+from the RTL to the sealed and filled GDS with `make signoff SIGNOFF_FLAGS=--release`, SIGNOFF
+PASS with 31 checks passed and the pending list empty. It stays buildable from that commit.
 
-Closed since run 13:
+Release 1.1 set itself targets for area, power and cell count on the same outline, pads, macros
+and function (signoff/minivet.toml, section "Release 1.1 targets"). None of the layouts built for
+it passed sign-off, so the layout, RTL and flow of this commit are still those of release 1.0,
+and the targets are open in `signoff/pending` with the figures of release 1.0. Run 16 records the
+work: a breakdown of where the area and power go, the changes that were tried, and why each was
+dropped.
 
-- Func setup at the slow corner: +0.132 ns, against -2.47 ns. The TopMetal1 obstructions of the
-  bus plan now leave a 60 um landing band for crossings beside the macros, the region-table
-  inputs, the labeler's link flags and the record queue count are clocked late where their own
-  paths have room (specification section 9.6), and the repairs price area low.
-- Scan-shift setup on the `rec_clk` output: +1.532 ns, against -0.315 ns, with the registers of
-  the output pads placed beside their pads. The slew and load limits pass (19 of 19).
-- Case `linked_comb` (review finding 6.1): the last link is kept in a register fed from
-  registers and the label row passes through it, so a comb whose root was linked away costs no
-  hold. Its record leaves after 51 cycles with no pixel lost (260 cycles and 656 pixels before).
-  Bench 17 of 17 on the RTL and gatesim 24 of 24 on both netlists; coverage 96.8% of lines and
-  95.5% of branches; mutants 26 of 30, 14 of 20 in control logic; 25 planted faults caught.
-- Closed earlier and held: every isolated record within 80 cycles (last searched row 64, worst
-  holds 55), the bus plan on the final DEF (20 of 20 buses), the hand-off views read back (16 of
-  16 items).
+- Kept: a cell, area and power breakdown by class after each layout stage and after sign-off
+  (`scripts/cell_breakdown.py`), the count of failing endpoints in the synthesis summary, three
+  new cases (`retired_slot`, `queue_drop`, `link_reads`) that reach the two labeler branches no
+  case reached and catch a slot retired by the translated label (a new planted fault shows it),
+  and the specification's size corrected to the measured 49,000 logic cells.
+- Tried and dropped (run 16): clock gates on FIFO and SPI storage (71.76 mW on the workload, but
+  the gate-level workload lost every pixel on two of three layouts), one read gate per line
+  buffer, scan enable timed over a shift period, late clocks on delay cells, tree and repair
+  settings. Each layout that combined them missed one of setup, the slew limits, or the
+  gate-level workload.
+- The cause that limits all of them is the labeler's column step: 56 gates from the peak
+  detection's column registers in channel A to registers beside channel B. Its paths leave
+  1,300 to 1,900 ends short when the clock tree is built, and their repair adds about 30% to the
+  synthesized area. A register station in that step is the change that release 1.1's targets
+  need; it is not made here.
 
-Open and weak, none of them a sign-off item:
+The figures below are those of run 15 (commit ffd3e35), which this commit's layout repeats.
+The hand-off views and reports are written by `make handoff` into `build/minivet/handoff`
+(doc/integration.rst, sections 7 and 8). The layout picture is run 14's, drawn by the finish
+stage (`flow/final_picture.tcl`) and reduced to 560 pixels with ImageMagick (`convert -resize
+560x560 -colors 256`).
 
-- Area above plan: 48,828 logic cells against about 30,000, and 56.8% utilization after routing
-  on the outline fixed at freeze. The late clocks took 807 delay buffers, and the clock network
-  draws 29.1 mW of the 81.95 mW at the workload.
+Open and weak:
+
+- Release 1.1 targets, none met: core utilization 56.76% against 53.0% (1,241,823 um2 of
+  standard cells against 972,000), 76,465 placed cells against 65,000, 81.95 mW on the workload
+  against 74 and 29.13 mW in the clock network against 23. The synthesized logic and its scan
+  flops alone take 939,000 um2.
+- The late clocks take 807 size-8 buffers, against the release 1.1 aim of none.
 - The last-link register holds one link, so two combs linked away in one row whose teeth
-  alternate would still hold at every tooth. No run reaches the touch on a prefetched slot that
-  shows a link, or a table read that returns one, and no run fails when slots are retired by
-  the label as it reaches the scan. Four of the 30 mutants that the check draws survive the
-  bench in run 14 (a line-buffer clock pin, a line-control constant, the line buffer's
-  `frame_begin` stuck at 0 and a region-table read enable stuck at 1).
+  alternate would still hold at every tooth. Ten of the mutants that the check draws survive the
+  bench; none changes a value at the pins, and three change only when a record leaves
+  (specification, section 10).
 - The kit's extra rule deck, timing with crosstalk and a board-level simulation were not run.
 - The timing models of the record port, `rst_n` and the scan inputs carry the limits listed in
   doc/integration.rst, section 10.
