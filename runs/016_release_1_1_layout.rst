@@ -123,8 +123,8 @@ Sign-off checks were run with ``--only`` on their final DEFs.
    changes 1 to 4             75,184    1,228,674 71.76     23.41     setup -0.03 ns after the flow
    changes 1 to 5             73,257    1,209,212 n/a       n/a       gate-level workload lost 8,174
                                                                       pixels; clock slew 159 ps
-   changes 1, 2, 4 (buffer),  n/a       n/a       n/a       n/a       -0.90 ns after routing; the routed
-   5 without the margin                                               repair for any gain stopped the
+   changes 1, 2, 4 with the   n/a       n/a       n/a       n/a       -0.90 ns after routing; the routed
+   buffer                                                             repair for any gain stopped the
                                                                       layout tool (internal error)
    changes 1, 2, release 1.0  75,598    1,225,125 81.27     28.55     setup +0.067 ns at sign-off; slew
    late clocks                                                        2.7 ns on eight data pins
