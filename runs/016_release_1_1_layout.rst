@@ -2,9 +2,9 @@
 .. 016_release_1_1_layout.rst  Release 1.1 area, power and timing work
 .. ---------------------------------------------------------------
 
-=================================================
+===================================================
 Run 16: release 1.1 layout work against release 1.0
-=================================================
+===================================================
 
 Release 1.0 met timing through the layout's repairs and late clocks. Its synthesized logic of
 807,232 um2 grew to 1,241,823 um2 of standard cells by the end of the flow, and its clock

@@ -31,6 +31,9 @@ area without fill.
    13    ``013_release_build``      sign-off     -2.47     n/a         met       n/a        not done  n/a          01d8291
    14    ``014_closure_signoff``    sign-off     +0.132    0.00        +0.099    356 (adj.) 1 (dens.) 1.242 mm2    408493e
    15    ``015_release``            release      +0.132    0.00        +0.099    356 (adj.) 0         1.242 mm2    ffd3e35
+   16    ``016_release_1_1_layout`` eco          -1.63 to  n/a         +0.07     n/a        n/a       1.167 to     several
+                                                 +0.12                                          1.229 mm2
+   17    ``017_goals_signoff``      sign-off     +0.132    0.00        +0.099    356 (adj.) 0         1.242 mm2    91a25a1
    ===== ========================== ============ ========= =========== ========= ========== ========= ============ ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was given
