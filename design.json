@@ -85,7 +85,7 @@
       "+case=exhaustion",
       "+case=offsets",
       "+case=resets",
-      "+case=overflow,irq",
+      "+case=overflow,irq,merge_chain,read_holds,edges,open_reset",
       "+case=reuse,retired_slot,queue_drop,link_reads",
       "+case=clockstop",
       "+case=capture",

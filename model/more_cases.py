@@ -365,6 +365,225 @@ def case_link_reads():
 
 
 # ---------------------------------------------------------------
+# Labeler steps of successive columns
+# ---------------------------------------------------------------
+def ramp(length, first=400, step=40):
+    """Rising values along a long run, which stay above the running
+    background mean that a flat run would catch up with."""
+    return first + step * np.arange(length)
+
+
+def draw_nest(pixels, left, right, top, levels, pitch):
+    """Nested arches, each a region of its own, whose arms all reach the
+    row above the one returned."""
+    bottom = top + 2 * levels
+    for level in range(levels):
+        first, last = left + pitch * level, right - pitch * level
+        pixels[top + 2 * level, first:last + 1] = ramp(last - first + 1, 1600, 10)
+        pixels[top + 2 * level + 1:bottom, first] = 2000
+        pixels[top + 2 * level + 1:bottom, last] = 3500
+    return bottom
+
+
+def draw_spaced_nest(pixels, left, top, levels):
+    """Arches four columns apart. One scan run joins the left arms, and
+    under the right arms a lone pixel between two arms takes a new label,
+    so each arm's root has left the cache and is read from the table."""
+    pitch = 4
+    right = left + 2 * pitch * (levels - 1) + 8
+    bottom = draw_nest(pixels, left, right, top, levels, pitch)
+    inner = left + pitch * (levels - 1)
+    pixels[bottom, left - 1:inner + 2] = ramp(inner - left + 3)
+    for level in range(levels):
+        column = right - pitch * level
+        pixels[bottom, column] = 2500
+        if level < levels - 1:
+            pixels[bottom, column - 2] = 2500
+    return bottom
+
+
+def chain_frame():
+    """Forty-one teeth, each a region of its own, joined by one scan run."""
+    width, height = 192, 16
+    row = 13
+    pixels = flat(width, height, 0)
+    pixels[row - 4:row + 1, 20:101:2] = 1000
+    pixels[row + 1, 19:102] = ramp(83)
+    pixels[row + 1:row + 3, 175:177] = 1500
+    return pixels
+
+
+def arches_frame():
+    """Eight nested arches two columns apart, joined by one scan run."""
+    width, height = 192, 24
+    left, right = 20, 110
+    pixels = flat(width, height, 0)
+    bottom = draw_nest(pixels, left, right, 4, 8, 2)
+    pixels[bottom, left - 1:right + 2] = ramp(right - left + 3)
+    pixels[bottom:bottom + 2, 175:177] = 1500
+    return pixels
+
+
+def pairs_frame():
+    """Runs of two pixels under a comb of separate teeth. Each run loads
+    the tooth on its left and merges the one on its right in the next
+    cycle, and its last pixel then waits for the merged sums."""
+    width, height = 192, 16
+    row = 12
+    pairs = 14
+    pixels = flat(width, height, 0)
+    pixels[row - 4:row + 1, 21:21 + 4 * pairs:2] = 1000
+    for pair in range(pairs):
+        column = 22 + 4 * pair
+        pixels[row + 1, column:column + 2] = (1500, 2000)
+    pixels[row + 1:row + 3, 175:177] = 1500
+    return pixels
+
+
+def spaced_nests_frame():
+    width, height = 192, 24
+    pixels = flat(width, height, 0)
+    draw_spaced_nest(pixels, 20, 4, 6)
+    bottom = draw_spaced_nest(pixels, 84, 7, 6)
+    pixels[bottom + 2:bottom + 4, 175:177] = 1500
+    return pixels
+
+
+def edges_frame():
+    """Spaced arches against the last searched column, whose table reads
+    end their row, regions down the first and the last searched column,
+    and twenty regions in the last searched row."""
+    width, height = 192, 24
+    first, last = 8, width - 9
+    pixels = flat(width, height, 0)
+    bottom = draw_spaced_nest(pixels, last - 48, 4, 6)
+    pixels[4:bottom - 1, first] = 4000
+    pixels[bottom + 1, first:first + 2] = 1500
+
+    # Last searched row
+    for column in list(range(first, 176, 9)) + [last]:
+        pixels[height - 1, column] = 1500
+    pixels[height - 2, first] = pixels[height - 2, last] = 1500
+    return pixels
+
+
+def case_merge_chain():
+    case = base.Case("merge_chain", [
+        "one scan run joins 41 label-row runs of different regions, a link at every second column",
+        "nested arches joined by one scan run: their right arms reach the scan as labels linked away "
+        "earlier in the row, and their prefetched entries show the link",
+    ])
+    start, end = identity_set()
+    case.write_set(200, 0, start, end, at=1000.0)
+    pixels = chain_frame()
+    finish = case.frame(pixels, 16, at=40000.0, expect_foreground=pixels > 0)
+    pixels = arches_frame()
+    finish = case.frame(pixels, 16, at=finish + 5000.0, expect_foreground=pixels > 0)
+    case.read(model.ADDR_OVERFLOW_COUNT, at=finish + 10000.0)
+    case.read(model.ADDR_RECORD_COUNT)
+    return case
+
+
+def case_read_holds():
+    case = base.Case("read_holds", [
+        "a load and a merge in one column and a merge hold in the next, 14 times in one row",
+        "six table reads in one row, in two rows of a frame, 90 MHz pixel clock, no pixel lost",
+    ])
+    start, end = identity_set()
+    case.write_set(200, 0, start, end, at=1000.0)
+    pixels = pairs_frame()
+    finish = case.frame(pixels, 16, at=40000.0, expect_foreground=pixels > 0)
+    pixels = spaced_nests_frame()
+    finish = case.frame(pixels, 16, at=finish + 5000.0, expect_foreground=pixels > 0)
+    case.read(model.ADDR_OVERFLOW_COUNT, at=finish + 10000.0)
+    case.read(model.ADDR_RECORD_COUNT)
+    return case
+
+
+def case_edges():
+    case = base.Case("edges", [
+        "table reads end a row, so the next row's first columns follow its last one closely",
+        "regions in the first and the last searched column on consecutive rows",
+        "20 regions of the last searched row, at both of its ends, close at the frame end with the queue full",
+    ])
+    start, end = identity_set()
+    case.write_set(200, 0, start, end, at=1000.0)
+    pixels = edges_frame()
+    finish = case.frame(pixels, 16, at=40000.0, expect_foreground=pixels > 0)
+    case.read(model.ADDR_OVERFLOW_COUNT, at=finish + 10000.0)
+    case.read(model.ADDR_RECORD_COUNT)
+    case.read(model.ADDR_DROP_COUNT)
+    return case
+
+
+# ---------------------------------------------------------------
+# Resets with regions open
+# ---------------------------------------------------------------
+def open_regions_frame():
+    """Ten lines open from row 5 to row 20, two of them joined in row 10,
+    two dots that close early, and a long run in row 14 across which the
+    reset falls."""
+    width, height = 192, 24
+    pixels = flat(width, height, 100)
+    for index in range(10):
+        pixels[5:21, 20 + 16 * index] = 3000
+    pixels[10, 20:37] = 1200
+    pixels[14, 40:121] = ramp(81, 400, 25)
+    pixels[5, 180] = 1200
+    pixels[6, 12] = 1200
+    return pixels
+
+
+def after_reset_frame():
+    """Fewer regions than were open at the reset."""
+    width, height = 192, 16
+    pixels = flat(width, height, 100)
+    pixels[6:9, 30] = 1200
+    pixels[8, 60:63] = 1200
+    pixels[10:12, 100:102] = 1200
+    return pixels
+
+
+def case_open_reset():
+    case = base.Case("open_reset", [
+        "soft reset in mid-row with nine regions open and a run under way, then a frame with three regions",
+        "rst_n at the same point, the configuration written again, then the same frame",
+    ])
+    start, end = identity_set()
+    case.write_set(200, 0, start, end, at=1000.0)
+    width, blanking = 192, 16
+
+    # The labeler is about 26 columns behind the pins, so the resets fall
+    # near column 90 of the run in row 14.
+    reset_offset = (9 + 14 * (width + blanking) + 116) * case.pixel_ns
+
+    # Soft reset
+    pixels = open_regions_frame()
+    frame_start = 40000.0
+    finish = case.frame(pixels, blanking, at=frame_start, expect_foreground=mask_of(pixels, 100))
+    case.write(model.ADDR_CONTROL, model.CONTROL_ENABLE | model.CONTROL_SOFT_RESET,
+               at=frame_start + reset_offset - base.SPI_WRITE_LANDS)
+    pixels = after_reset_frame()
+    finish = case.frame(pixels, blanking, at=finish + 5000.0, expect_foreground=mask_of(pixels, 100))
+    case.read(model.ADDR_RECORD_COUNT, at=finish + 10000.0)
+
+    # Chip reset
+    pixels = open_regions_frame()
+    frame_start = case.spi_free + 5000.0
+    finish = case.frame(pixels, blanking, at=frame_start, expect_foreground=mask_of(pixels, 100))
+    reset_at = frame_start + reset_offset
+    case.reset(reset_at, 200)
+    case.spi_free = 0.0
+    case.write_set(200, 0, start, end, at=reset_at + 200 + SPI_RESET_RECOVERY)
+    pixels = after_reset_frame()
+    finish = case.frame(pixels, blanking, at=max(finish, case.spi_free) + 5000.0,
+                        expect_foreground=mask_of(pixels, 100))
+    case.read(model.ADDR_RECORD_COUNT, at=finish + 10000.0)
+    case.read(model.ADDR_FRAME_COUNT)
+    return case
+
+
+# ---------------------------------------------------------------
 # Chip reset while the pixel clock is stopped, and in test mode
 # ---------------------------------------------------------------
 def overflow_round(case, width, at):
@@ -439,4 +658,6 @@ def case_capture():
 
 
 CASES = [case_reuse, case_comb, case_holds, case_linked_comb, case_last_row, case_clockstop, case_capture,
-         case_retired_slot, case_queue_drop, case_link_reads]
+         case_retired_slot, case_queue_drop, case_link_reads, case_merge_chain, case_read_holds, case_edges,
+         case_open_reset]
+
