@@ -124,10 +124,10 @@ names are those of the machine-readable plan (``flow/bus_plan.csv``, section 4).
    partial_sums     20, 20, 18 partial and live registers       final sum                        in the adder column, between the two channel ends
    response         17         ``kernel_sum`` output register   elastic buffer in ``resp_buf``   north in the adder column, east into channel A
    response_ready   1          ``resp_buf`` ready register      ``line_ctrl`` in the west strip  channel A, west along channel 1 or the middle gap
-   label            108        peak window, first column stage  labeler run registers            south from channel A to channel B, over RESP_O,
+   label            108        peak window, first column stage  column station entries           south from channel A to channel B, over RESP_O,
                                                                                                  the east band and RT0 on TopMetal1
-   label_writeback  22, 10, 4  labeler                          response memories, A port        channel B back to channel A, as label
-   table_write      128, 8, 4  labeler and record address       region table, A port             in channel B (RT0 pins south, RT1 pins north), and
+   label_writeback  22, 10, 4  labeler and column station       response memories, A port        channel B back to channel A, as label
+   table_write      128, 8, 4  labeler, station, record address region table, A port             in channel B (RT0 pins south, RT1 pins north), and
                                                                                                  from the label stations as label
    table_record     128        region table ``A_DOUT``          record entry registers           in channel B
    record_port      9          serializer                       ``rec_data``, ``rec_valid`` pads east from channel B over the east strip to the pads
@@ -252,14 +252,14 @@ closure pixel enters the live lane from the write-bus station.
    Write-bus station and live lane                             2      ``diff_q`` (write_data, live_pixel)
    Lane-sum station, partial and final sums, scale, threshold  5      ``lane_q`` (lane_sums), partial registers
    Response bus station, peak detection, elastic buffer        4      elastic buffer (end of response)
-   Label bus station, labeling, closure test                   4      ``col_*`` (label)
+   Label bus station, column station, labeling, closure test   5      ``col_*`` (label), station entries
    Closed-label queue, entry from the cache                    3      ``addr_q`` (table_write), ``rdata``
                                                                       (table_record)
    Division of both centroids                                  8      none
    Start of the serializer on a ``rec_div`` edge               2      none
    Eight bytes at two cycles each                              16     none
    Output register and pad                                     1      ``rec_data_q`` (record_port)
-   Total                                                       54
+   Total                                                       55
    =========================================================== ====== ==============================================
 
 The stage counts of the table agree with the placed netlist. From the background difference
@@ -267,12 +267,13 @@ register to the response register the netlist has six register stages (``diff_q`
 lane sum, ``lane_q``, the partial and live registers, the final sum and the clamped response),
 which with the response register itself are the 7 cycles of the third and fourth steps. From the
 response register to the closed-label queue it has six stages, among them the elastic buffer
-and the label bus station, within the 8 cycles of the fifth and sixth steps. Note that the entry of a
+and the label bus station, and the column station of the specification's section 3.3 adds
+one more, within the 9 cycles of the fifth and sixth steps. Note that the entry of a
 closed region is read again from the region table through ``addr_q`` and ``rdata``, not taken
 from the labeler's cache as the step's name says. The address station of the region table added
 one cycle to that read. The testbench measured 51 cycles at most in the workload run on the RTL
-before that station and 52 with it (run 13), against 53 counted then, 54 now and the
-specification's limit of 80. The label write-back bus gained bit 22 of the response word (the
+before that station and 52 with it (run 13), against 53 counted then, and 53 with the column
+station, against 55 counted now and the specification's limit of 80. The label write-back bus gained bit 22 of the response word (the
 provisional candidate flag) with the labeler change, and its pattern in the plan includes it.
 
 4 Check on the layout

@@ -12,7 +12,8 @@ that fails, its severity, the fix that the specification now holds and the testb
 script that covers it. Each named run checks the behaviour that the fix gives. Section 5 says
 which runs were seen to fail on a design without the fix. The labeler was changed after RTL
 freeze, and the change was reviewed on its own by reading only the requirements, the
-specification and the changed RTL (section 6).
+specification and the changed RTL (section 6). The stages added to the labeler for release 1.1
+were reviewed by reading only the requirements and the changed specification (section 7).
 
 1 Findings of the first review
 ==============================
@@ -338,3 +339,80 @@ one link, so two combs linked away in one row whose teeth alternate would still 
 tooth. The cases ``retired_slot``, ``queue_drop`` and ``link_reads`` now reach a table read that
 returns a link and a prefetched slot that shows one, and catch a slot retired by the label that
 reaches the scan instead of the label as stored.
+
+7 Review of the labeler stages
+==============================
+
+Release 1.1 puts a column station of two decoded entries in front of the labeler's step and
+feeds the label maps from registers (specification section 3.3). The change was reviewed by
+reading only the requirements and the changed specification, with the cases between stages
+worked through one by one. Four findings were serious, six moderate and three minor. The table
+gives each with its fix and cover. "Not seen failing" means that no run showed the fault on the
+design without the fix, so the cover rests on the case reaching the situation.
+
+.. list-table:: Review of the labeler stages
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 7.1 A region linked away in stage 3 whose next label-row run is already in the station reaches the step as its old label. Its slot copy was dropped by the link write, so the step reads the entry and follows the link, about 5 cycles. A row of arches under one long run would hold 5 of every 4 columns.
+     - serious
+     - Fixed. The station passes the waiting labels through the last-link register on the way in and in every cycle that they wait (section 3.3). Held cycles fell from 20 to 17 in ``merge_chain`` and from 48 to 45 in ``linked_comb``; no case lost a pixel before or after.
+     - cases ``merge_chain`` and ``linked_comb``; not seen failing
+   * - 7.2 The specification did not say where the sums of a region held in the upper entry go when a merge links it away, nor whether the upper entry is then written back.
+     - serious (unclear)
+     - Stated. The merge takes the sums from the upper entry and empties it without a write-back, as the RTL did.
+     - runs ``comb,holds,linked_comb,last_row``; fault ``tooth_write_back``
+   * - 7.3 A slot claimed in the cycle that its label is written could keep the old entry, and the hold table contradicted the new rule on claims.
+     - serious (unclear)
+     - Stated. The claim keeps its slot only against the clears of the slot's previous label. A write of the claimed label drops the claim when it reaches the macros a cycle later, before the read data could reach the slot register, which is the listed read of 4 cycles.
+     - reasoning on the RTL only; no case sets up this cycle on purpose
+   * - 7.4 The frame-end search read the open-label map without the closures and takes of the cycle before. A label closed in the last column of the last row would be queued again if the frame-end item followed at once, which the station's backlog now allows.
+     - serious
+     - Fixed. The open-label search applies the takes, closures and links of the cycle before, as the free-label search does. Finding 6.6 had relied on a gap of one cycle in front of the end item, which no longer holds after a hold.
+     - cases ``last_row`` and ``edges``; not seen failing
+   * - 7.5 Whether the frame-end write-backs take one cycle or two was stated differently in two sections.
+     - moderate
+     - No fault. The first cycle writes back the cache and queues the lowest open label together, and accesses keep their order at the table pins, so a record read comes after the write-backs.
+     - case ``last_row``
+   * - 7.6 The throughput text gave 196 spare cycles a line where W + 20 cycles at most leave 208.
+     - moderate
+     - Corrected to 208 (9.1%).
+     - run ``workload`` (no hold in 16,385 columns)
+   * - 7.7 No bound is stated on the backlog of holds in front of a closure pixel, so the 80-cycle limit rests on the measured cases.
+     - moderate
+     - Open. The worst record measured is 59 cycles in the ``holds`` case. A bound needs a rule on how many table reads the input may force in one row.
+     - runs of section 10, figure ``record_latency_max``
+   * - 7.8 The reset values of the new registers and the effect of the soft reset were not stated.
+     - moderate
+     - Stated. Every register of the stages is cleared by the core reset, which the soft reset drives as well.
+     - cases ``open_reset`` and ``resets``
+   * - 7.9 Section 9.6 still described late clocks for paths that the change moved.
+     - moderate
+     - Rewritten. No late clock is set, and run 19 met timing without them.
+     - sign-off timing of run 19
+   * - 7.10 The unit table gave the elastic buffer 16 entries where section 3.2 gives 24.
+     - moderate
+     - Corrected to 24.
+     - case ``read_holds``
+   * - 7.11 A made link and a read link in the same cycle: the priority was not stated.
+     - minor
+     - Stated. The made link is kept and the read one dropped, which costs at most one more read.
+     - case ``link_reads``
+   * - 7.12 Whether row ends and frame ends travel as entries of their own was not stated.
+     - minor
+     - Stated. The flush item of each row and the frame-end item each take an entry and a step cycle.
+     - cases ``edges`` and ``last_row``
+   * - 7.13 The cell counts of sections 3 and 11 predate the station.
+     - minor
+     - Section 11 gives the counts of run 19.
+     - synthesis report of run 19
+
+The cases the review found resolved were the run start two columns after a run end, a stalled
+step, label reuse after a link or a closure, the response-memory write-back against the next
+row's reads and the record latency arithmetic. A further fault was found by simulation before
+the review: a slot claimed in the cycle that its previous label was retired lost the claim, so
+the entry was read again later. It was older than the change (358 held cycles in the second
+frame of ``exhaustion`` on release 1.0, 124 now) and is fixed as stated in section 3.3.

@@ -217,9 +217,10 @@ measured counts are in section 11.
    linebuf        write packing, row rotation, 8 line buffers, read registers    1,400
    kernel_lane    9 lanes, each an 18-pixel window and one running sum           12,000
    kernel_sum     partial sums, final sum, scale shift, clamp, threshold         1,500
-   resp_buf       response and label memories, read and write registers            600
-   nms            3 x 3 window, peak candidates, elastic buffer of 16            1,400
-   labeler        8-connected run labeling, run accumulators, merges, closure    5,000
+   resp_buf       elastic buffer of 24, response and label memories                600
+   nms            3 x 3 window, peak candidates, column registers                1,400
+   column_station two decoded column entries, run sums                             900
+   labeler        8-connected run labeling, merges, closure                      4,500
    region_table   two 256 x 64 memories, scheduler, entry cache, queues          2,200
    record_out     closed-label queue, two radix-4 dividers, serializer           2,000
    spi_regs       SPI slave, register sets, status, counters, interrupt          1,800
@@ -270,30 +271,33 @@ and written once. A second entry register, the upper entry, holds the region of 
 runs that the cache does not hold. It takes their peak sums and closure tests, so the teeth of a
 comb cost no table access, and it is written back once, when the region closes or another region
 needs the register. The last link that the labeler made or read, the linked label and its
-target, is kept in a register. The label row passes through it at the column register in front
-of the labeler, so a label that was linked away reaches the scan as its target. The teeth of a
+target, is kept in a register. The label row passes through it at the column register of the
+peak detection, so a label that was linked away reaches the scan as its target. The teeth of a
 comb whose root was linked away therefore cost nothing either, apart from the first tooth after
 another link. Every input of the register comes from a register, so it adds no logic to the
 labeler's column steps. A link made in a step is taken a cycle later from the registers of the
 open-label map, with its target still in the run's label or the operation's kept label, and is
 passed on directly in that cycle. A link that an operation or a prefetch reads is taken from the
 table's read register. A label that passed the column register before its link was known is
-followed by the labeler itself, at the cost that section 9.2 lists. A linked entry does not
+followed by the labeler itself, at the cost that section 9.2 lists. Up to three columns can be
+past the register when a link is made, the column register itself and the two entries of the
+column station of section 3.3. A linked entry does not
 change until its label is freed, so the register is cleared at the frame end and when the linked
-label is taken again. Three prefetch slots read the entries of label-row runs three columns
-ahead, under the label as stored, and a slot is retired by that label once the scan has passed
-its run. A table write drops the copy of its label. When a run joins two regions, the region of
+label is taken again. Three prefetch slots read the entries of label-row runs three to five
+columns ahead, under the label as stored, and a slot is retired by that label once the scan has
+passed its run. A slot is used from its register, the cycle after its read data arrive. A table write drops the copy of its label. When a run joins two regions, the region of
 the label row is linked to the run's region and its link is written at once. Its sums are added to
 the cache in the next cycle, and only a column that needs the cache in that cycle waits. The
-labeler holds only while it waits for the table, and the elastic buffer and the pixel FIFO take
-up the hold.
+labeler holds only while it waits for the table, and the column station, the elastic buffer and
+the pixel FIFO take up the hold.
 
 The region-table macros take address, enables and write data from registers at their pins, so
 an access of the labeler or the record path reaches the macros one cycle after it is asked for
 and its read data return one cycle later. Accesses keep their order, so a read sees every write
 asked for before it. Prefetch reads go past these registers, straight to the macros in a cycle
 that the registers leave free, with addresses that come from registers, so a prefetched entry
-still arrives two cycles after its read and the lookahead of three columns covers it. A write
+still arrives two cycles after its read and the lookahead of three columns covers it with the
+cycle in the slot register. A write
 drops the slot copies of its label when it is asked for and again when it reaches the macros,
 which covers a prefetch that was read in between.
 
@@ -306,6 +310,99 @@ the room in the queue. Labels linked away in the last two rows are freed at the 
 Closed labels wait in a queue of 16 ahead of the two dividers. The dividers give two quotient
 bits a cycle from three trial subtractions side by side, and run in the 8 cycles before the record
 is handed to the serializer.
+
+3.3 Labeler stages
+------------------
+
+A column reaches the labeler's step through three register stages. The step itself stays a
+single cycle, because each of its parts may use what the part before it changed in the same
+column. What feeds it has been moved into the stages ahead, and what it changes reaches the wide
+label maps a cycle later.
+
+.. table:: Stages of the label path
+
+   ===== ====================================== ================ ==============================================
+   Stage Registers                              Place            Work
+   ===== ====================================== ================ ==============================================
+   1     ``u_nms.col_*``                        channel A        column of the 3 x 3 window, label row through
+                                                                 the last link
+   2     ``u_station.entries``, two entries     beside channel B column view: run start and end, left and right
+                                                                 touches, closure inputs, Euler steps of the
+                                                                 peak sums, run sums up to the column
+   3     cache, upper entry, slots, roots       beside channel B touches, merges, new label, closure, table
+                                                                 requests, write-back
+   ===== ====================================== ================ ==============================================
+
+Stage 2 reads only the column stream. Each column is decoded against the entry written before
+it, which holds the previous column of the stream and its run sums, so no state of the labeler
+enters the decode and stage 2 has no hazard with stage 3. The entries are written in every cycle
+that the station's count leaves room and the peak detection offers a column. The ready signal
+to the upstream pipeline is the count below two, a register, so the labeler's hold reaches only
+the station's read pointer and count. The crossing from channel A to channel B lies in front of
+stage 2. With two entries the labeler is never starved after a hold, since the station still
+holds a column while the upstream pipeline waits its one cycle.
+
+Stage 3 puts three kinds of its results into registers first:
+
+- Takes, links, row ends and frame ends reach the free, linked and open maps a cycle late, from
+  the open-map registers. The search for the lowest free label applies the take and the row or
+  frame end of the cycle before itself, so it finds what the maps would hold without the delay.
+- The frame-end closure is decided from registers alone: the open map's own search, the queue
+  count and the merge sums still due. No column step runs at the frame end.
+- A prefetched entry is used from its slot register, one cycle after its read data arrive.
+
+Every item of the stream takes an entry and a step cycle, the flush item that ends each row and
+the frame-end item included. The station passes the labels of the label row through the last
+link once more, on the way in and in every cycle that they wait, so a link made in stage 3
+reaches the columns in stage 2 as well. Only the column in the step itself can then carry a
+label linked away in the cycle before, and that column cannot start a new run of it. A region
+held in the upper entry that a merge links away gives its sums from the upper entry, which is
+then emptied without a write-back. When a link is made and another is read in the same cycle,
+the register takes the made one and the read one is dropped. A slot claimed in a cycle in which
+its previous label is retired or written keeps the claim, and a write of the claimed label
+itself, asked in that cycle, drops the claim when it reaches the macros a cycle later, before
+the read data could reach the slot register. Every register of the stages is cleared by the core
+reset, which the soft reset drives as well.
+
+Each case below puts a column in a later stage next to the following one in an earlier stage.
+
+.. table:: Hazards between stages
+
+   ============================================ ================================================ ===============
+   Case                                         Resolution                                       Cases
+   ============================================ ================================================ ===============
+   Run start two columns after a run end        none needed, the decode reads the stream only    holds,
+                                                                                                 linked_comb,
+                                                                                                 retired_slot
+   Merges in consecutive runs, a link every     the station passes waiting labels through the    merge_chain,
+   second column                                last link; a label linked away after that is     linked_comb,
+                                                followed by the labeler, since the link write    comb
+                                                drops its slot copy and its entry shows the link
+   Link read that returns during a step         the step waits one cycle for the slot register   link_reads,
+                                                                                                 linked_comb
+   Stalled step                                 the station keeps both entries, upstream stops   read_holds,
+                                                on the count register                            holds
+   Start and end of a row                       the decode clears the left neighbour at the row  edges,
+                                                start, the search applies a row end of the       last_row
+                                                cycle before
+   Frame-end closing                            closure from registers; the open-label search    last_row,
+                                                applies the takes, closures and links of the     edges
+                                                cycle before, so a label closed in the last
+                                                column is not closed again
+   Reset in mid-frame                           entries, count and pointers clear with the core  open_reset,
+                                                reset                                            resets
+   Claim of a slot whose last label is retired  the clears of the old label skip a slot that is  exhaustion,
+   or written in the same cycle                 claimed in that cycle                            reuse, holds
+   ============================================ ================================================ ===============
+
+The last case was found in the release 1.0 labeler as well, where it lost the new claim and read
+the entry again later, 358 held cycles in the second frame of the ``exhaustion`` case. With the
+clear skipped the same frame holds 124 cycles.
+
+On the ``workload`` case the labeler does not hold at all in 16,385 columns, against the 9.1%
+of spare cycles that a 100 MHz core leaves over a 90 MHz pixel clock on a 2,048-pixel line. The
+holds of the other cases are in section 9.2. The station adds one cycle to the record latency,
+counted in section 9.1, and the bus plan counts it in the label bus.
 
 4 Memories
 ==========
@@ -439,32 +536,32 @@ The latency of section 2.7 is counted below for a record that meets no other.
    Write-bus station and live lane                            2
    Lane-sum station, partial and final sums, scale, threshold 5
    Response bus station, peak detection, elastic buffer       4
-   Label bus station, labeling, closure test                  4
+   Label bus station, column station, labeling, closure test  5
    Closed-label queue, entry read from the table              3
    Division of both centroids                                 8
    Start of the serializer on a ``rec_div`` edge              2
    Eight bytes at two cycles each                             16
    Output register and pad                                    1
-   Total                                                      54
+   Total                                                      55
    ========================================================== ========
 
 Two cases add to this total. A region of the last searched row closes on the frame end. The
 first sample with ``pix_fv`` low comes 9 ``pix_clk`` edges after the last pixel (10 core cycles
 at 90 MHz) and then takes the path of a pixel, and the first cycle of the frame end, which also
-writes back the cache, adds 1, so such a record is budgeted at 65 cycles. A record also waits
+writes back the cache, adds 1, so such a record is budgeted at 66 cycles. A record also waits
 for the backlog that the labeler's holds of section 9.2 leave at its closure pixel, which is
 4 cycles for each table read in the row before it. The cycles left under the limit of 80 cover
 these reads, later stations and the rounding of the pixel clock crossing. The testbench
 measures the figure on every record that meets no other, from the closure pixel of section 2.7.
-It measures at most 52 cycles in the workload run, 55 to 64 for records of the last searched
-row, and 55 in the holds run.
+It measures at most 53 cycles in the workload run, up to 66 for records of the last searched
+row, and 59 in the holds run.
 
 9.2 Throughput and holds
 ------------------------
 
 A line of W pixels takes W + 20 core cycles at most. At a 90 MHz pixel clock a 2,048-pixel line
 lasts 2,276 core cycles without blanking and 2,284 with the minimum blanking of 8 pixel clocks,
-so each line leaves at least 196 spare cycles. During a hold of H core cycles the FIFO gains
+so each line leaves at least 208 spare cycles. During a hold of H core cycles the FIFO gains
 0.9 H pixels, plus 3 in the synchronizer, and drains at 0.1 pixel a cycle afterwards, taking 9 H
 cycles. The 32-entry FIFO therefore covers a single hold of 30 cycles. Holds must not come closer
 than 9 times their length.
@@ -488,6 +585,7 @@ columns, which keeps the rule above.
                                                                            entry is not held
    Column after a merge that works on the cache                            1
    Prefetch claimed after a labeler access or record read, needed at once  1
+   Prefetched entry needed in the cycle its read data arrive               1
    Pending prefetch whose label is written in its claim cycle              4 for the read
    Frame end                                                               1 for each open
                                                                            label, 2 at most
@@ -513,9 +611,9 @@ upper entry for another one.
 The testbench runs the worst case within the label and peak limits that it can check: a comb of
 60 teeth at W = 192 with 16 blanking cycles, a blob that holds the cache while the teeth close,
 and a region nested in a U just behind the comb, whose last row links one label away, and then a
-comb of 70 teeth whose running peak sum stays at +63. The record of the nested region leaves 55
-cycles after its closure pixel and the others after 50 or 51, and no pixel is lost at a 90 MHz
-pixel clock. Plateau combs of up to 240 teeth at every second column (peak sum 1) were also
+comb of 70 teeth whose running peak sum stays at +63. The record of the nested region leaves 59
+cycles after its closure pixel and the others after 51 to 53, and no pixel is lost at a 90 MHz
+pixel clock. The labeler holds 43 of 13,936 cycles in that run. Plateau combs of up to 240 teeth at every second column (peak sum 1) were also
 run, with 51 cycles for the record behind them and no pixel lost.
 
 9.3 SRAM timing
@@ -545,27 +643,23 @@ hold buffers on about 700 SRAM inputs add 1,000 to 4,000 cells after synthesis.
 9.6 Late clocks
 ---------------
 
-The labeler's column steps take 7 to 9 ns of logic from the column registers of the peak
-detection (``u_nms.col_*``) in channel A to registers beside channel B, across RESP_O. Three
-groups of registers at the ends of these paths start only short paths, so their clock is set
-later than the mean arrival of the core registers, by delay buffers on their leaf nets once the
-tree is built. The table gives each offset with the slack of the paths that the group ended and
-started when the clock tree database of run 13, where only the region table had an offset
-(0.3 ns), was routed again with the TopMetal1 landing band of the bus plan.
+No register has a late clock. Release 1.0 set three groups later than the mean arrival of the
+core registers, by delay buffers on their leaf nets, because the labeler's column step ran 7 to
+9 ns of logic from the peak detection in channel A into them. The table gives the offsets that
+release 1.0 used and what removed the need for each.
 
-.. table:: Late clock groups
+.. table:: Late clock groups of release 1.0
 
-   ============================================== ======== ============= =============
-   Registers                                      Offset   Paths in      Paths out
-   ============================================== ======== ============= =============
-   region-table inputs (``u_region_table.*_q``)   0.6 ns   -0.19 ns      +7.9 ns
-   link flags (``u_labeler.linked_now``)          0.4 ns   -0.12 ns      +7.7 ns
-   record queue count (``u_queue.count``)         0.3 ns   -0.07 ns      +3.3 ns
-   ============================================== ======== ============= =============
+   ============================================== ======== ===============================================
+   Registers                                      Offset   Now
+   ============================================== ======== ===============================================
+   region-table inputs (``u_region_table.*_q``)   0.6 ns   step starts at the column station, beside them
+   link flags (``u_labeler.linked_now``)          0.4 ns   fed from the open-map registers (section 3.3)
+   record queue count (``u_queue.count``)         0.3 ns   storage enable from the count register
+   ============================================== ======== ===============================================
 
-None of these registers is on a port path, so the port skew limit does not bind them. The paths
-into them are repaired for hold after the tree, and the later launch of the region-table inputs
-adds to the hold margin at the macro pins.
+The layout of run 19 was built without them and met setup by 0.18 ns and hold by 0.12 ns after
+routing. The 871 delay buffers that they took at the tree stage of the same RTL are gone.
 
 10 Verification
 ===============
@@ -600,7 +694,11 @@ records in the order of section 2.5. The runs are listed below.
                 threshold write mid-frame, shadow writes after a commit
    resets       each reset alone in mid-traffic, each followed by an access in its first cycle
    overflow,irq pixel clock faster than the core, overflow flagged and counted; then, after a
-                chip reset, frame interrupt, mask and write-one-to-clear, identification
+                chip reset, frame interrupt, mask and write-one-to-clear, identification; then
+                the stage hazards of section 3.3: a run joining 41 regions (``merge_chain``),
+                holds in successive columns and six table reads in a row (``read_holds``), the
+                first and last searched columns with the frame end and a full queue (``edges``),
+                and soft reset and ``rst_n`` with regions open (``open_reset``)
    reuse        label reuse with 137 regions open, a peak sum that passes 31 from the label row
                 alone, frame heights of 17 to 22 rows in a row, a frame discarded by enable
    clockstop    ``rst_n`` while ``pix_clk`` is stopped, and an ``rst_n`` pulse between two ``clk``
@@ -646,8 +744,10 @@ catches the positive clamp of the running peak sum, the first frame of the ``exh
 catches the frame-done flag stuck low, and the capture run catches the record clock mux input of
 test mode stuck high. The cases ``retired_slot``, ``queue_drop`` and ``link_reads`` reach the
 labeler branches that no case reached before (a region dropped at a full close queue, a table
-read that returns a link) and catch a slot retired by the translated label. Each survivor below
-was applied by hand and run on every case and on 18 random fields. None of them changes a value
+read that returns a link) and catch a slot retired by the translated label. With the column station of release 1.1 the draw changes and again catches 26 of 30 and
+14 of 20. Its ten survivors are of the kinds below, and only the last row is new. Each survivor
+below but the last was applied by hand on release 1.0 and run on every case and on 18 random
+fields; the last was reasoned through only. None of them changes a value
 at the pins. Three change only when a record leaves, inside the 80-cycle bound, so only a bench
 that checks exact record times could catch them. The sign-off command could not try them for
 equivalence, because it cannot model the design's memories.
@@ -674,7 +774,9 @@ equivalence, because it cannot model the design's memories.
    * - ``table_written`` inverted
      - slot copies of a written label are dropped one cycle later, when no step uses them, and the first claim of each slot after a chip reset is lost, which costs up to three table reads (a last-row record from 61 to 67 cycles)
    * - ``v_kind == RUN_LABELED`` stuck at 0 in the first touch
-     - the first touch of a labeled run finds the run's root in the cache, so the branch is not taken in any case or random field
+     - the first touch of a labeled run finds the run's root in the cache, so the branch is not taken in any case or random field; in the release 1.1 draw the mutant acts only on ``v_label``, and the run then carries the label that it has just linked away, which the last link turns back into the root, so no record changes
+   * - ``blocked`` stuck at 1 after a run that finds no free label, in the logic of ``v_cache_dirty``
+     - a clean cache is marked dirty and written back once more with the same entry, which changes no record
 
 11 Size and the choice of K
 ===========================
