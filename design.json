@@ -26,6 +26,7 @@
     "rtl/pixel_path.sv",
     "rtl/resp_buf.sv",
     "rtl/nms.sv",
+    "rtl/column_station.sv",
     "rtl/labeler.sv",
     "rtl/region_table.sv",
     "rtl/centroid_div.sv",

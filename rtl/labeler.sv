@@ -5,32 +5,40 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   input  logic                clk,
   input  logic                rst_n,
 
-  // Column of the scan row from the peak window
+  // Decoded column of the scan row from the column station
   input  logic                col_valid,
   input  logic                col_end,
   input  logic [COLUMN_W-1:0] col_column,
+  input  logic [COLUMN_W-1:0] col_column_left,
   input  logic [1:0]          col_row_tag,
-  input  logic                col_sol,
   input  logic                col_eol,
-  input  logic [RESP_W-1:0]   col_resp,
-  input  logic                col_cand,
-  input  logic                col_fg_next,
+  input  logic                col_fg,
+  input  logic                col_run_start,
+  input  logic                col_run_end,
   input  logic [LABEL_W-1:0]  col_label,
   input  logic [LABEL_W-1:0]  col_label_next,
-  input  logic [LABEL_W-1:0]  col_label_stored,
-  input  logic                col_cand_up,
-  input  logic                col_cand_up_next,
+  input  logic [LABEL_W-1:0]  col_up_left,
+  input  logic [LABEL_W-1:0]  col_up_left_stored,
+  input  logic                col_touch_left,
+  input  logic [LABEL_W-1:0]  col_touch_left_label,
+  input  logic                col_touch_right,
+  input  logic                col_above_start,
+  input  logic                col_need_close,
+  input  logic                col_cache_needed,
+  input  logic signed [11:0]  col_peak_step,
+  input  logic signed [11:0]  col_scan_step,
+  input  region_sums_t        col_run_total,
+  input  logic                col_cand,
   input  logic                col_provisional,
-  input  logic                col_provisional_above,
-  input  logic [22:0]         col_moment_x,
-  input  logic [22:0]         col_moment_y,
   input  logic [RESP_W-1:0]   col_wb_resp,
   input  logic                col_wb_upgt,
   output logic                hold,
 
-  // Label-row run starting three columns ahead
+  // Label-row run starting ahead of the column station, and the advance
+  // of the pipeline that carries it
   input  logic                ahead_start,
   input  logic [LABEL_W-1:0]  ahead_label,
+  input  logic                ahead_move,
 
   // Response memory write-back
   output logic                wb_valid,
@@ -98,17 +106,40 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   // State
   // ---------------------------------------------------------------
   logic [254:1]       free_map;
+  logic [254:1]       free_clear;
   logic [254:1]       open_map;
   logic [254:1]       linked_now;
   logic [254:1]       linked_before;
 
-  logic               left_fg;
-  logic [LABEL_W-1:0] left_label;
-  logic [LABEL_W-1:0] left_label_stored;
-  logic               left_cand;
-  logic               left_cand_up;
-  logic               left_provisional;
-  logic               left_provisional_above;
+  // Takes, closures, links and row ends of the last cycle
+  logic               open_take;
+  logic [LABEL_W-1:0] open_take_label;
+  logic               open_close;
+  logic [LABEL_W-1:0] open_close_label;
+  logic               open_link;
+  logic [LABEL_W-1:0] open_link_label;
+  logic               open_link_by_op;
+  logic               row_done_q;
+  logic               frame_done_q;
+
+  // The open map with the takes, closures and links of the last cycle,
+  // which reach it a cycle late
+  always_comb begin
+    for (int i = 1; i <= 254; i++) begin
+      open_now[i] = (open_map[i] | (open_take & (open_take_label == LABEL_W'(i))))
+                  & ~(open_close & (open_close_label == LABEL_W'(i)))
+                  & ~(open_link & (open_link_label == LABEL_W'(i)));
+    end
+  end
+
+  always_comb begin
+    free_now = free_map;
+    if (frame_done_q) begin
+      free_now = free_map | linked_now | linked_before;
+    end else if (row_done_q) begin
+      free_now = free_map | linked_before;
+    end
+  end
 
   logic [LABEL_W-1:0] current_root;
   logic               current_known;
@@ -118,11 +149,6 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   run_kind_t          run_kind;
   logic [LABEL_W-1:0] run_label;
   logic               run_touch_drop;
-  logic [22:0]        run_flux;
-  logic [32:0]        run_moment_x;
-  logic [34:0]        run_moment_y;
-  logic [10:0]        run_count;
-  logic signed [11:0] run_peaks;
   logic               tail_pending;
 
   region_entry_t      cache;
@@ -169,27 +195,34 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   // ---------------------------------------------------------------
   // The free choice is registered, so it lags the map by one cycle. Two
   // new labels are never taken in successive cycles, because run starts
-  // are at least two columns apart. At the frame end no label is taken,
-  // and the same search finds the open labels to close.
+  // are at least two columns apart. Takes and row ends reach the map a
+  // cycle late, so the search applies those of the cycle before itself.
+  // At the frame end no label is taken, and a search of its own finds the
+  // open labels to close, with the changes of the cycle before applied
+  // the same way.
   logic               frame_closing;
   logic               any_free;
   logic [LABEL_W-1:0] lowest_free;
+  logic               free_found;
+  logic [LABEL_W-1:0] free_first;
+  logic               open_found;
   logic               any_open;
   logic [LABEL_W-1:0] lowest_open;
-  logic [255:0]       search_padded;
-  logic [15:0]        group_any;
-  logic [3:0]         group_low [16];
-  logic [3:0]         first_group;
+  logic [254:1]       free_now;
+  logic [254:1]       open_now;
 
-  assign frame_closing = col_valid & col_end & (wait_state == WAIT_IDLE);
-  assign search_padded = {1'b0, (frame_closing ? open_map : free_map), 1'b0};
-
-  always_comb begin
+  // Lowest set bit of a map, in groups of 16
+  function automatic logic [LABEL_W:0] lowest_label(logic [254:1] map);
+    logic [255:0] padded;
+    logic [15:0]  group_any;
+    logic [3:0]   group_low [16];
+    logic [3:0]   first_group;
+    padded = {1'b0, map, 1'b0};
     for (int g = 0; g < 16; g++) begin
-      group_any[g] = |search_padded[g*16 +: 16];
+      group_any[g] = |padded[g*16 +: 16];
       group_low[g] = '0;
       for (int i = 15; i >= 0; i--) begin
-        if (search_padded[g*16 + i]) begin
+        if (padded[g*16 + i]) begin
           group_low[g] = 4'(i);
         end
       end
@@ -200,18 +233,21 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
         first_group = 4'(g);
       end
     end
-  end
+    return {|group_any, first_group, group_low[first_group]};
+  endfunction
 
-  assign any_open    = frame_closing & (|group_any);
-  assign lowest_open = {first_group, group_low[first_group]};
+  assign frame_closing                 = col_valid & col_end & (wait_state == WAIT_IDLE);
+  assign {free_found, free_first}      = lowest_label(free_now & ~free_clear);
+  assign {open_found, lowest_open}     = lowest_label(open_now);
+  assign any_open                      = frame_closing & open_found;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       any_free    <= 1'b0;
       lowest_free <= '0;
     end else if (!frame_closing) begin
-      any_free    <= |group_any;
-      lowest_free <= {first_group, group_low[first_group]};
+      any_free    <= free_found;
+      lowest_free <= free_first;
     end
   end
 
@@ -219,36 +255,31 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   // Column view
   // ---------------------------------------------------------------
   logic               fg;
-  logic               fg_left;
   logic [LABEL_W-1:0] up_left;
   logic [LABEL_W-1:0] up_left_stored;
-  logic               cand_left;
-  logic               cand_up_left;
-  logic               provisional_left;
-  logic               provisional_above_left;
   logic               run_start;
   logic               run_end;
   logic [1:0]         row_tag;
   logic [1:0]         above_tag;
+  logic signed [11:0] peak_step;
+  logic signed [11:0] scan_step;
 
-  assign fg                     = (col_resp != '0);
-  assign fg_left                = col_sol ? 1'b0 : left_fg;
-  assign up_left                = col_sol ? '0 : left_label;
-  assign up_left_stored         = col_sol ? '0 : left_label_stored;
-  assign cand_left              = col_sol ? 1'b0 : left_cand;
-  assign cand_up_left           = col_sol ? 1'b0 : left_cand_up;
-  assign provisional_left       = col_sol ? 1'b0 : left_provisional;
-  assign provisional_above_left = col_sol ? 1'b0 : left_provisional_above;
-  assign run_start              = fg & ~fg_left;
-  assign run_end                = fg & ~col_fg_next;
-  assign row_tag                = col_row_tag;
-  assign above_tag              = row_tag - 2'd1;
+  assign fg             = col_fg;
+  assign up_left        = col_up_left;
+  assign up_left_stored = col_up_left_stored;
+  assign run_start      = col_run_start;
+  assign run_end        = col_run_end;
+  assign row_tag        = col_row_tag;
+  assign above_tag      = row_tag - 2'd1;
+  assign peak_step      = col_peak_step;
+  assign scan_step      = col_scan_step;
 
   region_entry_t read_entry;
 
   assign read_entry = table_rdata;
 
-  // A prefetched entry can be used in the cycle its read data arrive.
+  // A prefetched entry is used from its slot register, a cycle after its
+  // read data arrive, which keeps the macro's read path out of the steps.
   logic               slot_present  [SLOTS];
   region_entry_t      slot_data_now [SLOTS];
 
@@ -256,59 +287,6 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
     for (int s = 0; s < SLOTS; s++) begin
       slot_present[s]  = slot_arrived[s];
       slot_data_now[s] = slot_entry[s];
-      if (fetch_busy[1] && fetch_slot[1] == SLOT_W'(s)) begin
-        slot_present[s]  = 1'b1;
-        slot_data_now[s] = read_entry;
-      end
-    end
-  end
-
-  // Peak sum of the label row: one per candidate run, less the
-  // candidate runs of the row above it that it touches. The scan of the
-  // label row added its provisional term, so the difference is added now.
-  function automatic logic signed [11:0] euler_step(logic here, logic here_left, logic above,
-                                                    logic above_left, logic above_next);
-    logic signed [11:0] step;
-    step = '0;
-    if (here) begin
-      if (!here_left) begin
-        step = 12'sd1;
-        if (above_left) begin
-          step = step - 12'sd1;
-        end
-        if (above && !above_left) begin
-          step = step - 12'sd1;
-        end
-      end
-      if (above_next && !above) begin
-        step = step - 12'sd1;
-      end
-    end
-    return step;
-  endfunction
-
-  logic signed [11:0] peak_step;
-
-  assign peak_step = euler_step(col_cand, cand_left, col_cand_up, cand_up_left, col_cand_up_next)
-                   - euler_step(col_provisional_above, provisional_above_left, col_cand_up, cand_up_left,
-                                col_cand_up_next);
-
-  // Provisional term of the scan row, as if the row below were zero. The
-  // candidates of the label row are not known one column ahead, so a run
-  // of them that starts right of a provisional run is counted one column
-  // late, which can fall just after the scan run's end.
-  logic signed [11:0] scan_step;
-
-  always_comb begin
-    scan_step = '0;
-    if (col_provisional && !provisional_left) begin
-      scan_step = 12'sd1;
-      if (cand_left || col_cand) begin
-        scan_step = scan_step - 12'sd1;
-      end
-    end
-    if (provisional_left && col_cand && !cand_left) begin
-      scan_step = scan_step - 12'sd1;
     end
   end
 
@@ -381,18 +359,17 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   logic               close_in_upper;
   region_entry_t      closed_upper;
   logic               closes;
-  logic               end_push;
   region_result_t     merge_source;
 
-  assign touch_left       = run_start & ((up_left != '0) | (col_label != '0));
-  assign touch_left_label = (col_label != '0) ? col_label : up_left;
-  assign touch_right      = fg & (col_label_next != '0) & (col_label == '0);
-  assign need_close       = (up_left != '0) & (up_left != LABEL_DROPPED) & (col_label == '0);
+  assign touch_left       = col_touch_left;
+  assign touch_left_label = col_touch_left_label;
+  assign touch_right      = col_touch_right;
+  assign need_close       = col_need_close;
 
   // Columns whose steps can use the cache entry
   logic cache_needed;
 
-  assign cache_needed = run_start | touch_right | need_close | (fg & run_end) | col_end;
+  assign cache_needed = col_cache_needed;
 
   always_comb begin
     logic [LABEL_W-1:0] root;
@@ -440,7 +417,6 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
     close_source    = upper;
     closed_upper    = upper;
     closes          = 1'b0;
-    end_push        = 1'b0;
     root            = '0;
     slot_ready      = 1'b0;
     slot_waiting    = 1'b0;
@@ -643,7 +619,7 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
       end
       closes = ~blocked
              & (close_last_row == above_tag)
-             & (close_right == col_column - 1'b1)
+             & (close_right == col_column_left)
              & ~(fg & v_kind == RUN_LABELED & v_label == root);
       // A closure writes the entry back, unless the table already has it.
       if (closes && (close_in_cache || v_upper_dirty || above_peaks != '0)) begin
@@ -679,7 +655,6 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
       if (any_open) begin
         blocked    = 1'b1;
         close_root = lowest_open;
-        end_push   = ~close_full;
       end else if (close_full) begin
         blocked = 1'b1;
       end
@@ -692,6 +667,12 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
     end
   end
 
+  // No column step runs at the frame end, so a frame-end closure needs
+  // only registers: the merge sums due and the queue room.
+  logic end_push;
+
+  assign end_push = frame_closing & ~merge_held & any_open & ~close_full;
+
   // ---------------------------------------------------------------
   // Column completion
   // ---------------------------------------------------------------
@@ -699,7 +680,6 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   logic          close_queued;
   logic          close_dropped;
   logic          fold_drop;
-  region_sums_t  pixel_sums;
   region_sums_t  run_total;
 
   assign finish        = col_valid & ~blocked & (wait_state == WAIT_IDLE);
@@ -709,20 +689,8 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   assign fold_drop     = finish & ~col_end & run_end & (v_kind == RUN_NO_LABEL);
 
   always_comb begin
-    pixel_sums.flux     = 23'(col_resp);
-    pixel_sums.moment_x = 33'(col_moment_x);
-    pixel_sums.moment_y = 35'(col_moment_y);
-    pixel_sums.count    = 11'd1;
-    pixel_sums.peaks    = scan_step;
-    pixel_sums.overflow = v_touch_drop;
-    run_total           = pixel_sums;
-    if (!run_start) begin
-      run_total.flux     = run_flux + pixel_sums.flux;
-      run_total.moment_x = run_moment_x + pixel_sums.moment_x;
-      run_total.moment_y = run_moment_y + pixel_sums.moment_y;
-      run_total.count    = run_count + 11'd1;
-      run_total.peaks    = run_peaks + scan_step;
-    end
+    run_total          = col_run_total;
+    run_total.overflow = v_touch_drop;
   end
 
   // The peak sum of a label-row run goes to its region at the run end,
@@ -898,7 +866,7 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
       end
 
       // One slot for each label-row run that comes into view
-      if (~hold) begin
+      if (ahead_move) begin
         ahead_claimed <= 1'b0;
       end else if (fetch_claim) begin
         ahead_claimed <= 1'b1;
@@ -922,11 +890,14 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
 
         // A write makes the copy stale, and a passed run needs it no more.
         // A prefetch that goes to the macro ahead of a write still in the
-        // pin registers is dropped when that write reaches the macro.
-        if ((table_written && table_addr == slot_label[s])
-            || (written_now && written_label == slot_label[s]
-                && !(fetch_claim && fetch_free_slot == SLOT_W'(s)))
-            || (slot_retire && slot_label[s] == up_left_stored) || (finish && col_end)) begin
+        // pin registers is dropped when that write reaches the macro. In
+        // the cycle of a claim the slot's label is still its last one, so
+        // only the frame end clears it then.
+        if (((table_written && table_addr == slot_label[s])
+             || (written_now && written_label == slot_label[s])
+             || (slot_retire && slot_label[s] == up_left_stored))
+            && !(fetch_claim && fetch_free_slot == SLOT_W'(s))
+            || (finish && col_end)) begin
           slot_valid[s]   <= 1'b0;
           slot_arrived[s] <= 1'b0;
         end
@@ -938,9 +909,10 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   // Label maps
   // ---------------------------------------------------------------
   // A linked label can still sit in the label row until the end of
-  // the row after its link, so it is freed at that row end.
+  // the row after its link, so it is freed at that row end. Takes, links
+  // and row ends reach the maps a cycle late, all from registers, so that
+  // no map bit waits for the column steps.
   logic [254:1] free_set;
-  logic [254:1] free_clear;
   logic [254:1] link_set;
   logic         row_done;
   logic         frame_done;
@@ -951,15 +923,13 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   always_comb begin
     logic [LABEL_W-1:0] freed;
     logic               freeing;
-    logic               taking;
 
     freed   = free_valid ? free_label : drop_free_label;
     freeing = free_valid | drop_free_valid;
-    taking  = col_valid & (wait_state == WAIT_IDLE) & v_allocate;
     for (int i = 1; i <= 254; i++) begin
       free_set[i]   = freeing & (freed == LABEL_W'(i));
-      free_clear[i] = taking & (lowest_free == LABEL_W'(i));
-      link_set[i]   = link_made & (link_made_label == LABEL_W'(i));
+      free_clear[i] = open_take & (open_take_label == LABEL_W'(i));
+      link_set[i]   = open_link & (open_link_label == LABEL_W'(i));
     end
   end
 
@@ -971,13 +941,6 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   // closures and links during the row reach the map a cycle later, which
   // is always before the frame end. A frame-end closure clears its label
   // at once, because the next one is searched in the following cycle.
-  logic               open_take;
-  logic [LABEL_W-1:0] open_take_label;
-  logic               open_close;
-  logic [LABEL_W-1:0] open_close_label;
-  logic               open_link;
-  logic [LABEL_W-1:0] open_link_label;
-  logic               open_link_by_op;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -988,6 +951,8 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
       open_link        <= 1'b0;
       open_link_label  <= '0;
       open_link_by_op  <= 1'b0;
+      row_done_q       <= 1'b0;
+      frame_done_q     <= 1'b0;
       open_map         <= '0;
     end else begin
       open_take        <= col_valid & (wait_state == WAIT_IDLE) & v_allocate;
@@ -997,6 +962,8 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
       open_link        <= link_made;
       open_link_label  <= link_made_label;
       open_link_by_op  <= (wait_state == WAIT_DATA);
+      row_done_q       <= row_done;
+      frame_done_q     <= frame_done;
       for (int i = 1; i <= 254; i++) begin
         if (open_take && open_take_label == LABEL_W'(i)) begin
           open_map[i] <= 1'b1;
@@ -1016,11 +983,11 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
       linked_now    <= '0;
       linked_before <= '0;
     end else begin
-      if (frame_done) begin
+      if (frame_done_q) begin
         free_map      <= (free_map | free_set | linked_now | linked_before) & ~free_clear;
         linked_now    <= '0;
         linked_before <= '0;
-      end else if (row_done) begin
+      end else if (row_done_q) begin
         free_map      <= (free_map | free_set | linked_before) & ~free_clear;
         linked_before <= linked_now;
         linked_now    <= link_set;
@@ -1105,13 +1072,6 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
   // ---------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      left_fg          <= 1'b0;
-      left_label       <= '0;
-      left_label_stored <= '0;
-      left_cand        <= 1'b0;
-      left_cand_up     <= 1'b0;
-      left_provisional       <= 1'b0;
-      left_provisional_above <= 1'b0;
       current_root     <= '0;
       current_known    <= 1'b0;
       next_root        <= '0;
@@ -1119,11 +1079,6 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
       run_kind         <= RUN_NONE;
       run_label        <= '0;
       run_touch_drop   <= 1'b0;
-      run_flux         <= '0;
-      run_moment_x     <= '0;
-      run_moment_y     <= '0;
-      run_count        <= '0;
-      run_peaks        <= '0;
       tail_pending     <= 1'b0;
       cache            <= '0;
       cache_label      <= '0;
@@ -1239,29 +1194,14 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
           current_known <= 1'b0;
           next_known    <= 1'b0;
         end else begin
-          left_fg                <= fg;
-          left_label             <= col_label;
-          left_label_stored      <= col_label_stored;
-          left_cand              <= col_cand;
-          left_cand_up           <= col_cand_up;
-          left_provisional       <= col_provisional;
-          left_provisional_above <= col_provisional_above;
-
           // Above run bookkeeping
-          if (col_label_next != '0 && col_label == '0) begin
+          if (col_above_start) begin
             current_root  <= v_next_root;
             current_known <= v_next_known;
           end
           next_known <= 1'b0;
 
-          // Run accumulation and fold at the run end
-          if (fg) begin
-            run_flux     <= run_total.flux;
-            run_moment_x <= run_total.moment_x;
-            run_moment_y <= run_total.moment_y;
-            run_count    <= run_total.count;
-            run_peaks    <= run_total.peaks;
-          end
+          // Fold at the run end
           if (run_end) begin
             run_kind       <= RUN_NONE;
             run_touch_drop <= 1'b0;

@@ -52,6 +52,33 @@ module region_path import minivet_pkg::*; (
   logic                col_wb_upgt;
   logic                ahead_start;
   logic [LABEL_W-1:0]  ahead_label;
+
+  logic                st_valid;
+  logic                st_end;
+  logic [COLUMN_W-1:0] st_column;
+  logic [COLUMN_W-1:0] st_column_left;
+  logic [1:0]          st_row_tag;
+  logic                st_eol;
+  logic                st_fg;
+  logic                st_run_start;
+  logic                st_run_end;
+  logic [LABEL_W-1:0]  st_label;
+  logic [LABEL_W-1:0]  st_label_next;
+  logic [LABEL_W-1:0]  st_up_left;
+  logic [LABEL_W-1:0]  st_up_left_stored;
+  logic                st_touch_left;
+  logic [LABEL_W-1:0]  st_touch_left_label;
+  logic                st_touch_right;
+  logic                st_above_start;
+  logic                st_need_close;
+  logic                st_cache_needed;
+  logic signed [11:0]  st_peak_step;
+  logic signed [11:0]  st_scan_step;
+  region_pkg::region_sums_t st_run_total;
+  logic                st_cand;
+  logic                st_provisional;
+  logic [RESP_W-1:0]   st_wb_resp;
+  logic                st_wb_upgt;
   logic                link_valid;
   logic [LABEL_W-1:0]  link_label;
   logic [LABEL_W-1:0]  link_root;
@@ -82,8 +109,11 @@ module region_path import minivet_pkg::*; (
   logic                free_valid;
   logic [LABEL_W-1:0]  free_label;
 
-  // The pipeline from the memory read to the labeler stalls as one.
-  assign advance = ~hold;
+  // The pipeline from the memory read to the column station stalls as
+  // one, on the station's ready register.
+  logic station_ready;
+
+  assign advance = station_ready;
 
   // ---------------------------------------------------------------
   // Units
@@ -158,32 +188,95 @@ module region_path import minivet_pkg::*; (
     .link_root              (link_root)
   );
 
+  column_station u_station (
+    .clk                  (clk),
+    .rst_n                (rst_core_n),
+    .in_valid             (col_valid),
+    .in_end               (col_end),
+    .in_column            (col_column),
+    .in_row_tag           (col_row_tag),
+    .in_sol               (col_sol),
+    .in_eol               (col_eol),
+    .in_resp              (col_resp),
+    .in_cand              (col_cand),
+    .in_fg_next           (col_fg_next),
+    .in_label             (col_label),
+    .in_label_next        (col_label_next),
+    .in_label_stored      (col_label_stored),
+    .in_cand_up           (col_cand_up),
+    .in_cand_up_next      (col_cand_up_next),
+    .in_provisional       (col_provisional),
+    .in_provisional_above (col_provisional_above),
+    .in_moment_x          (col_moment_x),
+    .in_moment_y          (col_moment_y),
+    .in_wb_resp           (col_wb_resp),
+    .in_wb_upgt           (col_wb_upgt),
+    .ready                (station_ready),
+    .link_valid           (link_valid),
+    .link_label           (link_label),
+    .link_root            (link_root),
+    .hold                 (hold),
+    .col_valid            (st_valid),
+    .col_end              (st_end),
+    .col_column           (st_column),
+    .col_column_left      (st_column_left),
+    .col_row_tag          (st_row_tag),
+    .col_eol              (st_eol),
+    .col_fg               (st_fg),
+    .col_run_start        (st_run_start),
+    .col_run_end          (st_run_end),
+    .col_label            (st_label),
+    .col_label_next       (st_label_next),
+    .col_up_left          (st_up_left),
+    .col_up_left_stored   (st_up_left_stored),
+    .col_touch_left       (st_touch_left),
+    .col_touch_left_label (st_touch_left_label),
+    .col_touch_right      (st_touch_right),
+    .col_above_start      (st_above_start),
+    .col_need_close       (st_need_close),
+    .col_cache_needed     (st_cache_needed),
+    .col_peak_step        (st_peak_step),
+    .col_scan_step        (st_scan_step),
+    .col_run_total        (st_run_total),
+    .col_cand             (st_cand),
+    .col_provisional      (st_provisional),
+    .col_wb_resp          (st_wb_resp),
+    .col_wb_upgt          (st_wb_upgt)
+  );
+
   labeler u_labeler (
     .clk                   (clk),
     .rst_n                 (rst_core_n),
-    .col_valid             (col_valid),
-    .col_end               (col_end),
-    .col_column            (col_column),
-    .col_row_tag           (col_row_tag),
-    .col_sol               (col_sol),
-    .col_eol               (col_eol),
-    .col_resp              (col_resp),
-    .col_cand              (col_cand),
-    .col_fg_next           (col_fg_next),
-    .col_label             (col_label),
-    .col_label_next        (col_label_next),
-    .col_label_stored      (col_label_stored),
-    .col_cand_up           (col_cand_up),
-    .col_cand_up_next      (col_cand_up_next),
-    .col_provisional       (col_provisional),
-    .col_provisional_above (col_provisional_above),
-    .col_moment_x          (col_moment_x),
-    .col_moment_y          (col_moment_y),
-    .col_wb_resp           (col_wb_resp),
-    .col_wb_upgt           (col_wb_upgt),
+    .col_valid             (st_valid),
+    .col_end               (st_end),
+    .col_column            (st_column),
+    .col_column_left       (st_column_left),
+    .col_row_tag           (st_row_tag),
+    .col_eol               (st_eol),
+    .col_fg                (st_fg),
+    .col_run_start         (st_run_start),
+    .col_run_end           (st_run_end),
+    .col_label             (st_label),
+    .col_label_next        (st_label_next),
+    .col_up_left           (st_up_left),
+    .col_up_left_stored    (st_up_left_stored),
+    .col_touch_left        (st_touch_left),
+    .col_touch_left_label  (st_touch_left_label),
+    .col_touch_right       (st_touch_right),
+    .col_above_start       (st_above_start),
+    .col_need_close        (st_need_close),
+    .col_cache_needed      (st_cache_needed),
+    .col_peak_step         (st_peak_step),
+    .col_scan_step         (st_scan_step),
+    .col_run_total         (st_run_total),
+    .col_cand              (st_cand),
+    .col_provisional       (st_provisional),
+    .col_wb_resp           (st_wb_resp),
+    .col_wb_upgt           (st_wb_upgt),
     .hold                  (hold),
     .ahead_start           (ahead_start),
     .ahead_label           (ahead_label),
+    .ahead_move            (advance),
     .wb_valid              (wb_valid),
     .wb_column             (wb_column),
     .wb_word               (wb_word),

@@ -29,8 +29,11 @@ module sync_fifo #(
   assign pop_data = store[read_ptr];
 
   // Storage
+  // The entry at the write pointer is free unless the FIFO is full, so it
+  // takes the push data in every such cycle. Its enable then comes from
+  // the count alone, and a late push request only moves the pointer.
   always_ff @(posedge clk) begin
-    if (do_push) begin
+    if (count != ($clog2(DEPTH) + 1)'(DEPTH)) begin
       store[write_ptr] <= push_data;
     end
   end
