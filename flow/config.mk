@@ -108,11 +108,12 @@ export REPAIR_EFFORT        = normal
 export HOLD_SLACK_MARGIN    = 0.05
 export SRAM_HOLD_MARGIN     = 0.10
 export INPUT_HOLD_CELL      = sg13g2_dlygate4sd3_1
-export TABLE_CLOCK_SKEW     = 0.60
+export TABLE_CLOCK_SKEW     = 0
 
-# Late clocks for the labeler's link flags and the record queue count,
-# whose own paths had 7.7 and 3.3 ns in hand on the run 13 netlist.
-export LATE_CLOCK_GROUPS    = *u_labeler.linked_now*=0.40 *u_record_out.u_queue.count*=0.30
+# No late clocks: with the column station and the label maps fed from
+# registers, the paths into the region table, the link flags and the
+# record queue count meet timing without them (run 19).
+export LATE_CLOCK_GROUPS    =
 
 # ----------------------------------------------------------------------
 # Routing

@@ -4,14 +4,13 @@
 # Sourced by cts.tcl once the trees are built, with core_mean and the
 # arrival procedures of that script in scope.
 
-# The labeler's paths from the column registers of the suppression stage
-# run 7 to 9 ns of logic across the macro field, while some registers that
-# they end in start only short paths. Each such group gets its clock moved
-# a set time after the core registers' mean arrival, one delay buffer at a
-# time on each leaf net. The groups are the region-table input registers
-# (found from the macros' inputs, TABLE_CLOCK_SKEW), and the registers that
-# LATE_CLOCK_GROUPS names as PATTERN=SKEW terms. None of them is on a port
-# path, so the port skew limit does not bind them.
+# Registers that end long paths but start only short ones can have their
+# clock moved a set time after the core registers' mean arrival, one delay
+# buffer at a time on each leaf net. The groups are the region-table input
+# registers (found from the macros' inputs, TABLE_CLOCK_SKEW, left alone
+# at 0), and the registers that LATE_CLOCK_GROUPS names as PATTERN=SKEW
+# terms. None of them is on a port path, so the port skew limit does not
+# bind them. Since the labeler's column station, no group is set.
 proc delay_clocks {name registers skew} {
   global core_mean
   set clock_pins {}
@@ -71,7 +70,9 @@ set table_registers [lsort -unique $table_registers]
 if {[llength $table_registers] == 0} {
   error "region table: no input registers found"
 }
-delay_clocks "region table" $table_registers $::env(TABLE_CLOCK_SKEW)
+if {$::env(TABLE_CLOCK_SKEW) > 0} {
+  delay_clocks "region table" $table_registers $::env(TABLE_CLOCK_SKEW)
+}
 
 # Named groups
 foreach term $::env(LATE_CLOCK_GROUPS) {
