@@ -38,9 +38,9 @@ PDN_SETTINGS     = RING_WIDTH RING_SPACING RING_OFFSET STRAP_WIDTH STRAP_PITCH \
                    MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_HALO MACRO_NAMES
 PLACE_INPUTS     = $(BUILD)/pdn/$(DESIGN_TOP).odb $(FLOW_SDC) $(SCAN_STITCH_TCL) \
                    flow/setup.tcl flow/place.tcl flow/read_registers.tcl flow/floorplan_areas.tcl \
-                   flow/station_areas.tcl flow/bus_plan.csv
+                   flow/station_areas.tcl flow/bus_plan.csv flow/tie_groups.tcl
 PLACE_SETTINGS   = PLACE_DENSITY TIMING_DERATE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-                   SYNTH_DONT_USE MACRO_HALO READ_REGISTER_REACH
+                   SYNTH_DONT_USE MACRO_HALO READ_REGISTER_REACH TIE_GROUP_FANOUT TIE_GROUP_SPAN
 
 # ----------------------------------------------------------------------
 # Cell breakdown

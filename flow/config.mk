@@ -70,6 +70,12 @@ export MACRO_STRAP_PITCH   = 30
 export FLOW_SDC         = constraints/minivet_flow.sdc
 export PLACE_DENSITY    = 0.60
 export TIMING_DERATE    = 0.05
+
+# Tie cells on memory pins, one for each group of up to 8 pins of the
+# same level within 40 um along the edge
+export TIE_GROUP_FANOUT = 8
+export TIE_GROUP_SPAN   = 40
+
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 

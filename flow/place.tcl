@@ -76,6 +76,7 @@ if {$::env(SCAN_STITCH_TCL) ne ""} {
 # ----------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
+source [file join [file dirname [info script]] tie_groups.tcl]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

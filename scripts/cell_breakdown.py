@@ -398,8 +398,12 @@ def classify(components, synthesized, masters, tree, clock_drivers):
         elif master["tie"]:
             group = "tie"
             load = re.match(r"(.+)_\d+$", name)
+            # A tie split off for a repair buffer keeps that buffer's name,
+            # though a later repair may have removed the buffer.
+            repair_load = load and re.fullmatch(dict(INSERTED_NAMES)["repair"], load.group(1))
             if origin != master_name:
-                if not (re.fullmatch(SCAN_TIE_NAME, name) or load and load.group(1) in components):
+                if not (re.fullmatch(SCAN_TIE_NAME, name) or load and load.group(1) in components
+                        or repair_load):
                     fail("tie cell %s has a name that the flow does not give" % name)
                 added[group] = area
         elif name in tree:
