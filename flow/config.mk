@@ -109,6 +109,10 @@ export CTS_MAX_SKEW         = 0.28
 export CLOCK_GATE_CELL      = sg13g2_slgcp_1
 export CLOCK_GATE_REACH     = 400
 export SETUP_SLACK_MARGIN   = 0.10
+# The routed repair's own extraction read the labeler's paths into the
+# region table 0.09 ns better than sign-off did (run 20), so it repairs to
+# twice the margin that sign-off is to show.
+export ECO_SETUP_SLACK_MARGIN = 0.20
 export REPAIR_AREA_PER_PERIOD = 20
 export REPAIR_EFFORT        = normal
 export HOLD_SLACK_MARGIN    = 0.05

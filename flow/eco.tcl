@@ -219,7 +219,7 @@ pad_net_loads
 set_scene slow
 
 source $::env(ROUTE_REPAIR_TCL)
-repair_on_routes [list -ext_model_file $rc_rules(slow)] $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $report_dir/route_drc.rpt
+repair_on_routes [list -ext_model_file $rc_rules(slow)] $::env(ECO_SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $report_dir/route_drc.rpt
 set_thread_count $::env(STAGE_THREADS)
 check_placement -verbose
 
