@@ -318,6 +318,8 @@ The runs behind these notes are listed below.
    run 8, ``make signoff`` of commit 5c65a11    SIGNOFF PASS, 29 checks, before the labeler change
    run 9, testbench at RTL freeze               four runs fail the record latency of 80 cycles
    run 13, clean build of commit 01d8291        not signed off: func setup -2.47 ns
+   run 20, ``make signoff`` of commit 20cccf6   release 1.1: SIGNOFF OPEN, the five area and power
+   with ``--record``                            goals open and every other check passed
    ============================================ ======================================================
 
 The kit's extra rule deck, a timing analysis with crosstalk and a board-level simulation were not
@@ -326,19 +328,20 @@ run. The power and the drop rest on one simulated workload at the typical corner
 10 Open items and weaknesses
 ============================
 
-No item of the sign-off is open. The items below are limits of the design or of the views that
-the team that mounts the die should know.
+In release 1.1 the five area and power goals of the sign-off are open (``signoff/pending``); every
+other check passes. The items below are limits of the design or of the views that the team that
+mounts the die should know.
 
 .. table:: Open items
 
    =============================================== ===================================================
    Item                                            Status
    =============================================== ===================================================
-   Cell count                                      48,828 logic cells against about 30,000 planned,
-                                                   56.8% utilization after routing
-   Clock power                                     29.1 mW of the 81.95 mW at the workload, with
-                                                   807 delay buffers of the late clocks
-                                                   (specification section 9.6)
+   Cell count                                      49,146 logic cells against about 30,000 planned,
+                                                   55.9% utilization after routing (release 1.1)
+   Power                                           77.78 mW at the workload, 23.19 mW of it in the
+                                                   clock network, against goals of 74 and 23 mW
+                                                   (release 1.1, no late clocks)
    Two combs linked away in one row                the last-link register holds one link, so
                                                    alternating teeth of two such combs would hold
                                                    the labeler at each tooth (design review,

@@ -809,7 +809,9 @@ registers at the region-table pins.
 The planned size is therefore corrected to the measured one: about 49,000 logic cells at K = 9
 (48,828 in synthesis). The difference from the plan's 30,000 is the labeler's
 three prefetch slots of 128-bit entries and its 254-bit label maps, which the throughput of dense
-merges needs. Nothing was added to reach a size, and no function was cut to reduce it.
+merges needs. Nothing was added to reach a size, and no function was cut to reduce it. The
+column station of section 3.3 brings synthesis to 49,146 logic cells (run 19), and the chip to
+9,432 registers after scan.
 
 12 RTL freeze and outline
 =========================
