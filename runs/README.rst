@@ -37,6 +37,7 @@ area without fill.
    18    ``018_column_step``        tree start   -0.803    -410.9      n/a       n/a        n/a       n/a          c4af812
    19    ``019_labeler_stages``     eco          +0.11     0.00        +0.10     n/a        n/a       1.180 mm2    f4ad45d
    20    ``020_release_1_1``        sign-off     +0.176    0.00        +0.102    n/a        0         1.181 mm2    abc98f1
+   21    ``021_scan_enable_case``   partial      +0.131    0.00        +0.107    n/a        n/a       1.172 mm2    abc98f1 (mod.)
    ===== ========================== ============ ========= =========== ========= ========== ========= ============ ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was given
