@@ -37,6 +37,8 @@ Open and weak:
 - The labeler's step is still one cycle: synthesis reports 902 failing endpoints at -1.74 ns
   against the aim of -0.5 ns and 200, and the layout's repair closes them.
 - `scan_en` is still timed as a free input in the layout, so its buffer tree has 3,193 cells.
+  Holding it at 0 there (run 21) halved that tree but broke the slew limit on three memory
+  address pins, so it was not made.
   The storage clock gates of run 16 were not tried again; the pixels that their gate-level
   workload lost are not explained.
 - The last-link register holds one link, so two combs linked away in one row whose teeth
