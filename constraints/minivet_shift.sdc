@@ -14,10 +14,10 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk]
 # ----------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------
-# Shift straps. They select clk at every clock mux and the scan input of
-# every scan register.
+# The strap selects clk at every clock mux. scan_en selects the scan input
+# of every scan register and is a tester input like the others, so its
+# tree is timed over one shift period.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------
 # Environment
@@ -34,7 +34,7 @@ set_load 8.0 [all_outputs]
 # Delays count from the clk edge at its pad. The reset is held by the
 # tester during shift and reaches every register directly, so it is
 # timed like the scan inputs.
-set tester_inputs [get_ports {rst_n pix_clk pix_lv pix_fv pix_data[*] spi_sclk spi_cs_n spi_mosi}]
+set tester_inputs [get_ports {rst_n scan_en pix_clk pix_lv pix_fv pix_data[*] spi_sclk spi_cs_n spi_mosi}]
 set_input_delay -clock clk -min  5.0 $tester_inputs
 set_input_delay -clock clk -max 15.0 $tester_inputs
 

@@ -466,7 +466,11 @@ back into ``spi_sclk`` during the dummy clocks.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, and a
 clock mux behind a wrapper replaces ``pix_clk``, ``spi_sclk`` and ``rec_div`` by ``clk`` at
-25 MHz. Eight chains enter on ``pix_data[7:0]`` and leave on ``rec_data[7:0]`` through output
+25 MHz. ``scan_en`` is static in ``func`` and is held at 0 there by case analysis, in the layout
+as in sign-off. In ``shift`` it is timed like the other tester inputs, 5 to 15 ns after a
+``clk`` edge, so its tree has one 40 ns period less the input delay. Every scan register is then
+a port register of ``scan_en``, and the line-buffer read registers, which follow their memory
+clock by design, are listed as clocked apart. Eight chains enter on ``pix_data[7:0]`` and leave on ``rec_data[7:0]`` through output
 muxes in the RTL. Scan flops are swapped in after the floorplan and stitched by location after
 global placement. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable tied
 to ``scan_en``. The trees behind the pixel and record muxes take about 1.8 ns, so the clk inputs

@@ -66,8 +66,10 @@ export MACRO_STRAP_PITCH   = 30
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-# The layout's constraints leave scan_en free for hold repair of shift paths.
-export FLOW_SDC         = constraints/minivet_flow.sdc
+# The layout is timed with the sign-off constraints of func, where scan_en
+# is held at 0. Shift paths get their hold repair after routing, in the
+# second mode.
+export FLOW_SDC         = constraints/minivet_func.sdc
 export PLACE_DENSITY    = 0.60
 export TIMING_DERATE    = 0.05
 
@@ -87,7 +89,7 @@ export READ_REGISTER_REACH = 50
 # ----------------------------------------------------------------------
 # The constraints are read again once the tree is built, so that port
 # budgets count from the clock arrival at the registers.
-export POST_CTS_SDC        ?= constraints/minivet_flow_cts.sdc
+export POST_CTS_SDC        ?= constraints/minivet_func.sdc
 
 # Hold after routing is repaired in scan shift as well, with the sign-off
 # constraints of that mode loaded as a second mode.

@@ -219,7 +219,8 @@ pad_net_loads
 set_scene slow
 
 source $::env(ROUTE_REPAIR_TCL)
-repair_on_routes [list -ext_model_file $rc_rules(slow)] $::env(ECO_SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $report_dir/route_drc.rpt
+repair_on_routes [list -ext_model_file $rc_rules(slow)] $::env(ECO_SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) \
+  $report_dir/route_drc.rpt 0
 set_thread_count $::env(STAGE_THREADS)
 check_placement -verbose
 

@@ -80,6 +80,12 @@ reason = "the board load of 8 pF lies above the output pad's own capacitance lim
 name   = ["u_core.u_spi_regs.frame_irq$_DFF_PN0_"]
 reason = "clocked from the clk pad ahead of the core tree, because the frame_irq pad alone takes 4.2 ns of the 6 ns output budget into 8 pF"
 
+# In shift, scan_en reaches every scan register, so the line-buffer read
+# registers count as port registers there.
+[[timing.offset]]
+name   = ["u_core.u_pixel_path.u_linebuf.read_upper*", "u_core.u_pixel_path.u_linebuf.read_lower*"]
+reason = "clocked through their read gates after the latest line-buffer memory clock, so that the memory's data hold at their inputs; their only port path is scan_en in shift, with over 18 ns in hand"
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
