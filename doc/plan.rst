@@ -470,7 +470,13 @@ clock mux behind a wrapper replaces ``pix_clk``, ``spi_sclk`` and ``rec_div`` by
 as in sign-off. In ``shift`` it is timed like the other tester inputs, 5 to 15 ns after a
 ``clk`` edge, so its tree has one 40 ns period less the input delay. Every scan register is then
 a port register of ``scan_en``, and the line-buffer read registers, which follow their memory
-clock by design, are listed as clocked apart. Eight chains enter on ``pix_data[7:0]`` and leave on ``rec_data[7:0]`` through output
+clock by design, are listed as clocked apart.
+
+Each clock root (pad, clock mux or clock gate) has a tree of its own. The fanout limit of 8
+binds the tree as well, so a leaf cluster holds up to 8 registers within 80 um. The trunk is
+built from size-8 and size-16 buffers and inverters. Each leaf driver is the size-2 cell of its
+kind, or the size-4 cell where the slew at its registers would exceed 80 ps at placement,
+because the size-8 leaf buffers alone drew 9.6 mW on the workload. Eight chains enter on ``pix_data[7:0]`` and leave on ``rec_data[7:0]`` through output
 muxes in the RTL. Scan flops are swapped in after the floorplan and stitched by location after
 global placement. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable tied
 to ``scan_en``. The trees behind the pixel and record muxes take about 1.8 ns, so the clk inputs

@@ -108,6 +108,7 @@ export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 80
 export CTS_BUF_DISTANCE     = 160
 export CTS_MAX_SKEW         = 0.28
+export CTS_LEAF_SLEW        = 0.08
 export CLOCK_GATE_CELL      = sg13g2_slgcp_1
 export CLOCK_GATE_REACH     = 400
 export SETUP_SLACK_MARGIN   = 0.10

@@ -63,6 +63,38 @@ clock_tree_synthesis -clk_nets $clock_roots \
 report_cts -out_file $report_dir/cts.rpt
 
 # ----------------------------------------------------------------------
+# Leaf drivers
+# ----------------------------------------------------------------------
+# The builder drives each leaf cluster with a size-8 or size-16 cell, whose
+# internal power alone was 7 mW of the 23 mW clock network on the
+# workload. A cluster of up to 8 registers within 80 um needs far less, so
+# each leaf takes the size-2 cell of its kind, or the size-4 one where the
+# slew at its registers would pass CTS_LEAF_SLEW.
+set leaf_sizes {
+  sg13g2_buf_8  {sg13g2_buf_2 sg13g2_buf_4}  sg13g2_buf_16 {sg13g2_buf_2 sg13g2_buf_4}
+  sg13g2_inv_8  {sg13g2_inv_2 sg13g2_inv_4}  sg13g2_inv_16 {sg13g2_inv_2 sg13g2_inv_4}
+}
+set leaves {}
+foreach cell [get_cells clkbuf_leaf_*] {
+  set master [get_property $cell ref_name]
+  if {[dict exists $leaf_sizes $master]} {
+    lassign [dict get $leaf_sizes $master] small medium
+    replace_cell $cell $small
+    lappend leaves [list $cell $medium]
+  }
+}
+estimate_parasitics -placement
+set leaf_medium 0
+foreach leaf $leaves {
+  lassign $leaf cell medium
+  if {[get_property [get_pins -of_objects $cell -filter "direction == output"] slew_max] > $::env(CTS_LEAF_SLEW)} {
+    replace_cell $cell $medium
+    incr leaf_medium
+  }
+}
+puts "leaf drivers: [llength $leaves] resized, $leaf_medium of them to size 4"
+
+# ----------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------
 # A tree behind a clock gate is built on its own, so its registers end
