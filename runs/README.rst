@@ -38,6 +38,7 @@ area without fill.
    19    ``019_labeler_stages``     eco          +0.11     0.00        +0.10     n/a        n/a       1.180 mm2    f4ad45d
    20    ``020_release_1_1``        sign-off     +0.176    0.00        +0.102    n/a        0         1.181 mm2    abc98f1
    21    ``021_scan_enable_case``   partial      +0.131    0.00        +0.107    n/a        n/a       1.172 mm2    abc98f1 (mod.)
+   22    ``022_enable_and_leaves``  partial      +0.074    0.00        +0.105    n/a        n/a       1.153 mm2    10e9c63
    ===== ========================== ============ ========= =========== ========= ========== ========= ============ ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was given
