@@ -4,14 +4,15 @@
 
 # The routing stage repairs slew and load on the extracted wire as well,
 # since detailed routes can exceed what the repair on global routes
-# allowed for. The routed repair stage leaves them out: its later rounds
-# stopped the layout tool with an internal error (buf/sites.rs) on one
-# netlist, and they find nothing once the routing stage has mended them.
-proc repair_on_routes {extract_args setup_margin hold_margin drc_report {design_rounds 1}} {
-  set design_args {}
-  if {!$design_rounds} {
-    set design_args -skip_design
+# allowed for. It does so in one round of its own: in later rounds, after
+# a round had been undone, the slew and load repair stopped the layout
+# tool with an internal error (buf/sites.rs) on two of three netlists.
+# The routed repair stage leaves them out.
+proc repair_on_routes {extract_args setup_margin hold_margin drc_report {design_round 1}} {
+  if {$design_round} {
+    repair_routed_timing -rounds 1 -extract_args $extract_args -setup_margin $setup_margin \
+      -hold_margin $hold_margin -route_args [list -output_drc $drc_report]
   }
   repair_routed_timing -extract_args $extract_args -setup_margin $setup_margin -hold_margin $hold_margin \
-    {*}$design_args -route_args [list -output_drc $drc_report]
+    -skip_design -route_args [list -output_drc $drc_report]
 }
