@@ -98,14 +98,15 @@ puts "leaf drivers: [llength $leaves] resized, $leaf_medium of them to size 4"
 # Clock gates
 # ----------------------------------------------------------------------
 # A tree behind a clock gate is built on its own, so its registers end
-# later than the core tree by the delay of that tree. Each gate is moved to
-# the net of the core tree whose rising arrival leads the core registers by
-# that delay, among the nets near the gate with room for one more load.
+# later than the tree that clocks the gate by the delay of the gated tree.
+# Each gate is moved to the net of its own tree (the core tree or one
+# behind a clock mux) whose rising arrival leads that tree's registers by
+# the delay, among the nets near the gate with room for one more load.
 estimate_parasitics -placement
 
 proc rising_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
-  if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+  if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
     return [expr {($early + $late) / 2.0}]
   }
   return ""
@@ -150,28 +151,76 @@ foreach pins [dict values $gated] {
     dict set gated_names [get_full_name $pin] 1
   }
 }
-set core_registers {}
-foreach pin [get_pins -quiet [get_fanout -from $core_root -endpoints_only] -filter "is_register_clock == 1"] {
-  if {![dict exists $gated_names [get_full_name $pin]]} {
-    lappend core_registers $pin
+# Trees are walked from their root through buffers and inverters alone.
+# The timing fanout of a clock also runs through the clock gates and the
+# test muxes, and a gate moved to a net behind another gate is clocked
+# only when both are enabled. Each tree gives its nets, its taps with room
+# for one more load, and the mean arrival of its ungated registers.
+proc clock_tree_of {root} {
+  set nets      [dict create]
+  set taps      {}
+  set registers {}
+  set pending   [list $root]
+  while {[llength $pending] > 0} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $nets [get_full_name $net]]} {
+      continue
+    }
+    dict set nets [get_full_name $net] 1
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property $load is_register_clock]} {
+        if {![dict exists $::gated_names [get_full_name $load]]} {
+          lappend registers $load
+        }
+        continue
+      }
+      set cell     [get_cells -of_objects $load]
+      set lib_cell [get_lib_cells -quiet -of_objects $cell]
+      if {[llength $lib_cell] == 0
+          || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+        continue
+      }
+      set output     [get_pins -of_objects $cell -filter "direction == output"]
+      set output_net [get_nets -quiet -of_objects $output]
+      if {[llength $output_net] == 0} {
+        continue
+      }
+      lappend pending $output_net
+      set loads [llength [get_pins -of_objects $output_net -filter "direction == input"]]
+      set time  [rising_arrival $output]
+      if {$loads < $::env(CTS_CLUSTER_SIZE) && $time ne ""} {
+        lappend taps [list $output $time {*}[pin_location $output]]
+      }
+    }
   }
+  set times [arrival_times $registers]
+  set mean  ""
+  if {[llength $times] > 0} {
+    set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+  }
+  return [dict create nets $nets taps $taps mean $mean registers [llength $times]]
 }
-set core_mean  [mean_arrival $core_registers]
-puts [format "core tree: %d registers, mean arrival %.3f ns" [llength $core_registers] $core_mean]
 
-set taps {}
-foreach cell [get_fanout -from $core_root -only_cells] {
-  set lib_cell [get_lib_cells -quiet -of_objects $cell]
-  if {[llength $lib_cell] == 0
-      || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+# The core tree and the trees behind the clock muxes. Roots behind a gate
+# are left out, so that no gate moves behind another.
+set trees [dict create]
+foreach root [concat [get_full_name [lindex $core_root 0]] $clock_roots] {
+  set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets $root] -filter "direction == output"]]
+  if {[llength $driver] > 0 && [get_property $driver ref_name] eq $::env(CLOCK_GATE_CELL)} {
     continue
   }
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  set loads  [llength [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
-  set time   [rising_arrival $output]
-  if {$loads < $::env(CTS_CLUSTER_SIZE) && $time ne ""} {
-    lappend taps [list $output $time {*}[pin_location $output]]
+  if {[dict exists $trees $root]} {
+    continue
   }
+  set tree [clock_tree_of [get_nets $root]]
+  if {[dict get $tree registers] == 0} {
+    continue
+  }
+  dict set trees $root $tree
+  puts [format "tree %s: %d nets, %d taps, %d registers, mean arrival %.3f ns" $root \
+          [dict size [dict get $tree nets]] [llength [dict get $tree taps]] [dict get $tree registers] \
+          [dict get $tree mean]]
 }
 
 # Read registers by the latest clock of the memories that feed them
@@ -231,12 +280,24 @@ set read_clock_margin 0.15
 
 foreach gate $gates {
   set clock_pin [get_pins -of_objects $gate -filter "direction == input && is_clock == 1"]
+  set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
+  set tree_root ""
+  dict for {root tree} $trees {
+    if {[dict exists [dict get $tree nets] $clock_net]} {
+      set tree_root $root
+    }
+  }
+  if {$tree_root eq ""} {
+    puts "clock gate [get_full_name $gate]: on no tree of its clock, left in place"
+    continue
+  }
+  set taps [dict get $trees $tree_root taps]
   set gated_registers [dict get $gated [get_full_name $gate]]
   if {[llength $gated_registers] == 0} {
     continue
   }
   set gated_delay [expr {[mean_arrival $gated_registers] - [rising_arrival $clock_pin]}]
-  set target [expr {$core_mean - $gated_delay}]
+  set target [expr {[dict get $trees $tree_root mean] - $gated_delay}]
   lassign [read_registers_of $gated_registers] read_pins memory_time
   if {[llength $read_pins] > 0} {
     set read_delay [expr {[earliest_arrival $read_pins] - [rising_arrival $clock_pin]}]
@@ -266,7 +327,7 @@ foreach gate $gates {
     }
   }
   if {$best eq ""} {
-    puts "clock gate [get_full_name $gate]: no core tree net within reach"
+    puts "clock gate [get_full_name $gate]: no net of its tree within reach"
     continue
   }
   set net [get_nets -of_objects [lindex $best 0]]
@@ -276,7 +337,7 @@ foreach gate $gates {
   set iterm [[$block findInst [get_full_name $gate]] findITerm [get_property $clock_pin name]]
   $iterm disconnect
   $iterm connect [$block findNet [get_full_name $net]]
-  set taps [lsearch -all -inline -not -exact $taps $best]
+  dict set trees $tree_root taps [lsearch -all -inline -not -exact $taps $best]
 
   # Delay buffers ahead of a read gate until its registers follow the
   # memories

@@ -223,6 +223,17 @@ foreach key [dict keys $domain_flops] {
 }
 set domain_order [lmap item [lsort -real -index 0 $domain_order] {lindex $item 1}]
 
+# The core domain follows the westmost one, so that every link between
+# domains has the core clock on one side, where the constraints bound the
+# crossing. A link from the pixel to the SPI domain would be timed in func
+# as a path between two unrelated clocks.
+set core_domain "[[lindex [scan_core_net $block clk] 0] getName] rise"
+set core_at [lsearch -exact $domain_order $core_domain]
+if {$core_at > 1} {
+  set domain_order [linsert [lreplace $domain_order $core_at $core_at] 1 $core_domain]
+}
+puts "scan stitch: domain order [join $domain_order {, }]"
+
 # Chain heads, south to north
 set heads {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
