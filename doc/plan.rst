@@ -472,16 +472,34 @@ as in sign-off. In ``shift`` it is timed like the other tester inputs, 5 to 15 n
 a port register of ``scan_en``, and the line-buffer read registers, which follow their memory
 clock by design, are listed as clocked apart.
 
-Each clock root (pad, clock mux or clock gate) has a tree of its own. The fanout limit of 8
-binds the tree as well, so a leaf cluster holds up to 8 registers within 80 um. The trunk is
-built from size-8 and size-16 buffers and inverters. Each leaf driver is the size-2 cell of its
-kind, or the size-4 cell where the slew at its registers would exceed 80 ps at placement,
-because the size-8 leaf buffers alone drew 9.6 mW on the workload. Eight chains enter on ``pix_data[7:0]`` and leave on ``rec_data[7:0]`` through output
+Eight chains enter on ``pix_data[7:0]`` and leave on ``rec_data[7:0]`` through output
 muxes in the RTL. Scan flops are swapped in after the floorplan and stitched by location after
 global placement. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable tied
 to ``scan_en``. The trees behind the pixel and record muxes take about 1.8 ns, so the clk inputs
 of these two muxes are fed by a buffer branch of their own from the ``clk`` pad, ending in a
 delay cell, so that in shift their registers no longer end 1.8 ns after the core registers.
+
+Each clock root (pad, clock mux or clock gate) has a tree of its own. The fanout limit of 8
+binds the tree as well, so a leaf cluster holds up to 8 registers within 80 um. The trunk is
+built from size-8 and size-16 buffers and inverters. Each leaf driver is the size-2 cell of its
+kind, or the size-4 cell where the slew at its registers would exceed 80 ps at placement,
+because the size-8 leaf buffers alone drew 9.6 mW on the workload.
+
+Storage that holds a word for many cycles is clocked only when it is written. Each of the 32
+pixel FIFO entries, each of the 24 response FIFO entries, each lane's offset pair in the SPI
+registers and the pending and active register sets has a gate of its own, 79 in all, besides
+the step gate of each lane, the background history gate and the two line-buffer read gates. A
+FIFO entry's gate opens while the FIFO has room and its write pointer points at the entry, so
+its enable comes from registers. The tree behind a gate is built on its own, and the gate is then
+moved to a net of the tree that clocks it (the core tree or the one behind a clock mux) whose
+arrival leads that tree's registers by the gated tree's delay. Only buffers and inverters are
+followed in that search: a gate moved behind another gate is clocked only when both are open. In
+shift the pixel FIFO entries end up to 1.5 ns after the core registers, since their gates sit
+behind the pixel clock mux, and they are listed as clocked apart with the read registers.
+
+The scan chains pass from one clock domain to the next in the order of the domains' mean
+position from west to east, except that the core domain always comes second. Every link between
+domains then has the core clock on one side, where the constraints bound the crossing.
 
 6 Floorplan
 ===========

@@ -6,6 +6,7 @@ module pix_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             scan_en,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             full,
@@ -34,10 +35,24 @@ module pix_fifo #(
   // ---------------------------------------------------------------
   assign wr_bin_next = wr_bin + 1'b1;
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_en) begin
-      entry[wr_bin[PTR_W-2:0]] <= wr_data;
+  // Each entry is clocked through a gate of its own, and only when written.
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk         (wr_clk),
+      .enable      (wr_en & (wr_bin[PTR_W-2:0] == (PTR_W-1)'(i))),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[i])
+    );
+
+    logic [WIDTH-1:0] word;
+
+    always_ff @(posedge entry_clk[i]) begin
+      word <= wr_data;
     end
+
+    assign entry[i] = word;
   end
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin

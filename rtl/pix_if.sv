@@ -11,6 +11,7 @@ module pix_if import minivet_pkg::*; (
   input  logic               clk,
   input  logic               rst_core_n,
   input  logic               rst_regs_n,
+  input  logic               scan_en,
   input  logic               pix_ready,
   output logic               pix_valid,
   output logic [PIXEL_W-1:0] pix_data,
@@ -146,6 +147,7 @@ module pix_if import minivet_pkg::*; (
   ) u_fifo (
     .wr_clk   (pix_clk),
     .wr_rst_n (rst_pix_n),
+    .scan_en  (scan_en),
     .wr_en    (wr_en),
     .wr_data  (wr_data),
     .full     (full),

@@ -41,6 +41,7 @@ module pixel_path import minivet_pkg::*; (
     .pin_data       (pix_data),
     .clk            (clk),
     .rst_core_n     (rst_core_n),
+    .scan_en        (scan_en),
     .pix_ready      (pix_ready),
     .pix_valid      (pix_valid),
     .pix_data       (pix_value),

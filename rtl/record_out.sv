@@ -47,6 +47,7 @@ module record_out import minivet_pkg::*; import region_pkg::*; (
   sync_fifo #(.WIDTH(9), .DEPTH(16)) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .push      (close_push),
     .push_data ({close_frame_end, close_label}),
     .pop       (queue_pop),

@@ -122,6 +122,7 @@ module region_path import minivet_pkg::*; (
     .clk                    (clk),
     .rst_n                  (rst_core_n),
     .test_mode              (test_mode),
+    .scan_en                (scan_en),
     .resp_valid             (resp_valid),
     .resp_fg                (resp_fg),
     .resp_sol               (resp_sol),

@@ -5,6 +5,7 @@ module resp_buf import minivet_pkg::*; (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                test_mode,
+  input  logic                scan_en,
 
   // Response stream
   input  logic                resp_valid,
@@ -58,9 +59,10 @@ module resp_buf import minivet_pkg::*; (
   assign fifo_push      = resp_valid | resp_eof;
   assign fifo_push_data = {resp_eof, resp_sol, resp_eol, resp_fg ? resp_data : {RESP_W{1'b0}}};
 
-  sync_fifo #(.WIDTH(15), .DEPTH(BUFFER_DEPTH)) u_fifo (
+  sync_fifo #(.WIDTH(15), .DEPTH(BUFFER_DEPTH), .GATED(1'b1)) u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (fifo_push),
     .push_data (fifo_push_data),
     .pop       (fifo_pop),

@@ -236,25 +236,46 @@ module spi_regs
     end
   end
 
+  // The offset, pending and active sets change a few times a frame, so
+  // each is clocked through a gate of its own.
   for (genvar lane = 0; lane < K; lane++) begin : g_shadow_offset
-    always_ff @(posedge clk or negedge rst_regs_n) begin
+    logic offset_clk;
+
+    clock_gate u_offset_gate (
+      .clk         (clk),
+      .enable      (write_offset[lane]),
+      .test_enable (scan_en),
+      .gclk        (offset_clk)
+    );
+
+    always_ff @(posedge offset_clk or negedge rst_regs_n) begin
       if (!rst_regs_n) begin
         shadow_start[lane] <= START_RESET;
         shadow_end[lane]   <= END_RESET;
-      end else if (write_offset[lane]) begin
+      end else begin
         shadow_start[lane] <= data_start;
         shadow_end[lane]   <= data_end;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_regs_n) begin
+  logic pending_clk;
+  logic cfg_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (commit_write),
+    .test_enable (scan_en),
+    .gclk        (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_regs_n) begin
     if (!rst_regs_n) begin
       pending_threshold <= 12'hFFF;
       pending_scale     <= 4'd0;
       pending_start     <= {K{START_RESET}};
       pending_end       <= {K{END_RESET}};
-    end else if (commit_write) begin
+    end else begin
       pending_threshold <= shadow_threshold;
       pending_scale     <= shadow_scale;
       pending_start     <= shadow_start;
@@ -273,13 +294,20 @@ module spi_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_regs_n) begin
+  clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (frame_start & commit_armed),
+    .test_enable (scan_en),
+    .gclk        (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_regs_n) begin
     if (!rst_regs_n) begin
       cfg_threshold <= 12'hFFF;
       cfg_scale     <= 4'd0;
       cfg_start     <= {K{START_RESET}};
       cfg_end       <= {K{END_RESET}};
-    end else if (frame_start & commit_armed) begin
+    end else begin
       cfg_threshold <= pending_threshold;
       cfg_scale     <= pending_scale;
       cfg_start     <= pending_start;

@@ -3,10 +3,12 @@
 // ---------------------------------------------------------------
 module sync_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 16
+  parameter int DEPTH = 16,
+  parameter bit GATED = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -20,21 +22,45 @@ module sync_fifo #(
   logic [WIDTH-1:0] store [DEPTH];
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
+  logic             store_open;
   logic             do_push;
   logic             do_pop;
 
-  assign empty    = (count == '0);
-  assign do_push  = push & (count != ($clog2(DEPTH) + 1)'(DEPTH));
-  assign do_pop   = pop & ~empty;
-  assign pop_data = store[read_ptr];
+  assign empty      = (count == '0);
+  assign store_open = (count != ($clog2(DEPTH) + 1)'(DEPTH));
+  assign do_push    = push & store_open;
+  assign do_pop     = pop & ~empty;
+  assign pop_data   = store[read_ptr];
 
   // Storage
   // The entry at the write pointer is free unless the FIFO is full, so it
   // takes the push data in every such cycle. Its enable then comes from
-  // the count alone, and a late push request only moves the pointer.
-  always_ff @(posedge clk) begin
-    if (count != ($clog2(DEPTH) + 1)'(DEPTH)) begin
-      store[write_ptr] <= push_data;
+  // the count alone, and a late push request only moves the pointer. A
+  // gated FIFO clocks that entry alone, through a gate of its own.
+  if (GATED) begin : g_gated
+    logic [DEPTH-1:0] entry_clk;
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (store_open & (write_ptr == PTR_W'(i))),
+        .test_enable (scan_en),
+        .gclk        (entry_clk[i])
+      );
+
+      logic [WIDTH-1:0] word;
+
+      always_ff @(posedge entry_clk[i]) begin
+        word <= push_data;
+      end
+
+      assign store[i] = word;
+    end
+  end else begin : g_plain
+    always_ff @(posedge clk) begin
+      if (store_open) begin
+        store[write_ptr] <= push_data;
+      end
     end
   end
 

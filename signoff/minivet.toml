@@ -86,6 +86,10 @@ reason = "clocked from the clk pad ahead of the core tree, because the frame_irq
 name   = ["u_core.u_pixel_path.u_linebuf.read_upper*", "u_core.u_pixel_path.u_linebuf.read_lower*"]
 reason = "clocked through their read gates after the latest line-buffer memory clock, so that the memory's data hold at their inputs; their only port path is scan_en in shift, with over 18 ns in hand"
 
+[[timing.offset]]
+name   = ["u_core.u_pixel_path.u_pix_if.u_fifo.g_entry*"]
+reason = "pixel FIFO words, each clocked through its own gate behind the pixel clock mux, which in shift puts them up to 1.5 ns after the core registers; their only port path is scan_en in shift, with over 18 ns in hand"
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
@@ -145,7 +149,7 @@ reason = "count of pixels lost at the full FIFO, in Gray code"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core.u_pixel_path.u_pix_if.u_fifo.entry"]
+from   = ["u_core.u_pixel_path.u_pix_if.u_fifo.g_entry[*].word"]
 reason = "FIFO words, read only once the write pointer that covers them has crossed"
 
 # Resets
