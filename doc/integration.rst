@@ -241,7 +241,7 @@ the model must take the byte period of 20 ns from ``rec_clk``.
 
 ``make handoff`` also writes the reports below into ``build/minivet/handoff/reports``. The timing
 reports come from the final database with the sign-off parasitics of each corner. The excerpts
-come from run 14 (commit 408493e).
+come from run 25 (commit 14cb141).
 
 .. table:: Hand-off reports
 
@@ -261,39 +261,42 @@ come from run 14 (commit 408493e).
 The worst slack at the slow and fast corners, from ``summary.rpt``, is shown below::
 
     mode   corner                  setup         hold     sign-off     sign-off
-    func   slow_1p08V_125C        0.1305       0.3470       +0.132       +0.347
-    func   fast_1p32V_m40C        3.3319       0.0995       +3.332       +0.099
-    shift  slow_1p08V_125C        1.5323       0.3472       +1.532       +0.347
-    shift  fast_1p32V_m40C        3.6460       0.0994       +3.646       +0.099
+    func   slow_1p08V_125C        0.1850       0.3160       +0.185       +0.317
+    func   fast_1p32V_m40C        3.3613       0.0997       +3.361       +0.100
+    shift  slow_1p08V_125C        1.3407       0.3160       +1.341       +0.317
+    shift  fast_1p32V_m40C        3.9640       0.0997       +3.964       +0.100
 
 The worst setup path of the mode ``func`` at the slow corner, from the sign-off command's slack
-check, runs from the labeler into a region-table input register::
+check, runs from the column station into a region-table input register::
 
-    setup/func/slow_1p08V_125C: 0.13204 ns (at least 0),
-      u_core.u_region_path.u_labeler.upper_label[4]$_DFFE_PN0P_/Q to
-      u_core.u_region_path.u_region_table.wdata_q[19]$_DFF_P_/D
+    setup/func/slow_1p08V_125C: 0.18451 ns (at least 0),
+      u_core.u_region_path.u_station.read_pointer$_DFFE_PN0P_/Q to
+      u_core.u_region_path.u_region_table.wdata_q[61]$_DFF_P_/D
 
 The record port at the slow corner, from ``ports.rpt``, is shown below::
 
     interface             mode   budget      corner             setup      hold  worst port
-    rec_data*,rec_valid   func   out -2/9    slow_1p08V_125C    +3.075    +3.349  rec_data[5] / rec_data[7]
+    rec_data*,rec_valid   func   out -2/9    slow_1p08V_125C    +2.152    +4.297  rec_data[3] / rec_data[7]
 
 The clock arrival in the mode ``func``, from ``clock_report_func.rpt``, is shown below::
 
     clock      corner registers      min     mean      max off mean
-    pix_clk    slow         21    1.994    2.045    2.097    0.052
-    rec_div    slow          9    4.400    4.464    4.482    0.063
-    spi_sclk   slow         83    2.136    2.169    2.174    0.034
-    Design area 4069856 um^2 57% utilization.
+    pix_clk    slow         23    3.137    3.414    4.031    0.617
+    rec_div    slow          9    5.743    5.782    5.816    0.039
+    spi_sclk   slow         83    1.802    1.885    1.891    0.083
+    Design area 3973742 um^2 55% utilization.
+
+The report counts every register of a port path. The sign-off command counts 16 pixel port
+registers and finds them within 0.448 ns of their mean, against 0.5 ns allowed.
 
 The drop of the VSS rail, from ``ir_power.rpt``, is shown below::
 
-    drop/VSS   PASS  0.65758 % (at most 3), 7.89 mV at fanout53929 (554.365, 1636.95)
-    VSS: worst 7.89 mV, average 5.97 mV, 286267 pins
+    drop/VSS   PASS  0.49042 % (at most 3), 5.88 mV at _067187_ (1723.68, 2166.23)
+    VSS: worst 5.89 mV, average 4.81 mV, 284051 pins
 
 The clock report counts the scan enable tree only where ``scan_en`` is not held by case
-analysis, so its line reads 0 in both modes. The clock tree stage reports 2,318 buffers and
-inverters with a largest fanout of 8.
+analysis, so its line reads 0 in ``func`` and 1,994 buffers and inverters with a largest fanout
+of 8 in ``shift``.
 
 9 What was run
 ==============
@@ -318,8 +321,13 @@ The runs behind these notes are listed below.
    run 8, ``make signoff`` of commit 5c65a11    SIGNOFF PASS, 29 checks, before the labeler change
    run 9, testbench at RTL freeze               four runs fail the record latency of 80 cycles
    run 13, clean build of commit 01d8291        not signed off: func setup -2.47 ns
-   run 20, ``make signoff`` of commit 20cccf6   release 1.1: SIGNOFF OPEN, the five area and power
+   run 20, ``make signoff`` of commit abc98f1   release 1.1: SIGNOFF OPEN, the five area and power
    with ``--record``                            goals open and every other check passed
+   run 25, ``make signoff`` of commit 14cb141   release 1.1 with storage clock gates: SIGNOFF OPEN,
+   with ``--record``                            the three area goals open and every other check
+                                                passed
+   own checks of run 25                         the same checks as run 14 passed; hand-off check
+                                                16 of 16 on the views of this run
    ============================================ ======================================================
 
 The kit's extra rule deck, a timing analysis with crosstalk and a board-level simulation were not
@@ -328,7 +336,7 @@ run. The power and the drop rest on one simulated workload at the typical corner
 10 Open items and weaknesses
 ============================
 
-In release 1.1 the five area and power goals of the sign-off are open (``signoff/pending``); every
+In release 1.1 (run 25) the three area goals of the sign-off are open (``signoff/pending``); every
 other check passes. The items below are limits of the design or of the views that the team that
 mounts the die should know.
 
@@ -337,11 +345,12 @@ mounts the die should know.
    =============================================== ===================================================
    Item                                            Status
    =============================================== ===================================================
-   Cell count                                      49,146 logic cells against about 30,000 planned,
-                                                   55.9% utilization after routing (release 1.1)
-   Power                                           77.78 mW at the workload, 23.19 mW of it in the
-                                                   clock network, against goals of 74 and 23 mW
-                                                   (release 1.1, no late clocks)
+   Cell count                                      45,985 logic cells against about 30,000 planned,
+                                                   55.4% utilization after routing (run 25)
+   Clock margins                                   pixel port registers within 0.448 ns of their
+                                                   mean against 0.5, shift port skew 1.09 ns
+                                                   against 1.2, clock slew 121 ps against 150
+                                                   (run 25)
    Two combs linked away in one row                the last-link register holds one link, so
                                                    alternating teeth of two such combs would hold
                                                    the labeler at each tooth (design review,

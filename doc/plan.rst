@@ -773,7 +773,9 @@ catches the frame-done flag stuck low, and the capture run catches the record cl
 test mode stuck high. The cases ``retired_slot``, ``queue_drop`` and ``link_reads`` reach the
 labeler branches that no case reached before (a region dropped at a full close queue, a table
 read that returns a link) and catch a slot retired by the translated label. With the column station of release 1.1 the draw changes and again catches 26 of 30 and
-14 of 20. Its ten survivors are of the kinds below, and only the last row is new. Each survivor
+14 of 20. Its ten survivors are of the kinds below, and only the last row is new. With the
+storage clock gates the draw changes once more, catches 26 of 30 and 14 of 20 again, proves one
+mutant of each draw equivalent, and leaves ten survivors of the same kinds. Each survivor
 below but the last was applied by hand on release 1.0 and run on every case and on 18 random
 fields; the last was reasoned through only. None of them changes a value
 at the pins. Three change only when a record leaves, inside the 80-cycle bound, so only a bench

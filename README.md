@@ -8,39 +8,49 @@ blend flag and the streak-midpoint centroid in 1/16 pixel) on an 8-bit source-sy
 The host sets the kernel and the threshold over SPI. The chip is one flat level, `minivet`, with
 twelve SRAM macros, about 49,000 logic cells and a 72-pad ring.
 
-<img src="doc/img/layout_routed.png" width="360" alt="Routed layout of minivet, run 20">
+<img src="doc/img/layout_routed.png" width="360" alt="Routed layout of minivet, run 25">
 
 ## Status
 
-**Release 1.1 signed off with five area and power goals open; release 1.0 stays signed off.**
-Release 1.1 is commit abc98f1, signed off by run 20 in `runs/`: a clean checkout beside the
+**Release 1.1 signed off with three area goals open; release 1.0 stays signed off.**
+Release 1.1 is now commit 14cb141, signed off by run 25 in `runs/`: a clean checkout beside the
 lock folder, built from the RTL to the sealed and filled GDS with `make signoff
 SIGNOFF_FLAGS=--record`, SIGNOFF OPEN with 29 checks passed and the goals check open on
-exactly the five items of `signoff/pending`. Every other check passed, and so did the project's
-own checks. Release 1.0 is commit ffd3e35 (tag `release-1.0`), signed off by run 15 with
-SIGNOFF PASS as a release, and stays buildable from that commit.
+exactly the three items of `signoff/pending`. Every other check passed, and so did the
+project's own checks. The first layout of release 1.1, commit abc98f1 (run 20), is superseded
+by it. Release 1.0 is commit ffd3e35 (tag `release-1.0`), signed off by run 15 with SIGNOFF PASS
+as a release, and stays buildable from that commit.
 
-Release 1.1 registers the labeler's column step (specification section 3.3). A column station
-of two decoded entries sits between the peak detection and the labeler, the label maps and the
-frame-end closure take their inputs from registers, and prefetched entries are used from their
-slot registers. The tree's repair now starts from 280 failing endpoints instead of 1,921, no
-late clock is needed, and memory pins share one tie cell for each group of up to eight.
-Against release 1.0 the layout has 69,955 cells instead of 76,465, 1,180,750 um2 instead of
-1,241,823 and draws 77.78 mW instead of 81.95 on the workload.
+Release 1.1 registers the labeler's column step (specification section 3.3): a column station
+of two decoded entries sits between the peak detection and the labeler, and the label maps and
+the frame-end closure take their inputs from registers. Commit 14cb141 adds:
+
+- storage clock gates on the FIFO entries and the SPI register sets, once the cause of the
+  pixels lost in run 16 was found in the tree stage's gate placement (run 23);
+- `scan_en` held at 0 in the layout and timed over a shift period in shift (run 22);
+- clock leaf drivers sized for their clusters, and slew and load repair on the routed wire.
+
+Against release 1.0 the layout has 66,799 cells instead of 76,465, 1,145,708 um2 instead of
+1,241,823 and draws 66.86 mW instead of 81.95 on the workload, 16.80 mW of it in the clock
+network instead of 29.13.
 
 Open and weak:
 
-- Release 1.1 goals missed: core utilization 55.91% against 53.0%, 1,180,750 um2 of standard
-  cells against 972,000, 69,955 placed cells against 65,000, 77.78 mW on the workload
-  against 74 and 23.19 mW in the clock network against 23. The scan flops and the
-  synthesized logic alone take about 910,000 um2.
-- The labeler's step is still one cycle: synthesis reports 902 failing endpoints at -1.74 ns
-  against the aim of -0.5 ns and 200, and the layout's repair closes them.
-- `scan_en` is still timed as a free input in the layout, so its buffer tree has 3,193 cells.
-  Holding it at 0 there (run 21) halved that tree but broke the slew limit on three memory
-  address pins, so it was not made.
-  The storage clock gates of run 16 were not tried again; the pixels that their gate-level
-  workload lost are not explained.
+- Release 1.1 goals missed: core utilization 55.42% against 53.0%, 1,145,708 um2 of standard
+  cells against 972,000 and 66,799 placed cells against 65,000. The scan flops and the
+  synthesized logic alone take 884,727 um2.
+- The labeler's step is still one cycle: synthesis reports 969 failing endpoints at about
+  -1.7 ns against the aim of -0.5 ns and 200, and the layout's repair closes them. Restructuring
+  its logic without a new stage (run 24) reached 167 endpoints but -1.08 ns, with 2,402 more
+  logic cells and a mutant draw under its bar, and was kept out.
+- Hold cells doubled to 3,079, most of them on the `scan_en` tree, which shift times from 5 ns
+  after the clock edge against registers that arrive up to 6.3 ns late.
+- Margins that run 25 left small: the pixel port registers lie within 0.448 ns of their mean
+  against 0.5, the shift port skew is 1.09 ns against 1.2 and the clock slew 121 ps against 150.
+  The gated pixel FIFO words and the line-buffer read registers are listed as clocked apart,
+  since in shift their only port path is `scan_en`.
+- The slew and load repair on routed wire stopped the layout tool with an internal error in
+  rounds after an undone round, so it runs as a single round (tools/README.rst).
 - The last-link register holds one link, so two combs linked away in one row whose teeth
   alternate would still hold at every tooth. Ten mutants of the draw survive the bench, each
   with its reason in the specification (section 10); one reason rests on reasoning only. The
@@ -50,43 +60,43 @@ Open and weak:
 - The timing models of the record port, `rst_n` and the scan inputs carry the limits listed in
   doc/integration.rst, section 10.
 
-The figures below are those of run 20 (commit abc98f1). The hand-off views and reports are
+The figures below are those of run 25 (commit 14cb141). The hand-off views and reports are
 written by `make handoff` into `build/minivet/handoff` (doc/integration.rst, sections 7 and 8),
-and the hand-off check read them back in run 20. The layout picture is run 20's, drawn by the
+and the hand-off check read them back in run 25. The layout picture is run 25's, drawn by the
 finish stage (`flow/final_picture.tcl`) and reduced to 560 pixels with ImageMagick (`convert
 -resize 560x560 -colors 256`).
 
 ## Targets and results
 
 The table gives the specification's targets and the release 1.1 goals against the figures of
-run 20 (commit abc98f1, `make signoff SIGNOFF_FLAGS=--record`, SIGNOFF OPEN with the five goals
+run 25 (commit 14cb141, `make signoff SIGNOFF_FLAGS=--record`, SIGNOFF OPEN with the three goals
 below open).
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, mode func | 10 ns, slack >= 0 | +0.176 ns (labeler into the region-table input registers) | yes |
-| Scan shift at 25 MHz, setup | slack >= 0 | +1.604 ns | yes |
-| Hold, every corner, modes func and shift | slack >= 0 | +0.102 ns (fast corner) | yes |
+| Core clock, setup at slow 1.08 V 125 C, mode func | 10 ns, slack >= 0 | +0.185 ns (column station into the region-table input registers) | yes |
+| Scan shift at 25 MHz, setup | slack >= 0 | +1.341 ns | yes |
+| Hold, every corner, modes func and shift | slack >= 0 | +0.100 ns (fast corner) | yes |
 | Slew and load limits | none over | 19 of 19 electrical items | yes |
-| Clocks, port-register skew | limits of the specification | 16 of 16 clock items; port skew 0.98 ns | yes |
+| Clocks, port-register skew | limits of the specification | 16 of 16 clock items; port skew 1.09 ns in shift | yes |
 | Sustained workload, 2048 x 16 strip at 90 MHz | 32,768 pixels, 0 overflows | 32,768, 0 on the RTL and both netlists | yes |
 | Record latency, isolated records | 80 core cycles | 53 (workload), 66 last searched row, 59 worst-case holds | yes |
 | Record latency, comb whose root was linked away | 80 core cycles, no pixel lost | 53 cycles, no pixel lost (case linked_comb) | yes |
-| Static IR drop per rail | 3% | 0.58% worst rail | yes |
+| Static IR drop per rail | 3% | 0.49% worst rail | yes |
 | LVS | clean | 25 of 25 items | yes |
 | DRC, main, back-end and density rules | clean | 3 of 3 items, 0 markers | yes |
-| Cells | about 49,000 logic cells (sign-off limit 60,000 cells) | 49,146 logic cells | yes |
+| Cells | about 49,000 logic cells (sign-off limit 60,000 cells) | 45,985 logic cells | yes |
 | Die | square, at most 11,628,100 um2, seal ring, fill | 3,410 um a side, 11,628,100 um2, sealed and filled | yes |
 | Bus plan on the final DEF | every bus | 20 of 20 | yes |
 | Equivalence, RTL to synthesized to routed | proved | both proofs, and the sign-off command's equiv and rtl checks | yes |
 | Mutants and coverage | 26 of 30 and 14 of 20; 90% | 26 of 30 and 14 of 20; 97.8% lines, 96.8% branches | yes |
 | Planted faults | every one caught | 26 of 26 | yes |
-| Release 1.1: core utilization after routing | at most 53.0% | 55.91% | no, open |
-| Release 1.1: standard-cell area | at most 972,000 um2 | 1,180,750 um2 | no, open |
-| Release 1.1: placed cells | at most 65,000 | 69,955 | no, open |
-| Release 1.1: power on the workload, typical corner | at most 74 mW | 77.78 mW | no, open |
-| Release 1.1: clock network power | at most 23 mW | 23.19 mW | no, open |
-| Release 1.1: func setup and hold after the flow | at least +0.10 ns, at least 0 | +0.176 ns, +0.102 ns | yes |
+| Release 1.1: core utilization after routing | at most 53.0% | 55.42% | no, open |
+| Release 1.1: standard-cell area | at most 972,000 um2 | 1,145,708 um2 | no, open |
+| Release 1.1: placed cells | at most 65,000 | 66,799 | no, open |
+| Release 1.1: power on the workload, typical corner | at most 74 mW | 66.86 mW | yes |
+| Release 1.1: clock network power | at most 23 mW | 16.80 mW | yes |
+| Release 1.1: func setup and hold after the flow | at least +0.10 ns, at least 0 | +0.185 ns, +0.100 ns | yes |
 
 ## Building and testing
 
