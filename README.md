@@ -113,12 +113,12 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command on the lock, the design, the testbench, coverage and mutants, then
 the flow through placement with its checks, the equivalence of the placed netlist with the RTL,
 the four-state reset check, the early sign-off check on the placed DEF and the floorplan and scan
-check. It passed in 6.7 minutes with 4 threads from an empty build folder and an empty HOME at
-commit 20cccf6, beside the first sign-off attempt of run 20.
+check. It passed in 7.1 minutes from an empty build folder and an empty HOME at commit
+8e4b972, which carries the records of run 25.
 
 `make signoff` rebuilds the chip from a clean checkout to a sealed, filled GDS and runs the whole
-sign-off command and the project's own checks (53 minutes for the first attempt of run 20, 52
-for its run of record, which reused the stages up to the tree). `make handoff` then
+sign-off command and the project's own checks (60 minutes for run 25 from an empty build
+folder: 10 for the build, 44 for the sign-off command and about 6 for the own checks). `make handoff` then
 writes the hand-off views and reports, and `make handoff-check` reads the views back. Make `build/` a link to
 a folder outside the checkout (for example under /var/cache) before a long run.
 
