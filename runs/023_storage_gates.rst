@@ -97,7 +97,10 @@ placement and grid checks. The goals of power and of the clock network are met, 
 its +0.10 ns goal. Mutants of this RTL caught 26 of 30 and 14 of 20 in a scratch run, and the
 planted faults 26 of 26.
 
-Hold cells doubled. Most of the new ones sit on the ``scan_en`` tree: in shift the enable is
-timed from 5 ns after the edge, and the registers behind the record mux arrive at 6.3 ns (5.1 ns
-in run 22) and the gated FIFO words up to 4.7 ns, so hold is repaired on the enable's branches.
-The placed-cell goal of 65,000 is missed by 1,799 cells.
+Hold cells doubled. A trace of each hold cell to the register pins that it feeds puts them in
+front of registers clocked later than the registers that launch into them: 380 before the
+record serializer (``u_record_out.shift`` and ``rec_data_q``), whose divided clock arrives at
+5.8 ns against 5.1 ns in run 22, 129 before the SPI shift register, and most of the rest on the
+scan paths of shift into the gated FIFO words, the SPI register sets and the line-buffer read
+registers. Only 10 sit on the ``scan_en`` tree. The placed-cell goal of 65,000 is missed by
+1,799 cells.

@@ -74,9 +74,10 @@ The scan flops (599,215 um2) and the synthesized logic (285,512 um2) take 884,72
 clock tree add 232,659 um2. The repair follows from the labeler's step, still one cycle, which
 synthesis reports at 969 failing endpoints. Run 24 rewrote its logic without a new stage and
 reached 167 endpoints, at 2,402 more logic cells and a mutant draw under its bar, so a stage
-split with a reviewed specification is the change left. Hold cells doubled against run 20:
-most sit on the ``scan_en`` tree, which shift now times from 5 ns after the edge against
-registers that the record mux and the gates put up to 6.3 ns late.
+split with a reviewed specification is the change left. Hold cells doubled against run 20.
+They sit in front of registers clocked later than those that launch into them: the record
+serializer behind the divided clock, and on the scan paths of shift the gated FIFO words, the
+SPI register sets and the line-buffer read registers (run 23).
 
 4 Not run
 =========

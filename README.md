@@ -43,8 +43,9 @@ Open and weak:
   -1.7 ns against the aim of -0.5 ns and 200, and the layout's repair closes them. Restructuring
   its logic without a new stage (run 24) reached 167 endpoints but -1.08 ns, with 2,402 more
   logic cells and a mutant draw under its bar, and was kept out.
-- Hold cells doubled to 3,079, most of them on the `scan_en` tree, which shift times from 5 ns
-  after the clock edge against registers that arrive up to 6.3 ns late.
+- Hold cells doubled to 3,079. They sit in front of registers clocked later than those that
+  feed them: the record serializer behind the divided clock, and on the scan paths of shift the
+  gated FIFO words, the SPI register sets and the line-buffer read registers (run 23).
 - Margins that run 25 left small: the pixel port registers lie within 0.448 ns of their mean
   against 0.5, the shift port skew is 1.09 ns against 1.2 and the clock slew 121 ps against 150.
   The gated pixel FIFO words and the line-buffer read registers are listed as clocked apart,
