@@ -99,8 +99,8 @@ planted faults 26 of 26.
 
 Hold cells doubled. A trace of each hold cell to the register pins that it feeds puts them in
 front of registers clocked later than the registers that launch into them: 380 before the
-record serializer (``u_record_out.shift`` and ``rec_data_q``), whose divided clock arrives at
-5.8 ns against 5.1 ns in run 22, 129 before the SPI shift register, and most of the rest on the
+record serializer (``u_record_out.shift`` and ``rec_data_q``), whose divided clock arrived at
+6.3 ns at the tree stage against a core mean of 3.1 ns, 129 before the SPI shift register, and most of the rest on the
 scan paths of shift into the gated FIFO words, the SPI register sets and the line-buffer read
 registers. Only 10 sit on the ``scan_en`` tree. The placed-cell goal of 65,000 is missed by
 1,799 cells.
