@@ -43,6 +43,9 @@ Open and weak:
   -1.7 ns against the aim of -0.5 ns and 200, and the layout's repair closes them. Restructuring
   its logic without a new stage (run 24) reached 167 endpoints but -1.08 ns, with 2,402 more
   logic cells and a mutant draw under its bar, and was kept out.
+- One read gate for each line buffer (run 26) took two layouts to 65,062 and 65,084 cells, 62
+  and 84 over the goal, but both failed the pixel port-register skew (0.500 and 0.510 ns against
+  0.5), so it is not in release 1.1.
 - Hold cells doubled to 3,079. They sit in front of registers clocked later than those that
   feed them: the record serializer behind the divided clock, and on the scan paths of shift the
   gated FIFO words, the SPI register sets and the line-buffer read registers (run 23).
