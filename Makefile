@@ -57,26 +57,29 @@ cell_breakdown   = python3 scripts/cell_breakdown.py --def $(1) --netlist $(NETL
 # ----------------------------------------------------------------------
 # A stage runs again only when the digest of its input files and settings
 # differs from the one kept after its last good run, whatever the dates.
-# Arguments: stage, input files, setting names, name of the command.
+# Arguments: stage, input files, setting names, name of the command. A
+# stage is kept in $(BUILD)/STAGE unless STAGE_DIR_STAGE names a folder.
+stage_dir = $(or $(STAGE_DIR_$(1)),$(BUILD)/$(1))
+
 define run_stage
-	@mkdir -p $(BUILD)/$(1)
+	@mkdir -p $(call stage_dir,$(1))
 	@{ sha256sum $(2) && $(foreach v,$(3),echo '$(v)=$($(v))' &&) true; } \
-	  | sha256sum > $(BUILD)/$(1)/inputs.sha.new
-	@if cmp -s $(BUILD)/$(1)/inputs.sha.new $(BUILD)/$(1)/inputs.sha; then \
+	  | sha256sum > $(call stage_dir,$(1))/inputs.sha.new
+	@if cmp -s $(call stage_dir,$(1))/inputs.sha.new $(call stage_dir,$(1))/inputs.sha; then \
 	  echo "$(1): inputs unchanged"; \
-	  rm -f $(BUILD)/$(1)/inputs.sha.new; \
+	  rm -f $(call stage_dir,$(1))/inputs.sha.new; \
 	else \
-	  rm -f $(BUILD)/$(1)/inputs.sha; \
-	  echo "$(1): running, log in $(BUILD)/$(1)/$(1).log"; \
+	  rm -f $(call stage_dir,$(1))/inputs.sha; \
+	  echo "$(1): running, log in $(call stage_dir,$(1))/$(1).log"; \
 	  start=$$(date +%s); \
-	  if ! ( $($(4)) ) > $(BUILD)/$(1)/$(1).log 2>&1; then \
-	    tail -n 25 $(BUILD)/$(1)/$(1).log; \
+	  if ! ( $($(4)) ) > $(call stage_dir,$(1))/$(1).log 2>&1; then \
+	    tail -n 25 $(call stage_dir,$(1))/$(1).log; \
 	    echo "$(1): failed"; \
 	    exit 1; \
 	  fi; \
-	  echo "$$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/runtime.txt; \
-	  mv $(BUILD)/$(1)/inputs.sha.new $(BUILD)/$(1)/inputs.sha; \
-	  echo "$(1): done in $$(cat $(BUILD)/$(1)/runtime.txt)"; \
+	  echo "$$(( $$(date +%s) - start )) s" > $(call stage_dir,$(1))/runtime.txt; \
+	  mv $(call stage_dir,$(1))/inputs.sha.new $(call stage_dir,$(1))/inputs.sha; \
+	  echo "$(1): done in $$(cat $(call stage_dir,$(1))/runtime.txt)"; \
 	fi
 endef
 
@@ -218,27 +221,29 @@ KLAYOUT_RUN      = PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TE
 FINISH_INPUTS    = $(BUILD)/eco/$(DESIGN_TOP).odb flow/finish.tcl flow/final_picture.tcl \
                    scripts/stream_gds.py scripts/fill_metal.py scripts/fill_activ.py $(CELL_GDS) $(LAYER_MAP)
 FINISH_SETTINGS  = CELL_LEFS CELL_GDS LAYER_MAP KLAYOUT_TECH_DIR MAX_ROUTING_LAYER
-FINISH_COMMAND   = STAGE_DIR=$(FINAL_DIR) STAGE_INPUT=$(BUILD)/eco/$(DESIGN_TOP).odb \
+# Arguments: final folder, routed database.
+finish_steps     = STAGE_DIR=$(1) STAGE_INPUT=$(2) \
                    STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/finish.tcl && \
-                   $(call cell_breakdown,$(FINAL_DIR)/$(DESIGN_TOP).def,$(FINAL_DIR)/breakdown.txt) && \
-                   $(PYTHON_EXE) scripts/stream_gds.py --def $(FINAL_DIR)/$(DESIGN_TOP).def \
+                   $(call cell_breakdown,$(1)/$(DESIGN_TOP).def,$(1)/breakdown.txt) && \
+                   $(PYTHON_EXE) scripts/stream_gds.py --def $(1)/$(DESIGN_TOP).def \
                      --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(LAYER_MAP) \
                      --lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) --top $(DESIGN_TOP) \
-                     --output $(FINAL_DIR)/$(DESIGN_TOP)_cells.gds && \
-                   die=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(FINAL_DIR)/$(DESIGN_TOP).def) && \
+                     --output $(1)/$(DESIGN_TOP)_cells.gds && \
+                   die=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(1)/$(DESIGN_TOP).def) && \
                    $(KLAYOUT_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
-                     -rd input=$(FINAL_DIR)/$(DESIGN_TOP)_cells.gds \
-                     -rd output=$(FINAL_DIR)/$(DESIGN_TOP)_sealed.gds && \
+                     -rd input=$(1)/$(DESIGN_TOP)_cells.gds \
+                     -rd output=$(1)/$(DESIGN_TOP)_sealed.gds && \
                    $(KLAYOUT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
-                     -rd output_file=$(FINAL_DIR)/$(DESIGN_TOP)_top_metal.gds \
-                     $(FINAL_DIR)/$(DESIGN_TOP)_sealed.gds && \
-                   $(PYTHON_EXE) scripts/fill_metal.py $(FINAL_DIR)/$(DESIGN_TOP)_top_metal.gds \
-                     $(FINAL_DIR)/$(DESIGN_TOP)_metal.gds && \
-                   $(PYTHON_EXE) scripts/fill_activ.py $(FINAL_DIR)/$(DESIGN_TOP)_metal.gds \
-                     $(FINAL_DIR)/$(DESIGN_TOP).gds && \
-                   QT_QPA_PLATFORM=offscreen STAGE_DIR=$(FINAL_DIR) \
-                     STAGE_INPUT=$(FINAL_DIR)/$(DESIGN_TOP).def \
+                     -rd output_file=$(1)/$(DESIGN_TOP)_top_metal.gds \
+                     $(1)/$(DESIGN_TOP)_sealed.gds && \
+                   $(PYTHON_EXE) scripts/fill_metal.py $(1)/$(DESIGN_TOP)_top_metal.gds \
+                     $(1)/$(DESIGN_TOP)_metal.gds && \
+                   $(PYTHON_EXE) scripts/fill_activ.py $(1)/$(DESIGN_TOP)_metal.gds \
+                     $(1)/$(DESIGN_TOP).gds && \
+                   QT_QPA_PLATFORM=offscreen STAGE_DIR=$(1) \
+                     STAGE_INPUT=$(1)/$(DESIGN_TOP).def \
                      openroad -no_init -no_splash -exit flow/final_picture.tcl
+FINISH_COMMAND   = $(call finish_steps,$(FINAL_DIR),$(BUILD)/eco/$(DESIGN_TOP).odb)
 
 finish: eco
 	$(call run_stage,final,$(FINISH_INPUTS),$(FINISH_SETTINGS),FINISH_COMMAND)
@@ -376,6 +381,90 @@ bus-plan: finish
 layout-check: finish
 	signoff run $(SIGNOFF_CONFIG) --only routing,antenna,placement,macros,grid \
 	  --out build/route_check
+
+# ----------------------------------------------------------------------
+# Functional ECO on release 1.1
+# ----------------------------------------------------------------------
+# Release 1.1's RTL and scripts stay as they are. The change is a patch in
+# eco/, applied to a copy of the sources under the ECO's build folder; the
+# copy is synthesized with the release's settings, and the logic that
+# differs is taken into release 1.1's final database by a scripted stage.
+ECO_NAME         = $(DESIGN_TOP)_eco1
+ECO_BUILD        = build/$(ECO_NAME)
+ECO_SRC          = $(ECO_BUILD)/src
+ECO_PATCHES      = eco/rtl.patch eco/test.patch
+ECO_SOURCES      = $(shell git ls-files rtl tb tests model design.json 2>/dev/null)
+ECO_RTL_FILES    = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_NETLIST      = $(ECO_BUILD)/synth/$(DESIGN_TOP).v
+ECO_START        = $(FINAL_DIR)/$(DESIGN_TOP).odb
+ECO_FINAL_DIR    = $(ECO_BUILD)/final
+ECO_CONFIG       = signoff/$(ECO_NAME).toml
+ECO_SIGNOFF_OUT  = build/signoff/$(ECO_NAME)
+ECO_THREADS      = 8
+
+STAGE_DIR_eco-source = $(ECO_BUILD)/source
+STAGE_DIR_eco-synth  = $(ECO_BUILD)/synth
+STAGE_DIR_eco-patch  = $(ECO_BUILD)/patch
+STAGE_DIR_eco-final  = $(ECO_FINAL_DIR)
+
+.PHONY: eco-source eco-synth eco-patch eco-finish eco-signoff
+
+# Patched copy of the sources, with a design file whose paths lead to it
+# The planted faults of the ECO's configuration patch the copy: those of
+# release 1.1 that still apply to it, and those of eco/faults in place of
+# the ones that the change touches, with their paths led into the copy.
+ECO_FAULTS       = $(ECO_BUILD)/faults
+ECO_FAULT_FILES  = $(wildcard tests/faults/*.patch eco/faults/*.patch)
+ECO_SOURCE_COMMAND = rm -rf $(ECO_SRC) $(ECO_FAULTS) && mkdir -p $(ECO_SRC) $(ECO_FAULTS) && \
+                   tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_SRC) && \
+                   $(foreach p,$(ECO_PATCHES),patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(p) &&) \
+                   python3 scripts/eco_design.py --source $(ECO_SRC) --out $(ECO_SRC)/design.json && \
+                   $(foreach f,$(wildcard tests/faults/*.patch),sed 's,^\(---\|+++\) \([ab]\)/,\1 \2/$(ECO_SRC)/,' \
+                     $(f) > $(ECO_FAULTS)/$(notdir $(f)) &&) \
+                   $(foreach f,$(wildcard eco/faults/*.patch),sed 's,^\(---\|+++\) \([ab]\)/,\1 \2/$(ECO_SRC)/,' \
+                     $(f) > $(ECO_FAULTS)/$(notdir $(f)) &&) \
+                   true
+
+eco-source:
+	$(call run_stage,eco-source,$(ECO_PATCHES) $(ECO_SOURCES) $(ECO_FAULT_FILES) scripts/eco_design.py,,ECO_SOURCE_COMMAND)
+
+ECO_SYNTH_COMMAND  = $(SYNTH_RUN) $(ECO_BUILD)/synth $(ECO_RTL_FILES)
+
+eco-synth: eco-source
+	$(call run_stage,eco-synth,$(ECO_RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(SLOW_LIB_FILES) $(TECH_LEF),$(SYNTH_SETTINGS),ECO_SYNTH_COMMAND)
+	@cat $(ECO_BUILD)/synth/summary.rpt
+
+# The patch is worked out against the netlist of the start database, then
+# taken into a copy of that database.
+ECO_PATCH_INPUTS   = $(ECO_START) $(ECO_NETLIST) scripts/eco_patch.py flow/patch.tcl flow/write_netlist.tcl \
+                   flow/corners.tcl flow/rc_corners.tcl flow/channel_obstructions.tcl $(POST_CTS_SDC) $(SHIFT_SDC) \
+                   $(ROUTE_REPAIR_TCL) $(REPAIR_SETTINGS_TCL)
+ECO_PATCH_SETTINGS = FAST_LIB_FILES SLOW_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS \
+                   ANTENNA_DIODE ANTENNA_MARGIN HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN ROUTE_THREADS \
+                   SYNTH_DONT_USE SCAN_TWINS ECO_THREADS
+SCAN_TWINS         = sg13g2_dfrbp_1=sg13g2_sdfrbp_1 sg13g2_dfrbp_2=sg13g2_sdfrbp_2 \
+                   sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
+ECO_PATCH_COMMAND  = STAGE_INPUT=$(ECO_START) NETLIST_OUTPUT=$(ECO_BUILD)/patch/start.v \
+                   $(LAYOUT_RUN) flow/write_netlist.tcl && \
+                   python3 scripts/eco_patch.py --layout $(ECO_BUILD)/patch/start.v --new $(ECO_NETLIST) \
+                     $(addprefix --lib ,$(SLOW_LIB_FILES)) $(addprefix --hold ,$(EQUIV_HOLD)) \
+                     $(addprefix --scan-twin ,$(SCAN_TWINS)) \
+                     --out $(ECO_BUILD)/patch/patch.json --tcl $(ECO_BUILD)/patch/patch_data.tcl && \
+                   STAGE_DIR=$(ECO_BUILD)/patch STAGE_INPUT=$(ECO_START) PATCH_DATA=$(ECO_BUILD)/patch/patch_data.tcl \
+                   STAGE_THREADS=$(ECO_THREADS) $(LAYOUT_RUN) flow/patch.tcl
+
+eco-patch: eco-synth finish
+	$(call run_stage,eco-patch,$(ECO_PATCH_INPUTS),$(ECO_PATCH_SETTINGS),ECO_PATCH_COMMAND)
+	@cat $(ECO_BUILD)/patch/slack.rpt $(ECO_BUILD)/patch/route_checks.rpt
+
+ECO_FINISH_COMMAND = $(call finish_steps,$(ECO_FINAL_DIR),$(ECO_BUILD)/patch/$(DESIGN_TOP).odb)
+
+eco-finish: eco-patch
+	$(call run_stage,eco-final,$(ECO_BUILD)/patch/$(DESIGN_TOP).odb $(filter-out $(BUILD)/eco/%,$(FINISH_INPUTS)),$(FINISH_SETTINGS),ECO_FINISH_COMMAND)
+	@ls -l $(ECO_FINAL_DIR)/$(DESIGN_TOP).def $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds
+
+eco-signoff: eco-finish
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------
 # Continuous integration
