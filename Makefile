@@ -477,6 +477,8 @@ ci-flow: place
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci-function -j $(CI_THREADS)
+	$(MAKE) eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco -j $(CI_THREADS)
 	$(MAKE) ci-flow
 	$(MAKE) equiv reset-check
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN_TOP).def
