@@ -291,6 +291,19 @@ the cache in the next cycle, and only a column that needs the cache in that cycl
 labeler holds only while it waits for the table, and the column station, the elastic buffer and
 the pixel FIFO take up the hold.
 
+Release 1.2 keeps two links, the last one and the one before it (the prior link), and the label
+row passes through both. A new link, made or read, becomes the last link, and the last link moves
+to the prior entry unless it has the same label. A link read from the table stays in the prior
+entry against a link made later, since a read shows that its label still reaches the scan,
+while a made link is needed mostly by the columns already past the register. A new link whose
+label is the prior entry's root gives the prior entry its own root, so a label that passes the
+register never comes out as a label linked away. Both entries clear at the frame end and when
+their label is taken again, as the last link does. Two combs linked away in one row therefore
+pass as their roots however their teeth alternate. A third one costs one table read of the link
+at the first tooth after each change, 1 cycle, and 4 more when the linked-to entry is not held.
+The prior entry adds 17 registers beside the labeler and a compare and select for each label
+that the peak detection and the column station pass through the links.
+
 The region-table macros take address, enables and write data from registers at their pins, so
 an access of the labeler or the record path reaches the macros one cycle after it is asked for
 and its read data return one cycle later. Accesses keep their order, so a read sees every write
@@ -363,6 +376,53 @@ its previous label is retired or written keeps the claim, and a write of the cla
 itself, asked in that cycle, drops the claim when it reaches the macros a cycle later, before
 the read data could reach the slot register. Every register of the stages is cleared by the core
 reset, which the soft reset drives as well.
+
+In release 1.2 the cache and the upper entry hold the last two regions that the labeler changed
+or tested. A dirty cache entry that a new label or a load from a slot displaces moves into the
+upper entry, and the upper entry's own entry is written back if it is dirty, one write in the
+cycle of the move. A clean upper entry is dropped, since the table holds the same data. A touch
+at a run start of the region in the upper entry swaps the cache and the upper entry with their
+dirty bits and needs no table access. So a region whose runs alternate in one row with runs of
+other regions, new or continued, is no longer written back and read again at each change. The
+labeler also keeps the last label whose label-row run came into view while the cache or the
+upper entry held it, because no slot was claimed for that run. While the upper entry holds this
+label, a displaced cache entry is written back as in release 1.1 and the upper entry stays. A
+touch that must read its region writes a dirty cache back first, as before. An entry leaves the
+upper entry for the table when a move displaces it, when a closure test of another root
+replaces it, when its region closes and at the frame end. The hazards of the moves are listed
+below.
+
+.. table:: Hazards of the upper entry in release 1.2
+
+   ============================================ ================================================ ===================
+   Case                                         Resolution                                       Cases
+   ============================================ ================================================ ===================
+   Frame end with both entries dirty            both are written back before the open labels     last_row, edges
+                                                close, 2 cycles at most as before
+   Closure test of a region held as a displaced the entry's last row and rightmost column are    alternation_linked,
+   entry                                        current, because the run end updates the cache   holds
+                                                and a new run starts two columns later at the
+                                                earliest
+   Merge of a region held in the upper entry    its sums come from the upper entry, the link     merge_chain,
+                                                write carries them to the table and the upper    alternation_linked
+                                                entry is emptied, dirty or not
+   Write-back of a displaced entry              passes the pin registers like any write and      alternation_unlinked,
+                                                drops the slot copies of its label, so a later   link_reads
+                                                read sees it; a slot copy of a region in the
+                                                cache or the upper entry is not used
+   Run whose claim was skipped while the upper  the upper entry stays against a displacement     alternating_links,
+   entry held its region                        while its label is the kept one                  alternation_linked
+   Record read of a closed region               a region closes only through a closure test,     every run
+                                                which writes the upper entry back, or at the
+                                                frame end after both write-backs
+   Swap and closure in one column               the closure uses the step's own values, so it    alternation_linked
+                                                finds the entry where the swap put it
+   Reset in mid-frame                           the kept label and the read flags of both link   open_reset, resets
+                                                entries clear with the core reset, the kept
+                                                label also at the frame end
+   ============================================ ================================================ ===================
+
+The column station is unchanged, apart from passing labels through both links.
 
 Each case below puts a column in a later stage next to the following one in an earlier stage.
 
@@ -635,6 +695,19 @@ section 3.2 then holds the link, and later runs of that label cost nothing until
 is made or read. Entries are read outside the prefetch only where a run joins a region whose
 label-row run came into view while the slots were full, or where a region left the cache or the
 upper entry for another one.
+
+Release 1.1 loses pixels where the runs of one region alternate in a row with those of other
+regions. Two combs that hang from above cannot alternate in a row, because their connections
+above it would cross, so the drawable form of two combs linked away in one row is a comb whose
+root a merge links away, with lone pixels between its teeth that the row below joins to the comb
+(cases ``alternation_linked`` and ``alternation_unlinked``, 101 teeth at every fourth column,
+W = 512, minimum blanking at a 90 MHz pixel clock). In the row where the lone pixels appear each
+new label writes the comb's entry back and the next tooth reads it again, 3 cycles a tooth, and
+in the row that joins them each tooth follows the comb's link, which the last link no longer
+holds, 1 to 5 cycles. Release 1.1 loses 671 pixels without the link and 997 with it, so a second
+link register alone removes at most the second part. Release 1.2 keeps the displaced entry and the
+prior link (sections 3.2 and 3.3): the labeler holds 115 cycles in either case, never more than 1
+at a time, no pixel is lost and the record leaves 51 cycles after its closure pixel.
 
 The testbench runs the worst case within the label and peak limits that it can check: a comb of
 60 teeth at W = 192 with 16 blanking cycles, a blob that holds the cache while the teeth close,
