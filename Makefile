@@ -389,6 +389,8 @@ layout-check: finish
 # eco/, applied to a copy of the sources under the ECO's build folder; the
 # copy is synthesized with the release's settings, and the logic that
 # differs is taken into release 1.1's final database by a scripted stage.
+include flow/eco_config.mk
+
 ECO_NAME         = $(DESIGN_TOP)_eco1
 ECO_BUILD        = build/$(ECO_NAME)
 ECO_SRC          = $(ECO_BUILD)/src
@@ -400,7 +402,6 @@ ECO_START        = $(FINAL_DIR)/$(DESIGN_TOP).odb
 ECO_FINAL_DIR    = $(ECO_BUILD)/final
 ECO_CONFIG       = signoff/$(ECO_NAME).toml
 ECO_SIGNOFF_OUT  = build/signoff/$(ECO_NAME)
-ECO_THREADS      = 8
 
 STAGE_DIR_eco-source = $(ECO_BUILD)/source
 STAGE_DIR_eco-synth  = $(ECO_BUILD)/synth
@@ -436,14 +437,12 @@ eco-synth: eco-source
 
 # The patch is worked out against the netlist of the start database, then
 # taken into a copy of that database.
-ECO_PATCH_INPUTS   = $(ECO_START) $(ECO_NETLIST) scripts/eco_patch.py flow/patch.tcl flow/write_netlist.tcl \
+ECO_PATCH_INPUTS   = $(ECO_START) $(ECO_NETLIST) scripts/eco_patch.py flow/patch.tcl flow/write_netlist.tcl flow/eco_config.mk \
                    flow/corners.tcl flow/rc_corners.tcl flow/channel_obstructions.tcl $(POST_CTS_SDC) $(SHIFT_SDC) \
                    $(ROUTE_REPAIR_TCL) $(REPAIR_SETTINGS_TCL)
 ECO_PATCH_SETTINGS = FAST_LIB_FILES SLOW_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS \
                    ANTENNA_DIODE ANTENNA_MARGIN HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN ROUTE_THREADS \
-                   SYNTH_DONT_USE SCAN_TWINS ECO_THREADS
-SCAN_TWINS         = sg13g2_dfrbp_1=sg13g2_sdfrbp_1 sg13g2_dfrbp_2=sg13g2_sdfrbp_2 \
-                   sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
+                   SYNTH_DONT_USE SCAN_TWINS ECO_THREADS ECO_PLACE_SLACK_MARGIN PLACE_DENSITY
 ECO_PATCH_COMMAND  = STAGE_INPUT=$(ECO_START) NETLIST_OUTPUT=$(ECO_BUILD)/patch/start.v \
                    $(LAYOUT_RUN) flow/write_netlist.tcl && \
                    python3 scripts/eco_patch.py --layout $(ECO_BUILD)/patch/start.v --new $(ECO_NETLIST) \

@@ -207,6 +207,11 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# The centres are only a start: the new cells then spread into the free
+# sites around them by a global placement of their own, with the
+# release's cells fixed, so that few of them land far from their nets.
+global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
 # ----------------------------------------------------------------------
 # Clock, reset and scan of the added registers
 # ----------------------------------------------------------------------
@@ -300,7 +305,7 @@ foreach inst $old_insts {
 set_dont_touch [get_cells $old_names]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_PLACE_SLACK_MARGIN)
 detailed_placement
 
 # Nets whose pins the repair moved to its buffers
@@ -316,9 +321,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach inst $old_insts {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -372,6 +374,9 @@ foreach obstruction $bus_plan_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 unset_dont_touch [get_cells $old_names]
+foreach inst $old_insts {
+  $inst setPlacementStatus PLACED
+}
 
 write_db  $report_dir/$::env(DESIGN_TOP).odb
 write_def $report_dir/$::env(DESIGN_TOP).def
