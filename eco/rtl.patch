@@ -1,8 +1,6 @@
-diff --git a/rtl/column_station.sv b/rtl/column_station.sv
-index f9f931c..26b55b6 100644
 --- a/rtl/column_station.sv
 +++ b/rtl/column_station.sv
-@@ -28,10 +28,13 @@ module column_station import minivet_pkg::*; import region_pkg::*; (
+@@ -28,10 +28,13 @@
    input  logic                in_wb_upgt,
    output logic                ready,
  
@@ -17,7 +15,7 @@ index f9f931c..26b55b6 100644
  
    // Decoded column to the labeler
    input  logic                hold,
-@@ -137,7 +140,12 @@ module column_station import minivet_pkg::*; import region_pkg::*; (
+@@ -137,7 +140,12 @@
    // way in and while they wait, so that a link made after the peak
    // detection's column register reaches the waiting columns too.
    function automatic logic [LABEL_W-1:0] through_link(input logic [LABEL_W-1:0] label);
@@ -31,11 +29,9 @@ index f9f931c..26b55b6 100644
    endfunction
  
    logic [LABEL_W-1:0] label_now;
-diff --git a/rtl/labeler.sv b/rtl/labeler.sv
-index 012db27..1c97f97 100644
 --- a/rtl/labeler.sv
 +++ b/rtl/labeler.sv
-@@ -70,10 +70,13 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
+@@ -70,10 +70,13 @@
  
    output logic                region_drop,
  
@@ -51,7 +47,7 @@ index 012db27..1c97f97 100644
  );
  
    // ---------------------------------------------------------------
-@@ -160,12 +163,18 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
+@@ -160,12 +163,18 @@
    logic               merge_held;
    region_result_t     merge_held_sums;
  
@@ -71,7 +67,7 @@ index 012db27..1c97f97 100644
    wait_state_t        wait_state;
    op_kind_t           op_kind;
    logic [LABEL_W-1:0] op_label;
-@@ -377,6 +386,8 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
+@@ -377,6 +386,8 @@
      logic               touch_next;
      logic               slot_ready;
      logic               slot_waiting;
@@ -80,7 +76,7 @@ index 012db27..1c97f97 100644
      region_entry_t      slot_data;
      region_entry_t      close_source;
  
-@@ -421,6 +432,8 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
+@@ -421,6 +432,8 @@
      slot_ready      = 1'b0;
      slot_waiting    = 1'b0;
      slot_data       = cache;
@@ -89,7 +85,7 @@ index 012db27..1c97f97 100644
  
      // The sums of the last merge go to the cache in the next cycle, with
      // a provisional term due just after a run. A column that needs the
-@@ -461,6 +474,7 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
+@@ -461,6 +474,7 @@
              slot_waiting = 1'b0;
              slot_data    = v_upper;
            end
@@ -97,7 +93,7 @@ index 012db27..1c97f97 100644
            if (v_cache_valid && v_cache_label == root) begin
              v_kind  = RUN_LABELED;
              v_label = root;
-@@ -471,6 +485,19 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
+@@ -471,6 +485,19 @@
              end else begin
                v_current_root = slot_data.link;
              end
@@ -117,7 +113,7 @@ index 012db27..1c97f97 100644
            end else if (slot_ready && !port_busy) begin
              port_busy = 1'b1;
              if (v_kind == RUN_LABELED) begin
-@@ -488,14 +515,20 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
+@@ -488,14 +515,20 @@
                  v_next_root = v_label;
                end
              end else begin
@@ -143,7 +139,7 @@ index 012db27..1c97f97 100644
                v_kind        = RUN_LABELED;
                v_label       = root;
              end
-@@ -529,19 +562,32 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
+@@ -529,19 +562,32 @@
      end
  
      // New label for a run that touches nothing
@@ -181,7 +177,26 @@ index 012db27..1c97f97 100644
          end
          v_allocate       = 1'b1;
          v_kind           = RUN_LABELED;
-@@ -791,6 +837,21 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
+@@ -696,7 +742,8 @@
+   // The peak sum of a label-row run goes to its region at the run end,
+   // and the scan run's provisional term at its own end. A term counted
+   // just after the scan run goes to the cache, which still holds its
+-  // region.
++  // region. Only a column in the station gives the term, because a merge
++  // joined in a cycle without one would add the stale entry's term again.
+   logic               peak_in_cache;
+   logic               fold_here;
+   logic               tail_here;
+@@ -704,7 +751,7 @@
+ 
+   assign peak_in_cache = need_close & close_in_cache;
+   assign fold_here     = run_end & (v_kind == RUN_LABELED);
+-  assign tail_here     = ~fg & tail_pending & (scan_step != '0);
++  assign tail_here     = col_valid & ~fg & tail_pending & (scan_step != '0);
+ 
+   always_comb begin
+     finish_sums       = fold_here ? run_total : '0;
+@@ -791,6 +838,21 @@
  
    assign fetch_claim = ahead_start & ~ahead_claimed & (ahead_label != LABEL_DROPPED)
                       & fetch_room & ~fetch_known;
@@ -203,7 +218,7 @@ index 012db27..1c97f97 100644
    // A claim with nothing older pending is read in its own cycle.
    logic fetch_port_free;
    logic fetch_direct;
-@@ -1029,29 +1090,70 @@ module labeler import minivet_pkg::*; import region_pkg::*; (
+@@ -1029,29 +1091,77 @@
      end
    end
  
@@ -245,14 +260,14 @@ index 012db27..1c97f97 100644
      end else if (col_valid && col_end) begin
 -      last_valid <= 1'b0;
 -    end else if (open_link) begin
+-      last_valid <= 1'b1;
+-      last_label <= open_link_label;
+-      last_root  <= open_link_root;
+-    end else if (read_link) begin
 +      last_valid  <= 1'b0;
 +      prior_valid <= 1'b0;
 +    end else if (new_link) begin
        last_valid <= 1'b1;
--      last_label <= open_link_label;
--      last_root  <= open_link_root;
--    end else if (read_link) begin
--      last_valid <= 1'b1;
 -      last_label <= read_link_label;
 -      last_root  <= read_entry.link;
 -    end else if (open_take && open_take_label == last_label) begin
@@ -260,13 +275,20 @@ index 012db27..1c97f97 100644
 +      last_read  <= ~open_link;
 +      last_label <= new_link_label;
 +      last_root  <= new_link_root;
++      // A take in the same cycle clears the entry of its label here too,
++      // the one that moves to the prior entry included.
 +      if (last_valid && last_label != new_link_label && !prior_keep) begin
-+        prior_valid <= 1'b1;
++        prior_valid <= ~(open_take && open_take_label == last_label);
 +        prior_read  <= last_read;
 +        prior_label <= last_label;
 +        prior_root  <= (last_root == new_link_label) ? new_link_root : last_root;
-+      end else if (prior_root == new_link_label) begin
-+        prior_root <= new_link_root;
++      end else begin
++        if (prior_root == new_link_label) begin
++          prior_root <= new_link_root;
++        end
++        if (open_take && open_take_label == prior_label) begin
++          prior_valid <= 1'b0;
++        end
 +      end
 +    end else begin
 +      if (open_take && open_take_label == last_label) begin
@@ -290,11 +312,9 @@ index 012db27..1c97f97 100644
  
    // A label dropped at closure is freed in a cycle the record path
    // leaves free.
-diff --git a/rtl/nms.sv b/rtl/nms.sv
-index 83777da..4f9f56f 100644
 --- a/rtl/nms.sv
 +++ b/rtl/nms.sv
-@@ -45,10 +45,13 @@ module nms import minivet_pkg::*; (
+@@ -45,10 +45,13 @@
    output logic                ahead_start,
    output logic [LABEL_W-1:0]  ahead_label,
  
@@ -310,7 +330,7 @@ index 83777da..4f9f56f 100644
  );
  
    localparam logic [1:0] KIND_COLUMN = 2'd0;
-@@ -143,7 +146,12 @@ module nms import minivet_pkg::*; (
+@@ -143,7 +146,12 @@
    // off its path to the macros. A link learned after a label has passed is
    // followed by the labeler itself.
    function automatic logic [LABEL_W-1:0] through_link(input logic [LABEL_W-1:0] label);
@@ -324,11 +344,9 @@ index 83777da..4f9f56f 100644
    endfunction
  
    // ---------------------------------------------------------------
-diff --git a/rtl/region_path.sv b/rtl/region_path.sv
-index 640a1f1..8a5ff8a 100644
 --- a/rtl/region_path.sv
 +++ b/rtl/region_path.sv
-@@ -82,6 +82,9 @@ module region_path import minivet_pkg::*; (
+@@ -82,6 +82,9 @@
    logic                link_valid;
    logic [LABEL_W-1:0]  link_label;
    logic [LABEL_W-1:0]  link_root;
@@ -338,7 +356,7 @@ index 640a1f1..8a5ff8a 100644
  
    logic                wb_valid;
    logic [COLUMN_W-1:0] wb_column;
-@@ -186,7 +189,10 @@ module region_path import minivet_pkg::*; (
+@@ -186,7 +189,10 @@
      .ahead_label            (ahead_label),
      .link_valid             (link_valid),
      .link_label             (link_label),
@@ -350,7 +368,7 @@ index 640a1f1..8a5ff8a 100644
    );
  
    column_station u_station (
-@@ -216,6 +222,9 @@ module region_path import minivet_pkg::*; (
+@@ -216,6 +222,9 @@
      .link_valid           (link_valid),
      .link_label           (link_label),
      .link_root            (link_root),
@@ -360,7 +378,7 @@ index 640a1f1..8a5ff8a 100644
      .hold                 (hold),
      .col_valid            (st_valid),
      .col_end              (st_end),
-@@ -301,7 +310,10 @@ module region_path import minivet_pkg::*; (
+@@ -301,7 +310,10 @@
      .region_drop           (region_drop),
      .link_valid            (link_valid),
      .link_label            (link_label),

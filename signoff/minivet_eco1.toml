@@ -137,7 +137,7 @@ fails = "bench"
 
 [[fault]]
 patch = "build/minivet_eco1/faults/slot_retired_by_root.patch"
-fails = "bench:run/case=reuse,retired_slot,queue_drop,link_reads,case_dir=cases"
+fails = "bench:run/case=merge_tail,reuse,retired_slot,queue_drop,link_reads,case_dir=cases"
 
 [[fault]]
 patch = "build/minivet_eco1/faults/prior_link_dropped.patch"
@@ -146,6 +146,10 @@ fails = "bench"
 [[fault]]
 patch = "build/minivet_eco1/faults/victim_written_back.patch"
 fails = "bench"
+
+[[fault]]
+patch = "build/minivet_eco1/faults/tail_in_idle_cycle.patch"
+fails = "bench:run/case=merge_tail,reuse,retired_slot,queue_drop,link_reads,case_dir=cases"
 
 # ----------------------------------------------------------------------
 # ECO targets

@@ -6,7 +6,7 @@
 # teeth of a comb linked away follow their link after every other link.
 --- a/rtl/labeler.sv
 +++ b/rtl/labeler.sv
-@@ -1151,7 +1151,7 @@
+@@ -1159,7 +1159,7 @@
    assign link_valid       = open_link | last_valid;
    assign link_label       = open_link ? open_link_label : last_label;
    assign link_root        = open_link ? open_link_root : last_root;
