@@ -416,3 +416,45 @@ row's reads and the record latency arithmetic. A further fault was found by simu
 the review: a slot claimed in the cycle that its previous label was retired lost the claim, so
 the entry was read again later. It was older than the change (358 held cycles in the second
 frame of ``exhaustion`` on release 1.0, 124 now) and is fixed as stated in section 3.3.
+
+8 Review of the release 1.2 change
+==================================
+
+The change proposed for release 1.2 keeps a prior link beside the last link and lets the upper
+entry take the cache's displaced entry (specification sections 3.2, 3.3 and 9.2, patch
+``eco/rtl.patch``). It was reviewed by reading only the requirements, the specification and the
+patch, with every case worked through by hand on the patched RTL and none simulated. One finding
+was serious, two moderate and two minor. Random fields run afterwards found one more fault, listed
+last. The runs named are those of run 27.
+
+.. list-table:: Review of the release 1.2 change
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 8.1 A take in the cycle of a new link skipped the clears of the link entries, so a label freed and taken again could keep its old link in the prior entry and send its new region to the old root.
+     - serious
+     - Fixed. The clears apply in a link cycle as well, the entry that moves to the prior place included (section 3.2).
+     - reasoning; the take and the new link meet once in the random fields of run 27 (seed 4), where no record changed, and no case shows the wrong record
+   * - 8.2 The specification said that a label passing the links never comes out linked away; a link read late, after its root was linked in turn, still passes one.
+     - moderate
+     - Stated with its cost, a read and a follow of 4 and 1 cycles.
+     - reasoning only
+   * - 8.3 The kept label covers one skipped claim, misses a run that comes into view in the cycle of a displacement, and clears only at the frame end.
+     - moderate
+     - Stated: each such run costs one table read of 4 cycles. No periodic picture was found that breaks the hold rule of section 9.2.
+     - reasoning only
+   * - 8.4 The register count of the change was given as 17.
+     - minor
+     - Corrected to 28, the count that the patch stage adds.
+     - patch stage of run 27
+   * - 8.5 The frame-end row of the hazard table said that both entries are written back before the open labels close, while the first closure is pushed with the cache's write-back.
+     - minor
+     - Reworded: the record read that follows comes two cycles later, after both write-backs.
+     - cases ``last_row`` and ``edges``
+   * - 8.6 In a random field (seed 19 of 30, 128 x 16, three frames) one record of the patched RTL had its blend flag clear. A merge joined in a cycle without a column, right after a scan run ended, took the stale station entry's provisional term a second time. The fault is older than the change: release 1.1 gives the same wrong flag in 3 of 1,424 random fields, where the labeler's holds put a gap of the pixel clock after such a merge.
+     - serious
+     - Fixed in the patch. The term is taken only in a cycle with a column (section 3.2). Release 1.1 keeps the fault, since its RTL is frozen.
+     - case ``merge_tail`` (seed 685, first in the run ``merge_tail,reuse,retired_slot,queue_drop,link_reads``), which fails on release 1.1 and passes on the patch; fault ``tail_in_idle_cycle``; 1,424 random fields, of which none that passes on release 1.1 fails on the patch

@@ -351,10 +351,18 @@ mounts the die should know.
                                                    mean against 0.5, shift port skew 1.09 ns
                                                    against 1.2, clock slew 121 ps against 150
                                                    (run 25)
-   Two combs linked away in one row                the last-link register holds one link, so
-                                                   alternating teeth of two such combs would hold
-                                                   the labeler at each tooth (design review,
-                                                   finding 6.1)
+   Regions alternating in one row                  a region whose runs alternate in a row with
+                                                   those of other regions is written back and
+                                                   read again at each change, 3 cycles, and a comb
+                                                   linked away among them also follows its link
+                                                   at each tooth; 101 such teeth at every fourth
+                                                   column lose 671 and 997 pixels at a 90 MHz
+                                                   pixel clock (run 27, specification section 9.2)
+   Blend flag after a merge in an idle cycle       a merge joined in a cycle without a column,
+                                                   right after a scan run ends, counts the run's
+                                                   provisional peak term twice; 3 of 1,424 random
+                                                   fields gave one record a clear blend flag
+                                                   (run 27, design review finding 8.6)
    Timing model of the record port                 arcs from every rising edge of ``clk`` and no
                                                    common path credit (section 7)
    Timing model of ``rst_n`` and the scan inputs   recovery checks at the pins and functionally

@@ -291,18 +291,24 @@ the cache in the next cycle, and only a column that needs the cache in that cycl
 labeler holds only while it waits for the table, and the column station, the elastic buffer and
 the pixel FIFO take up the hold.
 
-Release 1.2 keeps two links, the last one and the one before it (the prior link), and the label
-row passes through both. A new link, made or read, becomes the last link, and the last link moves
+The change of ``eco/``, proposed for release 1.2, keeps two links, the last one and the one before
+it (the prior link), and the label row passes through both. A new link, made or read, becomes the last link, and the last link moves
 to the prior entry unless it has the same label. A link read from the table stays in the prior
 entry against a link made later, since a read shows that its label still reaches the scan,
 while a made link is needed mostly by the columns already past the register. A new link whose
-label is the prior entry's root gives the prior entry its own root, so a label that passes the
-register never comes out as a label linked away. Both entries clear at the frame end and when
-their label is taken again, as the last link does. Two combs linked away in one row therefore
-pass as their roots however their teeth alternate. A third one costs one table read of the link
-at the first tooth after each change, 1 cycle, and 4 more when the linked-to entry is not held.
-The prior entry adds 17 registers beside the labeler and a compare and select for each label
-that the peak detection and the column station pass through the links.
+label is the prior entry's root gives the prior entry its own root. A link read late, after
+its root was linked away in turn, can still pass a label linked away: the labeler then reads and
+follows that root, 4 cycles and 1, and the entries take the whole link. Both entries clear at the
+frame end and when their label is taken again, also in a cycle that brings a new link. Two links
+that alternate along a row therefore both pass their labels as roots. A third one costs one table
+read of the link at the first tooth after each change, 1 cycle, and 4 more when the linked-to
+entry is not held.
+The change adds 28 registers beside the labeler (18 for the prior entry, one flag for the last
+link and 9 for the kept label of section 3.3) and a compare and select for each label that the
+peak detection and the column station pass through the links. The patch also takes the
+provisional peak term that follows a scan run only in a cycle with a column. Release 1.1 takes it
+in a cycle without one as well, where a merge joined in that cycle adds the station's stale term a
+second time and can clear a region's blend flag (3 of 1,424 random fields in run 27).
 
 The region-table macros take address, enables and write data from registers at their pins, so
 an access of the labeler or the record path reaches the macros one cycle after it is asked for
@@ -377,8 +383,8 @@ itself, asked in that cycle, drops the claim when it reaches the macros a cycle 
 the read data could reach the slot register. Every register of the stages is cleared by the core
 reset, which the soft reset drives as well.
 
-In release 1.2 the cache and the upper entry hold the last two regions that the labeler changed
-or tested. A dirty cache entry that a new label or a load from a slot displaces moves into the
+With the change of ``eco/`` the cache and the upper entry hold the last two regions that the
+labeler changed or tested. A dirty cache entry that a new label or a load from a slot displaces moves into the
 upper entry, and the upper entry's own entry is written back if it is dirty, one write in the
 cycle of the move. A clean upper entry is dropped, since the table holds the same data. A touch
 at a run start of the region in the upper entry swaps the cache and the upper entry with their
@@ -389,16 +395,20 @@ upper entry held it, because no slot was claimed for that run. While the upper e
 label, a displaced cache entry is written back as in release 1.1 and the upper entry stays. A
 touch that must read its region writes a dirty cache back first, as before. An entry leaves the
 upper entry for the table when a move displaces it, when a closure test of another root
-replaces it, when its region closes and at the frame end. The hazards of the moves are listed
-below.
+replaces it, when its region closes and at the frame end. Only one label is kept, and it
+clears only at the frame end, so a second run whose claim was skipped, a run that comes into view
+in the cycle of a displacement, or a kept label gone stale can each cost one table read of 4
+cycles. The hazards of the moves are listed below.
 
-.. table:: Hazards of the upper entry in release 1.2
+.. table:: Hazards of the upper entry with the change of eco/
 
    ============================================ ================================================ ===================
    Case                                         Resolution                                       Cases
    ============================================ ================================================ ===================
-   Frame end with both entries dirty            both are written back before the open labels     last_row, edges
-                                                close, 2 cycles at most as before
+   Frame end with both entries dirty            both are written back, 2 cycles at most as       last_row, edges
+                                                before; the first closure is pushed with the
+                                                cache's write-back, and the record read that
+                                                follows it two cycles later comes after both
    Closure test of a region held as a displaced the entry's last row and rightmost column are    alternation_linked,
    entry                                        current, because the run end updates the cache   holds
                                                 and a new run starts two columns later at the
@@ -705,9 +715,11 @@ W = 512, minimum blanking at a 90 MHz pixel clock). In the row where the lone pi
 new label writes the comb's entry back and the next tooth reads it again, 3 cycles a tooth, and
 in the row that joins them each tooth follows the comb's link, which the last link no longer
 holds, 1 to 5 cycles. Release 1.1 loses 671 pixels without the link and 997 with it, so a second
-link register alone removes at most the second part. Release 1.2 keeps the displaced entry and the
-prior link (sections 3.2 and 3.3): the labeler holds 115 cycles in either case, never more than 1
-at a time, no pixel is lost and the record leaves 51 cycles after its closure pixel.
+link register alone removes at most the second part. The change of ``eco/`` keeps the displaced
+entry and the prior link (sections 3.2 and 3.3). On the patched RTL the labeler holds 115 cycles
+in either case, never more than 1 at a time, no pixel is lost and the record leaves 51 cycles
+after its closure pixel. As an ECO on release 1.1's final database the change misses setup by
+0.70 ns (run 27), so release 1.1 keeps this limit.
 
 The testbench runs the worst case within the label and peak limits that it can check: a comb of
 60 teeth at W = 192 with 16 blanking cycles, a blob that holds the cache while the teeth close,

@@ -12,14 +12,24 @@ twelve SRAM macros, about 49,000 logic cells and a 72-pad ring.
 
 ## Status
 
-**Release 1.1 signed off with three area goals open; release 1.0 stays signed off.**
-Release 1.1 is now commit 14cb141, signed off by run 25 in `runs/`: a clean checkout beside the
-lock folder, built from the RTL to the sealed and filled GDS with `make signoff
+**Release 1.1 signed off with three area goals open; release 1.0 stays signed off; release 1.2
+is not built.** Release 1.1 is commit 14cb141, signed off by run 25 in `runs/`: a clean checkout
+beside the lock folder, built from the RTL to the sealed and filled GDS with `make signoff
 SIGNOFF_FLAGS=--record`, SIGNOFF OPEN with 29 checks passed and the goals check open on
 exactly the three items of `signoff/pending`. Every other check passed, and so did the
-project's own checks. The first layout of release 1.1, commit abc98f1 (run 20), is superseded
-by it. Release 1.0 is commit ffd3e35 (tag `release-1.0`), signed off by run 15 with SIGNOFF PASS
-as a release, and stays buildable from that commit.
+project's own checks. Release 1.0 is commit ffd3e35, signed off by run 15 with SIGNOFF PASS as a
+release, and stays buildable from that commit. Releases are named by commit.
+
+Release 1.2 was to be a functional ECO on release 1.1 for two combs linked away in one row. Run
+27 draws that case and shows release 1.1 losing 997 pixels on it, but the same picture without
+any link loses 671: the loss comes from the labeler's entry cache, which writes back and reads
+again a region whose runs alternate in a row with those of other regions. The change that
+removes it (`eco/rtl.patch`: a prior link entry and the upper entry as a place for the cache's
+displaced entry) passes every bench run and the new cases on the RTL, but taken into release
+1.1's final database by the patch stage (`make eco-patch`) it misses setup by 0.70 ns, and the
+prior link alone, which does not remove the loss, routes at 0.00 ns against the ECO's goal of
++0.10 ns, both with every release cell locked. So release 1.1 keeps this limit, and the change waits for a release through
+the whole flow. CI runs the patched bench on every commit.
 
 Release 1.1 registers the labeler's column step (specification section 3.3): a column station
 of two decoded entries sits between the peak detection and the labeler, and the label maps and
@@ -55,11 +65,24 @@ Open and weak:
   since in shift their only port path is `scan_en`.
 - The slew and load repair on routed wire stopped the layout tool with an internal error in
   rounds after an undone round, so it runs as a single round (tools/README.rst).
-- The last-link register holds one link, so two combs linked away in one row whose teeth
-  alternate would still hold at every tooth. Ten mutants of the draw survive the bench, each
-  with its reason in the specification (section 10); one reason rests on reasoning only. The
-  review of the labeler stages left one item open, a bound on the backlog of holds in front of
-  a closure pixel (doc/design_review.rst, finding 7.7).
+- A region whose runs alternate in a row with those of other regions costs 3 cycles at each
+  change, and a comb linked away among them also follows its link at each tooth: 101 such teeth
+  at every fourth column lose 671 and 997 pixels at a 90 MHz pixel clock (cases
+  `alternation_unlinked` and `alternation_linked` of `eco/test.patch`, run 27). They are not in
+  release 1.1's bench, which stays as signed off. Two combs that hang from above cannot
+  alternate in one row, so the weakness as the design review stated it (finding 6.1) is this
+  one.
+- Random fields found a fault of release 1.1 that its bench does not reach: a merge joined in a
+  cycle without a column, right after a scan run ends, counts that run's provisional peak term
+  twice, which cleared the blend flag of one record in 3 of 1,424 fields of 128 x 16 (run 27,
+  design review finding 8.6). In 2 of 30 fields at 30 to 40% foreground an isolated record of
+  release 1.1 leaves after 93 cycles, and 11 of 1,000 fields at 40% lose pixels or leave a record
+  late on release 1.1 and on the patch alike. The patch of `eco/` fixes the fault (case
+  `merge_tail`), but release 1.1 keeps it.
+- Ten mutants of the draw survive the bench, each with its reason in the specification
+  (section 10); one reason rests on reasoning only. The review of the labeler stages left one
+  item open, a bound on the backlog of holds in front of a closure pixel (doc/design_review.rst,
+  finding 7.7).
 - The kit's extra rule deck, timing with crosstalk and a board-level simulation were not run.
 - The timing models of the record port, `rst_n` and the scan inputs carry the limits listed in
   doc/integration.rst, section 10.
@@ -115,9 +138,10 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command on the lock, the design, the testbench, coverage and mutants, then
-the flow through placement with its checks, the equivalence of the placed netlist with the RTL,
-the four-state reset check, the early sign-off check on the placed DEF and the floorplan and scan
-check. It passed in 7.1 minutes from an empty build folder and an empty HOME at commit
+on the lock, design and testbench of the ECO configuration (the sources with the patches of
+`eco/`), then the flow through placement with its checks, the equivalence of the placed netlist
+with the RTL, the four-state reset check, the early sign-off check on the placed DEF and the
+floorplan and scan check. It passed in 7.1 minutes from an empty build folder and an empty HOME at commit
 8e4b972, which carries the records of run 25.
 
 `make signoff` rebuilds the chip from a clean checkout to a sealed, filled GDS and runs the whole
@@ -125,6 +149,13 @@ sign-off command and the project's own checks (60 minutes for run 25 from an emp
 folder: 10 for the build, 44 for the sign-off command and about 6 for the own checks). `make handoff` then
 writes the hand-off views and reports, and `make handoff-check` reads the views back. Make `build/` a link to
 a folder outside the checkout (for example under /var/cache) before a long run.
+
+The ECO stages work on release 1.1's final database and leave the checkout as it is. `make
+eco-source` copies the sources into `build/minivet_eco1/src` and applies `eco/rtl.patch` and
+`eco/test.patch`, `make eco-synth` synthesizes the copy with the release's settings, `make
+eco-patch` takes the logic that differs into a copy of the final database and routes and
+repairs it, and `make eco-finish` streams its GDS. `make eco-signoff` runs the sign-off command
+on `signoff/minivet_eco1.toml`. No ECO layout has been signed off (run 27).
 
 ## Contents
 
@@ -137,5 +168,6 @@ a folder outside the checkout (for example under /var/cache) before a long run.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/`, `scripts/` | layout stages, pad table, scan insertion, fill, checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `eco/` | the change proposed for release 1.2, as patches on release 1.1's RTL and tests, with its planted faults |
+| `signoff/` | sign-off configurations of the chip and of its ECO, shared settings, locked limits, pending items |
 | `runs/` | table and records of the runs that decided something |
