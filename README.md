@@ -141,8 +141,8 @@ It runs the sign-off command on the lock, the design, the testbench, coverage an
 on the lock, design and testbench of the ECO configuration (the sources with the patches of
 `eco/`), then the flow through placement with its checks, the equivalence of the placed netlist
 with the RTL, the four-state reset check, the early sign-off check on the placed DEF and the
-floorplan and scan check. It passed in 7.1 minutes from an empty build folder and an empty HOME at commit
-8e4b972, which carries the records of run 25.
+floorplan and scan check. It passed in 7.2 minutes from an empty build folder and an empty HOME at commit
+7ef7b2d, which carries the records of run 27.
 
 `make signoff` rebuilds the chip from a clean checkout to a sealed, filled GDS and runs the whole
 sign-off command and the project's own checks (60 minutes for run 25 from an empty build
