@@ -191,6 +191,12 @@ register through 28 new cells of the step's logic, and setup misses by 1.56 ns.
    from the start and patched DEFs: release cells in grey, the 2,491 cells that the patch stage
    added in red (fillers aside). No release cell moved.
 
+The whole flow was also tried on the patched RTL, in a scratch build with release 1.1's scripts
+and settings. Placement and the tree gave +0.05 ns (release 1.1: +0.14 ns), routing -0.65 ns,
+and then the routing stage's repair of slew and load on the routes stopped the layout tool with
+its internal error at ``buf/sites.rs`` in the first round, before any round had been undone. That
+build went no further.
+
 5 Outcome
 =========
 
@@ -199,6 +205,7 @@ under the ECO's goal of +0.10 ns, and leaves the failing case losing pixels; the
 removes the loss misses setup by 0.70 to 1.56 ns as an ECO on the frozen placement, the
 committed patch by 1.56 ns. Its logic lies in the labeler's single-cycle step, which synthesis
 already misses by 2.44 ns on the committed patch (1.70 ns on release 1.1) and which the release's
-own placement and repair close, so the change needs a release through the whole flow. The patch, its cases and faults, the patch stage and the ECO configuration are
+own placement and repair close, so the change needs a release through the whole flow, where the layout tool's repair on the
+routes must first get past its internal error. The patch, its cases and faults, the patch stage and the ECO configuration are
 committed, and CI runs the patched bench. Gate-level simulation, equivalence, DRC, LVS and the
 frozen check were not run on any ECO layout.
