@@ -17,7 +17,9 @@ is not built.** Release 1.1 is commit 14cb141, signed off by run 25 in `runs/`: 
 beside the lock folder, built from the RTL to the sealed and filled GDS with `make signoff
 SIGNOFF_FLAGS=--record`, SIGNOFF OPEN with 29 checks passed and the goals check open on
 exactly the three items of `signoff/pending`. Every other check passed, and so did the
-project's own checks. Release 1.0 is commit ffd3e35, signed off by run 15 with SIGNOFF PASS as a
+project's own checks. Run 28 signed off a clean checkout of commit de2a87d the same way, after
+the sign-off settings were split for the ECO, with the same verdict and the same recorded
+figures. Release 1.0 is commit ffd3e35, signed off by run 15 with SIGNOFF PASS as a
 release, and stays buildable from that commit. Releases are named by commit.
 
 Release 1.2 was to be a functional ECO on release 1.1 for two combs linked away in one row. Run
