@@ -48,52 +48,39 @@ class Cell:
         self.buses = {}
 
 
+def group_body(text, start):
+    """The text of a Liberty group whose opening brace ends just before start."""
+    depth, index = 1, start
+    while depth and index < len(text):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+        index += 1
+    return text[start:index]
+
+
 def liberty_cells(paths):
     cells = {}
     for path in paths:
         text = Path(path).read_text()
         for match in re.finditer(r'\n\s*cell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', text):
             name = match.group(1)
-            start = match.end()
-            depth, index = 1, start
-            while depth and index < len(text):
-                if text[index] == "{":
-                    depth += 1
-                elif text[index] == "}":
-                    depth -= 1
-                index += 1
-            body = text[start:index]
+            body = group_body(text, match.end())
             cell = Cell(name)
             cell.sequential = bool(re.search(r"\b(ff|latch|statetable|ff_bank|latch_bank)\s*\(", body)) \
                 or "RM_IHPSG13" in name
             for bus in re.finditer(r'\bbus\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
-                bstart = bus.end()
-                depth, bindex = 1, bstart
-                while depth and bindex < len(body):
-                    if body[bindex] == "{":
-                        depth += 1
-                    elif body[bindex] == "}":
-                        depth -= 1
-                    bindex += 1
-                bbody = body[bstart:bindex]
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", group_body(body, bus.end()))
                 cell.buses[bus.group(1)] = None
-                direction = re.search(r"direction\s*:\s*\"?(\w+)", bbody)
                 if direction and direction.group(1) == "input":
                     cell.inputs.append(bus.group(1))
                 elif direction:
                     cell.outputs[bus.group(1)] = None
             for pin in re.finditer(r'\bpin\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{', body):
-                pstart = pin.end()
-                depth, pindex = 1, pstart
-                while depth and pindex < len(body):
-                    if body[pindex] == "{":
-                        depth += 1
-                    elif body[pindex] == "}":
-                        depth -= 1
-                    pindex += 1
-                pbody = body[pstart:pindex]
-                direction = re.search(r"direction\s*:\s*\"?(\w+)", pbody)
-                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pbody)
+                pin_body = group_body(body, pin.end())
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
+                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin_body)
                 if not direction:
                     continue
                 if direction.group(1) == "input":
@@ -591,7 +578,7 @@ def main():
             if pin in cells[copy["cell"]].inputs:
                 loads[net].add((None, pin))
     removed = []
-    queue = [net for net in {r["old"] for r in rewires} if net]
+    queue = sorted({r["old"] for r in rewires if r["old"]})
     while queue:
         net = queue.pop()
         if loads[net] or net not in layout_drivers:
@@ -617,7 +604,7 @@ def main():
         "rewires": rewires,
         "instances": instances,
         "added_registers": added,
-        "removed_cells": removed,
+        "removed_cells": sorted(removed),
         "removed_registers_unhandled": removed_registers,
         "renamed_registers": [[old, new_name] for new_name, old in sorted(renames.items())],
         "summary": {
