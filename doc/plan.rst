@@ -719,7 +719,7 @@ link register alone removes at most the second part. The change of ``eco/`` keep
 entry and the prior link (sections 3.2 and 3.3). On the patched RTL the labeler holds 115 cycles
 in either case, never more than 1 at a time, no pixel is lost and the record leaves 51 cycles
 after its closure pixel. As an ECO on release 1.1's final database the change misses setup by
-0.70 ns (run 27), so release 1.1 keeps this limit.
+1.56 ns (run 27), so release 1.1 keeps this limit.
 
 The testbench runs the worst case within the label and peak limits that it can check: a comb of
 60 teeth at W = 192 with 16 blanking cycles, a blob that holds the cache while the teeth close,

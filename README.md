@@ -28,10 +28,10 @@ any link loses 671: the loss comes from the labeler's entry cache, which writes 
 again a region whose runs alternate in a row with those of other regions. The change that
 removes it (`eco/rtl.patch`: a prior link entry and the upper entry as a place for the cache's
 displaced entry) passes every bench run and the new cases on the RTL, but taken into release
-1.1's final database by the patch stage (`make eco-patch`) it misses setup by 0.70 ns, and the
-prior link alone, which does not remove the loss, routes at 0.00 ns against the ECO's goal of
-+0.10 ns, both with every release cell locked. So release 1.1 keeps this limit, and the change waits for a release through
-the whole flow. CI runs the patched bench on every commit.
+1.1's final database by the patch stage (`make eco-patch`) it misses setup by 1.56 ns (0.70 ns
+for an earlier version of the patch), and the prior link alone, which does not remove the loss,
+routes at 0.00 ns against the ECO's goal of +0.10 ns, both with every release cell locked. So
+release 1.1 keeps this limit, and the change waits for a release through the whole flow. CI runs the patched bench on every commit.
 
 Release 1.1 registers the labeler's column step (specification section 3.3): a column station
 of two decoded entries sits between the peak detection and the labeler, and the label maps and
