@@ -15,6 +15,9 @@ def main():
     parser = argparse.ArgumentParser(description="Design file of the patched source copy.")
     parser.add_argument("--source", required=True, help="folder of the patched copy, from the project's root")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--miss", action="append", default=[], metavar="CASE",
+                        help="a case that the release fails, listed as a miss")
+    parser.add_argument("--out-judged", help="design file whose bench leaves out the runs of the listed misses")
     args = parser.parse_args()
 
     root = Path(args.source)
@@ -37,6 +40,22 @@ def main():
     # The interface specification is not patched, so it stays where it is.
     design["model"] = moved(design["model"])
     Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
+
+    # Coverage, mutants and gate simulation need every run to pass, so
+    # they are judged on a bench without the runs of the listed misses.
+    if args.out_judged:
+        misses = set(args.miss)
+        kept, left_out = [], []
+        for run in bench["plusargs"]:
+            cases = set(run.split()[0].removeprefix("+case=").split(","))
+            (left_out if cases & misses else kept).append(run)
+        found = {case for run in left_out for case in run.split()[0].removeprefix("+case=").split(",")}
+        if not misses <= found:
+            raise SystemExit(f"eco_design: no run holds {sorted(misses - found)}")
+        if any(set(run.split()[0].removeprefix("+case=").split(",")) - misses for run in left_out):
+            raise SystemExit("eco_design: a run holds a listed miss beside other cases")
+        bench["plusargs"] = kept
+        Path(args.out_judged).write_text(json.dumps(design, indent=2) + "\n")
 
 
 if __name__ == "__main__":

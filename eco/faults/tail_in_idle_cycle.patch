@@ -6,6 +6,6 @@
 # where a merge joined then adds the stale entry's term a second time.
 --- a/rtl/labeler.sv
 +++ b/rtl/labeler.sv
-@@ -754,1 +754,1 @@
+@@ -708,1 +708,1 @@
 -  assign tail_here     = col_valid & ~fg & tail_pending & (scan_step != '0);
 +  assign tail_here     = ~fg & tail_pending & (scan_step != '0);
