@@ -3,6 +3,12 @@
 # ----------------------------------------------------------------------
 
 # Patch stage
+# Form of the patch: one new gate on one net (single-gate), or the cells
+# of every changed cone copied from the new netlist (cone).
+ECO_PATCH_FORM         = single-gate
+# Touched nets are routed on Metal2 to Metal5: TopMetal1 and TopMetal2
+# stay as the release drew them.
+export ECO_FROZEN_ROUTING_LAYERS = TopMetal1
 # The repair before routing aims above the routed margin, since the
 # routes of the new cells come out longer than placement estimates them.
 export ECO_PLACE_SLACK_MARGIN = 0.40

@@ -15,6 +15,16 @@ source $::env(REPAIR_SETTINGS_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# The touched nets get no guides on the frozen layers, which stay as the
+# release drew them. The detailed router is given the release's top layer
+# itself, since it takes a layer without guide capacity as above its top
+# and would route anew every net of the release with wire there.
+foreach layer $::env(ECO_FROZEN_ROUTING_LAYERS) {
+  set_global_routing_layer_adjustment $layer 1.0
+}
+set route_layers [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+
 set report_dir $::env(STAGE_DIR)
 set block      [ord::get_db_block]
 set db         [ord::get_db]
@@ -22,6 +32,55 @@ set dbu        [$block getDbUnitsPerMicron]
 
 source [file join [file dirname [info script]] channel_obstructions.tcl]
 source $::env(PATCH_DATA)
+
+# ----------------------------------------------------------------------
+# Choice of a single gate
+# ----------------------------------------------------------------------
+# A single-gate patch lists every net n and signal g whose gate gives the
+# new logic. The gate goes where the worse of its two paths keeps most
+# slack, on placement estimates of the routed database: the path through
+# n keeps n's slack, and the path from g has n's required time less g's
+# arrival. Both lose the gate's own delay, alike for every choice.
+proc pin_arrival {pin} {
+  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+proc driver_pin {net_name} {
+  foreach pin [get_pins -quiet -of_objects [get_nets $net_name]] {
+    if {[get_property $pin direction] eq "output"} {
+      return $pin
+    }
+  }
+  error "patch: no driver of $net_name"
+}
+if {[info exists patch_choices] && [llength $patch_choices] > 0} {
+  estimate_parasitics -placement
+  set best {}
+  set choice_file [open $report_dir/gate_choices.rpt w]
+  puts $choice_file [format "%-28s %-28s %-6s %9s %9s %9s %9s" net signal kind slack_n arrival_n arrival_g score]
+  foreach choice $patch_choices {
+    lassign $choice net_name signal kind master pins out_pin loads
+    set n_pin   [driver_pin $net_name]
+    set slack_n [get_property $n_pin slack_max]
+    set arr_n   [pin_arrival $n_pin]
+    set arr_g   [pin_arrival [driver_pin $signal]]
+    set score   [expr {min($slack_n, $slack_n + $arr_n - $arr_g)}]
+    puts $choice_file [format "%-28s %-28s %-6s %9.3f %9.3f %9.3f %9.3f" $net_name $signal $kind $slack_n $arr_n $arr_g $score]
+    if {$best eq {} || $score > [lindex $best 0]} {
+      set best [list $score $choice]
+    }
+  }
+  lassign [lindex $best 1] net_name signal kind master pins out_pin loads
+  puts $choice_file "chosen: $kind on $net_name with $signal, score [format %.3f [lindex $best 0]] ns"
+  close $choice_file
+  puts "patch: $master on $net_name with $signal, [expr {[llength $loads] / 2}] loads moved"
+  set new_net "${patch_prefix}_net_1"
+  set patch_nets [list $new_net]
+  set patch_cells [list [list "${patch_prefix}_cell_1" $master [concat $pins [list $out_pin $new_net]]]]
+  set patch_rewires {}
+  foreach {load_inst load_pin} $loads {
+    lappend patch_rewires [list $load_inst $load_pin $new_net]
+  }
+}
 
 # ----------------------------------------------------------------------
 # Start
@@ -33,7 +92,7 @@ global_route -start_incremental
 
 set touched {}
 proc touch {net} {
-  if {$net ne "NULL"} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
     lappend ::touched [$net getName]
   }
 }
@@ -81,6 +140,14 @@ foreach name $patch_removed {
 set start_names {}
 foreach inst [$block getInsts] {
   lappend start_names [$inst getName]
+}
+# The release's nets keep their drivers, buffers and sizes: the repairs
+# below may only size and buffer the patch's own nets.
+set old_nets {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+    lappend old_nets [$net getName]
+  }
 }
 set old_insts {}
 foreach inst [$block getInsts] {
@@ -207,6 +274,20 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# The release's cells and nets stay as they are in every repair from here
+# on, that of the timing-driven placement included.
+set old_names {}
+foreach inst $old_insts {
+  lappend old_names [$inst getName]
+}
+set_dont_touch [get_cells $old_names]
+foreach name $old_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
+
 # The centres are only a start: the new cells then spread into the free
 # sites around them by a global placement of their own, with the
 # release's cells fixed, so that few of them land far from their nets.
@@ -298,11 +379,6 @@ puts [format "patch: %d cells removed, %d cells and %d registers added, %d regis
 # their loads, so they are sized and buffered on placement estimates
 # before any wire is drawn. The release's cells stay as they are.
 detailed_placement
-set old_names {}
-foreach inst $old_insts {
-  lappend old_names [$inst getName]
-}
-set_dont_touch [get_cells $old_names]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_PLACE_SLACK_MARGIN)
@@ -318,6 +394,15 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       touch [$iterm getNet]
     }
+  }
+}
+
+# The marks go before fill and routing, which connect and route the new
+# cells' nets. The release's cells keep theirs.
+foreach name $old_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
   }
 }
 
@@ -347,7 +432,7 @@ repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
 global_connect
 
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+detailed_route {*}$route_layers -output_drc $report_dir/route_drc.rpt -verbose 1
 
 # ----------------------------------------------------------------------
 # Timing repair on the routes
@@ -360,13 +445,39 @@ set_propagated_clock [all_clocks]
 pad_net_loads
 set_scene slow
 
-source $::env(ROUTE_REPAIR_TCL)
-repair_on_routes [list -ext_model_file $rc_rules(slow)] $::env(ECO_SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) \
-  $report_dir/route_drc.rpt 1
-
-repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-global_connect
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+# The routed repair works on the whole design, whose own margins are the
+# release's, so it runs only when a path through the patch's cells misses
+# the routed margins. Its own routing takes the top layer from the guides
+# and may then route release nets anew, which the frozen check would show.
+extract_corners {slow shift_slow} {fast shift_fast}
+set patch_setup 1e9
+set patch_hold  1e9
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+    set setup [get_property $pin slack_max]
+    set hold  [get_property $pin slack_min]
+    if {[string is double -strict $setup]} {
+      set patch_setup [expr {min($patch_setup, $setup)}]
+    }
+    if {[string is double -strict $hold]} {
+      set patch_hold [expr {min($patch_hold, $hold)}]
+    }
+  }
+}
+puts [format "patch: worst slack through the patch's cells, setup %.3f ns, hold %.3f ns" $patch_setup $patch_hold]
+if {$patch_setup < $::env(ECO_SETUP_SLACK_MARGIN) || $patch_hold < $::env(HOLD_SLACK_MARGIN)} {
+  source $::env(ROUTE_REPAIR_TCL)
+  repair_on_routes [list -ext_model_file $rc_rules(slow)] $::env(ECO_SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) \
+    $report_dir/route_drc.rpt 1
+  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+  global_connect
+  detailed_route {*}$route_layers -output_drc $report_dir/route_drc.rpt -verbose 1
+} else {
+  puts "patch: the routes are not repaired"
+}
 set_thread_count $::env(STAGE_THREADS)
 check_placement -verbose
 

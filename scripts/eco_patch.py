@@ -296,6 +296,8 @@ def simulate(netlist, cells, held, functions):
                     values[net] = seeded(f"leaf {key} {pin}")
 
     state = {}
+    order = []
+    order_seen = set()
     sys.setrecursionlimit(100000)
 
     def visit(net):
@@ -312,6 +314,9 @@ def simulate(netlist, cells, held, functions):
                 for out_pin, function in cell.outputs.items():
                     if out_pin in pins:
                         values[pins[out_pin]] = functions[(cell_name, out_pin)](inputs)
+                if name not in order_seen:
+                    order_seen.add(name)
+                    order.append(name)
                 state[current] = 2
                 continue
             if current not in drivers:
@@ -330,7 +335,7 @@ def simulate(netlist, cells, held, functions):
 
     for net in list(drivers):
         visit(net)
-    return values, drivers
+    return values, drivers, order
 
 
 def signature(values):
@@ -390,6 +395,188 @@ def write_tcl(path, patch, nets):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+# ----------------------------------------------------------------------
+# Single gate
+# ----------------------------------------------------------------------
+# Gates that put a signal g into a net n: the kind, the master and the
+# pins that take n and g. Their functions are checked against Liberty.
+GATE_KINDS = [
+    ("n&g", "sg13g2_and2_1", "A", "B", "X"),
+    ("n&~g", "sg13g2_nor2b_1", "B_N", "A", "Y"),
+    ("n|g", "sg13g2_or2_1", "A", "B", "X"),
+    ("n|~g", "sg13g2_nand2b_1", "A_N", "B", "Y"),
+]
+
+
+def single_gate(layout, cells, functions, values, drivers, order, changed, layout_ends, new_ends, new_values,
+                cone_limit):
+    """Every net n of the layout and gate of n with one other net g of the
+    layout that, put in front of all loads of n but its scan pins, gives
+    every endpoint the values of the new netlist. The required values of
+    n follow from simulating n's fanout at 0 and at 1; g is then any net
+    outside that fanout whose values give them."""
+    rank = {name: index for index, name in enumerate(order)}
+    loads = defaultdict(list)
+    for name, (cell_name, pins) in layout.instances.items():
+        cell = cells[cell_name]
+        for pin, net in pins.items():
+            if base_pin(pin) in cell.inputs or pin in cell.inputs:
+                loads[net].append((name, pin))
+    ends_of_net = defaultdict(list)
+    for key, net in layout_ends.items():
+        if key in new_ends:
+            ends_of_net[net].append(key)
+    changed_keys = set(changed)
+    targets = {key: new_values[net] for key, net in new_ends.items()}
+
+    def cone(net):
+        """Combinational cells in the fanout of net, in evaluation order, or
+        None past the limit."""
+        seen, stack = set(), [net]
+        while stack:
+            current = stack.pop()
+            for name, pin in loads.get(current, []):
+                cell = cells[layout.instances[name][0]]
+                if cell.sequential or name in seen:
+                    continue
+                seen.add(name)
+                if len(seen) > cone_limit:
+                    return None
+                for out_pin in cell.outputs:
+                    out_net = layout.instances[name][1].get(out_pin)
+                    if out_net:
+                        stack.append(out_net)
+        return sorted(seen, key=lambda name: rank.get(name, -1))
+
+    def matches(net, forced, cells_in_order):
+        local = {net: forced}
+        for name in cells_in_order:
+            cell_name, pins = layout.instances[name]
+            cell = cells[cell_name]
+            inputs = {}
+            for p in cell.inputs:
+                source = pins.get(p)
+                inputs[p] = local[source] if source in local else values.get(source, ZEROS)
+            for out_pin in cell.outputs:
+                if out_pin in pins:
+                    local[pins[out_pin]] = functions[(cell_name, out_pin)](inputs)
+        good = ONES.copy()
+        reached = set()
+        for end_net, value in local.items():
+            for key in ends_of_net.get(end_net, []):
+                reached.add(key)
+                good &= ~(value ^ targets[key])
+        return good, reached, set(local)
+
+    # Candidates: the nets in the fanin of every changed endpoint
+    fanin = None
+    for key in changed:
+        seen, stack = set(), [layout_ends[key]]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = drivers.get(net)
+            if driver is None:
+                continue
+            cell_name, pins = layout.instances[driver[0]]
+            if cells[cell_name].sequential:
+                continue
+            for p in cells[cell_name].inputs:
+                if pins.get(p) is not None:
+                    stack.append(pins[p])
+        fanin = seen if fanin is None else fanin & seen
+    port_nets = {layout.resolve(port) for port, direction in layout.ports.items() if direction == "output"}
+    candidates = sorted(net for net in (fanin or set()) if net in drivers and net not in port_nets)
+
+    names = sorted(net for net in values if net in drivers)
+    matrix = np.stack([values[net] for net in names])
+    constant = (matrix == 0).all(axis=1) | (matrix == ONES).all(axis=1)
+    choices, skipped = [], 0
+    for net in candidates:
+        cells_in_order = cone(net)
+        if cells_in_order is None:
+            skipped += 1
+            continue
+        good0, reached, cone_nets = matches(net, ZEROS, cells_in_order)
+        if not changed_keys <= reached:
+            continue
+        good1, _, _ = matches(net, ONES, cells_in_order)
+        if not ((good0 | good1) == ONES).all():
+            continue
+        need1 = good1 & ~good0
+        need0 = good0 & ~good1
+        value = values[net]
+        blocked = np.array([name in cone_nets for name in names])
+        for kind, master, pin_n, pin_g, pin_out in GATE_KINDS:
+            if kind == "n&g":
+                fits = (need1 & ~value == 0).all()
+                ok = ((matrix & need1) == need1).all(axis=1) & ((matrix & (value & need0)) == 0).all(axis=1)
+            elif kind == "n&~g":
+                fits = (need1 & ~value == 0).all()
+                ok = ((matrix & need1) == 0).all(axis=1) & \
+                    ((matrix & (value & need0)) == (value & need0)).all(axis=1)
+            elif kind == "n|g":
+                fits = (need0 & value == 0).all()
+                rest = need1 & ~value
+                ok = ((matrix & rest) == rest).all(axis=1) & ((matrix & need0) == 0).all(axis=1)
+            else:
+                fits = (need0 & value == 0).all()
+                rest = need1 & ~value
+                ok = ((matrix & rest) == 0).all(axis=1) & ((matrix & need0) == need0).all(axis=1)
+            if not fits:
+                continue
+            ok &= ~constant & ~blocked
+            for index in np.nonzero(ok)[0]:
+                other = names[index]
+                if other == net:
+                    continue
+                gate = functions[(master, pin_out)]({pin_n: value, pin_g: values[other]})
+                if not (((gate & need1) == need1).all() and ((gate & need0) == 0).all()):
+                    raise PatchError(f"{master} does not give {kind}")
+                moved = sorted((name, pin) for name, pin in loads[net] if pin not in SCAN_PINS)
+                choices.append({"net": net, "signal": other, "kind": kind, "cell": master,
+                                "pins": {pin_n: net, pin_g: other}, "output": pin_out, "loads": moved})
+    return choices, len(candidates), skipped
+
+
+def write_single_gate(args, layout, cells, functions, values, drivers, order, changed, layout_ends, new_ends,
+                      new_values, new_registers, renames):
+    if new_registers or renames:
+        raise PatchError(f"a single gate adds no register: the new netlist has {len(new_registers)} "
+                         f"more and {len(renames)} renamed")
+    if changed:
+        choices, tried, skipped = single_gate(layout, cells, functions, values, drivers, order, changed,
+                                              layout_ends, new_ends, new_values, args.cone_limit)
+        if not choices:
+            raise PatchError(f"no single gate gives the {len(changed)} changed endpoints their new logic "
+                             f"({tried} nets tried, {skipped} past the fanout limit)")
+    else:
+        choices, tried, skipped = [], 0, 0
+    patch = {
+        "changed_endpoints": len(changed),
+        "endpoints": [f"{n}/{p}" for n, p in changed],
+        "choices": choices,
+        "summary": {"endpoints_changed": len(changed), "nets_tried": tried, "nets_past_limit": skipped,
+                    "choices": len(choices), "nets_with_a_choice": len({c["net"] for c in choices})},
+    }
+    Path(args.out).write_text(json.dumps(patch, indent=1))
+    lines = ["# Written by scripts/eco_patch.py --single-gate, do not edit",
+             "set patch_nets {}", "set patch_cells {}", "set patch_rewires {}", "set patch_registers {}",
+             "set patch_removed {}", "set patch_renamed {}",
+             f"set patch_prefix {args.prefix}", "set patch_choices [list \\"]
+    for choice in choices:
+        pins = [item for pin_net in sorted(choice["pins"].items()) for item in pin_net]
+        moved = [item for load in choice["loads"] for item in load]
+        lines.append(f"  [list {{{choice['net']}}} {{{choice['signal']}}} {choice['kind']} {choice['cell']} "
+                     f"[list {braced(pins)}] {choice['output']} [list {braced(moved)}]] \\")
+    lines.append("]")
+    Path(args.tcl).write_text("\n".join(lines) + "\n")
+    print(json.dumps(patch["summary"]))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Logic patch from a layout netlist to a new netlist.")
     parser.add_argument("--layout", required=True, help="netlist written from the routed database")
@@ -398,6 +585,10 @@ def main():
     parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE")
     parser.add_argument("--scan-twin", action="append", default=[], metavar="CELL=SCAN_CELL")
     parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--single-gate", action="store_true",
+                        help="write the patch as one new gate on one net, every choice for the layout tool")
+    parser.add_argument("--cone-limit", type=int, default=20000,
+                        help="largest fanout, in cells, of a net tried for the single gate")
     parser.add_argument("--out", required=True, help="patch as JSON")
     parser.add_argument("--tcl", required=True, help="patch as Tcl lists for the layout tool")
     args = parser.parse_args()
@@ -433,8 +624,8 @@ def main():
     for new_name, old_name in renames.items():
         layout.instances[new_name] = layout.instances.pop(old_name)
 
-    layout_values, layout_drivers = simulate(layout, cells, held, functions)
-    new_values, new_drivers = simulate(new, cells, held, functions)
+    layout_values, layout_drivers, layout_order = simulate(layout, cells, held, functions)
+    new_values, new_drivers, _ = simulate(new, cells, held, functions)
 
     # Nets of the layout by their values, driven nets first
     by_value = {}
@@ -461,6 +652,10 @@ def main():
             raise PatchError(f"endpoint {name}/{pin} of the new netlist has no partner in the layout")
         if signature(new_values[net]) != signature(layout_values[layout_net]):
             changed.append(key)
+
+    if args.single_gate:
+        return write_single_gate(args, layout, cells, functions, layout_values, layout_drivers, layout_order,
+                                 changed, layout_ends, new_ends, new_values, new_registers, renames)
 
     # Copy the new logic back to nets that the layout already has
     instances = {}
