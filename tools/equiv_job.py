@@ -64,7 +64,7 @@ def tie_pad_outputs(path, held):
 # A lockup latch has no partner in the synthesized netlist, and a paired
 # proof refuses it. Its output reaches nothing but scan inputs, which the
 # held scan enable masks, so it is replaced by a wire from its input.
-LATCH_CELL = re.compile(r"\b(sg13g2_dl\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.S)
+LATCH_CELL = re.compile(r"\b(sg13g2_dl(?!ygate)\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.S)
 
 
 def pin_net(connections, pin):
@@ -86,18 +86,21 @@ def net_loads(text):
 
 
 def reaches_scan_inputs_only(net, loads, assigned):
-    # Buffers that repair put on the way are followed to their loads.
+    # Buffers and inverters that repair put on the way, and the hold cells
+    # of the final netlist's shift paths, are followed to their loads, since
+    # the scan inputs that they end at are masked in either polarity.
+    # Antenna diodes are loads without function.
     if net in assigned:
         return False
-    pins = [load for load in loads.get(net, []) if load[2] not in ("Q", "X")]
+    pins = [load for load in loads.get(net, []) if load[2] not in ("Q", "X", "Y")]
     if not pins:
         return False
     for cell, instance, pin in pins:
-        if pin == "SCD":
+        if pin == "SCD" or cell.startswith("sg13g2_antenna"):
             continue
-        if cell.startswith("sg13g2_buf_") and pin == "A":
+        if cell.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")) and pin == "A":
             outputs = [net for net, users in loads.items()
-                       if (cell, instance, "X") in users]
+                       if (cell, instance, "X") in users or (cell, instance, "Y") in users]
             if len(outputs) != 1 or not reaches_scan_inputs_only(outputs[0], loads, assigned):
                 return False
             continue
