@@ -26,6 +26,10 @@ CHAIN_SPREAD = 2
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SUPPLY_ONLY_LAYERS = ["TopMetal2"]
 BUFFER_MASTERS = re.compile(r"^sg13g2_(buf|dlygate)")
+INVERTER_MASTERS = re.compile(r"^sg13g2_inv_")
+# The scan-out mux that a chain's tail buffer feeds, where repair has
+# taken the buffer out of a final DEF
+SCAN_OUT_MUX = ("u_core.gen_scan_out\\[%d\\].u_scan_mux.u_cell", "A1")
 
 
 class Results:
@@ -65,7 +69,7 @@ def read_lefs(paths):
                     name = words[1]
                     masters[name] = {"class": "", "size": (0.0, 0.0), "outputs": set()}
                 elif name and words[0] == "CLASS" and not masters[name]["class"]:
-                    masters[name]["class"] = words[1].rstrip(";")
+                    masters[name]["class"] = " ".join(words[1:]).rstrip(";").strip()
                 elif name and words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "PIN":
@@ -228,6 +232,7 @@ def check_floorplan(design, masters, settings, results):
         if master is None:
             missing.add(component["master"])
             continue
+        # Fill of a final DEF, antenna diodes and taps are left out
         if master["class"] in ("CORE", "BLOCK"):
             cell_area += master["size"][0] * master["size"][1]
     if missing:
@@ -370,14 +375,20 @@ def check_chains(design, masters, table, report, results):
             if pin in master.get("outputs", ()):
                 driver_of[net] = (inst, pin)
 
+    # Repair buffers, hold cells and inverter pairs on the way are passed;
+    # an odd number of inverters is a break.
     def source(inst, pin):
         net = net_of.get((inst, pin))
+        inverted = False
         for _ in range(32):
             driver = driver_of.get(net)
             if driver is None:
                 return None
-            if not BUFFER_MASTERS.match(components[driver[0]]["master"]):
-                return driver
+            master = components[driver[0]]["master"]
+            if INVERTER_MASTERS.match(master):
+                inverted = not inverted
+            elif not BUFFER_MASTERS.match(master):
+                return ("inverted",) + driver if inverted else driver
             net = net_of.get((driver[0], "A"))
         return None
 
@@ -408,8 +419,11 @@ def check_chains(design, masters, table, report, results):
                 break
             expected = (name, "Q")
         else:
-            if source(chain["tail"], "A") != expected:
-                broken.append("chain %d: tail %s takes %s" % (index, chain["tail"], source(chain["tail"], "A")))
+            tail = (chain["tail"], "A")
+            if chain["tail"] not in components:
+                tail = (SCAN_OUT_MUX[0] % index, SCAN_OUT_MUX[1])
+            if source(*tail) != expected:
+                broken.append("chain %d: tail %s takes %s" % (index, tail[0], source(*tail)))
     results.item("scan.connections", not broken and chains, "; ".join(broken[:3]) if broken else
                  "every chain connected from its pad to its tail")
 
