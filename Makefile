@@ -421,7 +421,7 @@ STAGE_DIR_eco-synth  = $(ECO_BUILD)/synth
 STAGE_DIR_eco-patch  = $(ECO_BUILD)/patch
 STAGE_DIR_eco-final  = $(ECO_FINAL_DIR)
 
-.PHONY: eco-source eco-synth eco-logic eco-patch eco-finish eco-signoff
+.PHONY: eco-source eco-synth eco-logic eco-patch eco-finish eco-picture eco-signoff
 
 # Patched copy of the sources, with a design file whose paths lead to it
 # The planted faults of the ECO's configuration patch the copy: those of
@@ -487,12 +487,19 @@ eco-finish: eco-patch
 	$(call run_stage,eco-final,$(ECO_BUILD)/patch/$(DESIGN_TOP).odb $(filter-out $(BUILD)/eco/%,$(FINISH_INPUTS)),$(FINISH_SETTINGS),ECO_FINISH_COMMAND)
 	@ls -l $(ECO_FINAL_DIR)/$(DESIGN_TOP).def $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds
 
+# Close view of the ECO cells and their nets on the final DEF
+eco-picture: eco-finish
+	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(ECO_FINAL_DIR)/$(DESIGN_TOP).def ECO_PICTURE_MARGIN=25 \
+	  ECO_CELL_PATTERN='eco1_cell_*' ECO_PICTURE=$(ECO_FINAL_DIR)/eco_cells.png \
+	  openroad -no_init -no_splash -exit flow/eco_picture.tcl > $(ECO_FINAL_DIR)/eco_picture.log 2>&1
+	@grep '^eco picture' $(ECO_FINAL_DIR)/eco_picture.log
+
 eco-signoff: eco-finish
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-# Coverage, mutants and gate simulation stop on a failing bench run, so
-# they are judged again on the bench without the runs of the listed misses.
-ECO_JUDGED_CHECKS = coverage,mutants,gatesim
+# Coverage and mutants stop on a failing bench run, so they are judged
+# again on the bench without the runs of the listed misses.
+ECO_JUDGED_CHECKS = coverage,mutants
 ECO_JUDGED_OUT    = build/signoff/$(ECO_NAME)_judged
 
 eco-judged: eco-finish

@@ -21,6 +21,7 @@ CLASSES = [
     ("clock", "clock tree"),
     ("late_clock", "late-clock delay cells"),
     ("scan_enable", "scan enable tree"),
+    ("eco", "ECO cells"),
     ("antenna", "antenna diodes"),
     ("tie", "tie cells"),
     ("tap", "taps"),
@@ -39,6 +40,7 @@ INSERTED_NAMES = [
     ("hold", r"(input_)?hold\d+"),
     ("clock", r"clkbuf_\w+|clkload\d+|(shift|irq)_clkbuf\d+"),
     ("late_clock", r"(late|shift|read)_clkdelay\d+"),
+    ("eco", r"eco\d+_cell_\d+|patch_tie_\d+"),
 ]
 BUFFER_CLASSES = {"repair", "hold", "clock", "late_clock", "scan_enable"}
 LOCKUP_NAME = r"scan_lockup_\d+_\d+"

@@ -41,7 +41,7 @@ def main():
     design["model"] = moved(design["model"])
     Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
 
-    # Coverage, mutants and gate simulation need every run to pass, so
+    # Coverage and mutants need every run to pass, so
     # they are judged on a bench without the runs of the listed misses.
     if args.out_judged:
         misses = set(args.miss)
