@@ -417,17 +417,18 @@ the review: a slot claimed in the cycle that its previous label was retired lost
 the entry was read again later. It was older than the change (358 held cycles in the second
 frame of ``exhaustion`` on release 1.0, 124 now) and is fixed as stated in section 3.3.
 
-8 Review of the release 1.2 change
-==================================
+8 Review of the alternation change
+=================================
 
-The change proposed for release 1.2 keeps a prior link beside the last link and lets the upper
-entry take the cache's displaced entry (specification sections 3.2, 3.3 and 9.2, patch
-``eco/rtl.patch``). It was reviewed by reading only the requirements, the specification and the
+The alternation change keeps a prior link beside the last link and lets the upper entry take
+the cache's displaced entry. It was proposed for release 1.2 and is held in commit 4e9dbc3
+(specification sections 3.2, 3.3 and 9.2 and ``eco/rtl.patch`` of that commit), since it does
+not fit as an ECO. Release 1.2 takes in only the fix of finding 8.6. The change was reviewed by reading only the requirements, the specification and the
 patch, with every case worked through by hand on the patched RTL and none simulated. One finding
 was serious, two moderate and two minor. Random fields run afterwards found one more fault, listed
 last. The runs named are those of run 27.
 
-.. list-table:: Review of the release 1.2 change
+.. list-table:: Review of the alternation change
    :header-rows: 1
 
    * - Failing case
@@ -456,5 +457,5 @@ last. The runs named are those of run 27.
      - cases ``last_row`` and ``edges``
    * - 8.6 In a random field (seed 19 of 30, 128 x 16, three frames) one record of the patched RTL had its blend flag clear. A merge joined in a cycle without a column, right after a scan run ended, took the stale station entry's provisional term a second time. The fault is older than the change: release 1.1 gives the same wrong flag in 3 of 1,424 random fields, where the labeler's holds put a gap of the pixel clock after such a merge.
      - serious
-     - Fixed in the patch. The term is taken only in a cycle with a column (section 3.2). Release 1.1 keeps the fault, since its RTL is frozen.
-     - case ``merge_tail`` (seed 685, first in the run ``merge_tail,reuse,retired_slot,queue_drop,link_reads``), which fails on release 1.1 and passes on the patch; fault ``tail_in_idle_cycle``; 1,424 random fields, of which none that passes on release 1.1 fails on the patch
+     - Fixed in release 1.2, alone, by the ECO of specification section 9.7. The term is taken only in a cycle with a column (section 3.2). Release 1.1 keeps the fault, since its RTL is frozen.
+     - case ``merge_tail`` (seed 685, first in the bench run ``merge_tail,reuse,retired_slot,queue_drop,link_reads`` of release 1.2), which fails on release 1.1 and passes on release 1.2's RTL, synthesized netlist and final netlist (sign-off run 29); fault ``tail_in_idle_cycle``, which takes the fix out and fails that run; 1,424 random fields of run 27, of which none that passes on release 1.1 fails with the fix

@@ -175,11 +175,14 @@ the memory enables low while ``test_mode`` is high, so scan leaves their content
 7 Hand-off views
 ================
 
-``make handoff`` writes the views below into ``build/minivet/handoff`` from the final database of
-``make signoff`` and from the outputs of the sign-off command of the same run. It runs no flow
-stage again. ``make handoff-views``, ``make handoff-reports`` and ``make handoff-check`` do the
-same steps without the flow, and ``HANDOFF_FINAL`` and ``SIGNOFF_OUT`` name a final folder and a
-sign-off output folder made elsewhere.
+``make handoff`` writes the views below of release 1.2 into ``build/minivet_eco1/handoff``, from
+the ECO's final database and from the outputs of its sign-off run in ``make signoff``, and reads
+them back. It runs no flow stage again. ``make handoff-views``, ``make handoff-reports`` and ``make
+handoff-check`` do the same steps without the flow, by default for release 1.1 into
+``build/minivet/handoff``, and ``HANDOFF_FINAL``, ``SIGNOFF_OUT`` and ``HANDOFF_DIR`` name a final
+folder, a sign-off output folder and a view folder made elsewhere. Release 1.2 differs from
+release 1.1 by one gate and three nets (specification section 9.7), so the figures of release 1.1
+below hold for it where run 29 gives no other.
 
 .. table:: Hand-off views
 
@@ -357,12 +360,15 @@ mounts the die should know.
                                                    linked away among them also follows its link
                                                    at each tooth; 101 such teeth at every fourth
                                                    column lose 671 and 997 pixels at a 90 MHz
-                                                   pixel clock (run 27, specification section 9.2)
-   Blend flag after a merge in an idle cycle       a merge joined in a cycle without a column,
-                                                   right after a scan run ends, counts the run's
-                                                   provisional peak term twice; 3 of 1,424 random
-                                                   fields gave one record a clear blend flag
-                                                   (run 27, design review finding 8.6)
+                                                   pixel clock, and 24 lose none, in releases 1.1
+                                                   and 1.2 (run 29, specification section 9.2)
+   Blend flag after a merge in an idle cycle       release 1.1 only: a merge joined in a cycle
+                                                   without a column, right after a scan run ends,
+                                                   counts the run's provisional peak term twice;
+                                                   3 of 1,424 random fields gave one record a
+                                                   clear blend flag (run 27, design review finding
+                                                   8.6); release 1.2 takes the term only with a
+                                                   column (run 29)
    Timing model of the record port                 arcs from every rising edge of ``clk`` and no
                                                    common path credit (section 7)
    Timing model of ``rst_n`` and the scan inputs   recovery checks at the pins and functionally

@@ -291,24 +291,13 @@ the cache in the next cycle, and only a column that needs the cache in that cycl
 labeler holds only while it waits for the table, and the column station, the elastic buffer and
 the pixel FIFO take up the hold.
 
-The change of ``eco/``, proposed for release 1.2, keeps two links, the last one and the one before
-it (the prior link), and the label row passes through both. A new link, made or read, becomes the last link, and the last link moves
-to the prior entry unless it has the same label. A link read from the table stays in the prior
-entry against a link made later, since a read shows that its label still reaches the scan,
-while a made link is needed mostly by the columns already past the register. A new link whose
-label is the prior entry's root gives the prior entry its own root. A link read late, after
-its root was linked away in turn, can still pass a label linked away: the labeler then reads and
-follows that root, 4 cycles and 1, and the entries take the whole link. Both entries clear at the
-frame end and when their label is taken again, also in a cycle that brings a new link. Two links
-that alternate along a row therefore both pass their labels as roots. A third one costs one table
-read of the link at the first tooth after each change, 1 cycle, and 4 more when the linked-to
-entry is not held.
-The change adds 28 registers beside the labeler (18 for the prior entry, one flag for the last
-link and 9 for the kept label of section 3.3) and a compare and select for each label that the
-peak detection and the column station pass through the links. The patch also takes the
-provisional peak term that follows a scan run only in a cycle with a column. Release 1.1 takes it
-in a cycle without one as well, where a merge joined in that cycle adds the station's stale term a
-second time and can clear a region's blend flag (3 of 1,424 random fields in run 27).
+Release 1.2 takes the provisional peak term that follows a scan run only in a cycle with a
+column. Release 1.1 takes it in a cycle without one as well, where a merge joined in that cycle
+adds the station's stale term a second time and can clear a region's blend flag (3 of 1,424
+random fields in run 27). Both releases keep one link register. A change that keeps a second
+link and lets the upper entry take the cache's displaced entry removes the pixel loss of
+alternating runs (section 9.2). It is held in commit 4e9dbc3 for a release through the whole
+flow, because its logic lies in the labeler's single-cycle step.
 
 The region-table macros take address, enables and write data from registers at their pins, so
 an access of the labeler or the record path reaches the macros one cycle after it is asked for
@@ -382,57 +371,6 @@ its previous label is retired or written keeps the claim, and a write of the cla
 itself, asked in that cycle, drops the claim when it reaches the macros a cycle later, before
 the read data could reach the slot register. Every register of the stages is cleared by the core
 reset, which the soft reset drives as well.
-
-With the change of ``eco/`` the cache and the upper entry hold the last two regions that the
-labeler changed or tested. A dirty cache entry that a new label or a load from a slot displaces moves into the
-upper entry, and the upper entry's own entry is written back if it is dirty, one write in the
-cycle of the move. A clean upper entry is dropped, since the table holds the same data. A touch
-at a run start of the region in the upper entry swaps the cache and the upper entry with their
-dirty bits and needs no table access. So a region whose runs alternate in one row with runs of
-other regions, new or continued, is no longer written back and read again at each change. The
-labeler also keeps the last label whose label-row run came into view while the cache or the
-upper entry held it, because no slot was claimed for that run. While the upper entry holds this
-label, a displaced cache entry is written back as in release 1.1 and the upper entry stays. A
-touch that must read its region writes a dirty cache back first, as before. An entry leaves the
-upper entry for the table when a move displaces it, when a closure test of another root
-replaces it, when its region closes and at the frame end. Only one label is kept, and it
-clears only at the frame end, so a second run whose claim was skipped, a run that comes into view
-in the cycle of a displacement, or a kept label gone stale can each cost one table read of 4
-cycles. The hazards of the moves are listed below.
-
-.. table:: Hazards of the upper entry with the change of eco/
-
-   ============================================ ================================================ ===================
-   Case                                         Resolution                                       Cases
-   ============================================ ================================================ ===================
-   Frame end with both entries dirty            both are written back, 2 cycles at most as       last_row, edges
-                                                before; the first closure is pushed with the
-                                                cache's write-back, and the record read that
-                                                follows it two cycles later comes after both
-   Closure test of a region held as a displaced the entry's last row and rightmost column are    alternation_linked,
-   entry                                        current, because the run end updates the cache   holds
-                                                and a new run starts two columns later at the
-                                                earliest
-   Merge of a region held in the upper entry    its sums come from the upper entry, the link     merge_chain,
-                                                write carries them to the table and the upper    alternation_linked
-                                                entry is emptied, dirty or not
-   Write-back of a displaced entry              passes the pin registers like any write and      alternation_unlinked,
-                                                drops the slot copies of its label, so a later   link_reads
-                                                read sees it; a slot copy of a region in the
-                                                cache or the upper entry is not used
-   Run whose claim was skipped while the upper  the upper entry stays against a displacement     alternating_links,
-   entry held its region                        while its label is the kept one                  alternation_linked
-   Record read of a closed region               a region closes only through a closure test,     every run
-                                                which writes the upper entry back, or at the
-                                                frame end after both write-backs
-   Swap and closure in one column               the closure uses the step's own values, so it    alternation_linked
-                                                finds the entry where the swap put it
-   Reset in mid-frame                           the kept label and the read flags of both link   open_reset, resets
-                                                entries clear with the core reset, the kept
-                                                label also at the frame end
-   ============================================ ================================================ ===================
-
-The column station is unchanged, apart from passing labels through both links.
 
 Each case below puts a column in a later stage next to the following one in an earlier stage.
 
@@ -654,6 +592,39 @@ measures the figure on every record that meets no other, from the closure pixel 
 It measures at most 53 cycles in the workload run, up to 66 for records of the last searched
 row, and 59 in the holds run.
 
+The backlog is not bounded in dense fields, and requirement 5 is then not met. Random fields of
+128 x 16 pixels, three frames each at a 90 MHz pixel clock, were run on the RTL of releases 1.1
+and 1.2, which gave the same result in every field (run 29). Every record over 80 cycles in a
+field without pixel loss reached the serializer 17 to 19 cycles after its closure was queued,
+as a record does on an idle port, so no such record waited behind another record. The extra
+cycles come from the labeler's holds. Each hold stops the column pipeline, the response buffer
+and then the pixel FIFO take up the arriving pixels, and the backlog drains by one entry in 10
+core cycles while a line runs, so holds a few columns apart add up and a closure waits about one
+cycle for each entry that stands in front of it. In the 93-cycle record of one such field the
+labeler held 38, 18 and 43 cycles in the last three searched rows, mostly for entries not read
+ahead, and the frame end reached the labeler 29 cycles later than in a frame without backlog.
+When the backlog reaches the 32 entries of the pixel FIFO, pixels are lost. The table gives the
+fields, with the same seeds at each density.
+
+.. table:: Random fields of 128 x 16 pixels
+
+   ========== ======= ============== ===================== ================================
+   Density    Fields  Pixels lost    Records over 80,      Worst record, fields
+                                     no pixel lost         without loss (cycles)
+   ========== ======= ============== ===================== ================================
+   0.30       997     0              0                     69
+   0.35       1,000   8              3                     101
+   0.38       200     9              7                     105
+   0.40       1,000   183            45                    175
+   0.45       200     147            17                    141
+   ========== ======= ============== ===================== ================================
+
+No pixel is lost and requirement 5 is met up to a foreground density of 0.30 in these fields
+(three more fields at 0.30 were refused by the generator because 13 records would wait in the
+closed-label queue). From 0.35 on it is not met, for the backlog above, in both releases.
+Densities between 0.30 and 0.35, full 2,048-pixel lines and other kernels were not run, and
+other foreground shapes can reach these limits at a lower density.
+
 9.2 Throughput and holds
 ------------------------
 
@@ -706,20 +677,38 @@ is made or read. Entries are read outside the prefetch only where a run joins a 
 label-row run came into view while the slots were full, or where a region left the cache or the
 upper entry for another one.
 
-Release 1.1 loses pixels where the runs of one region alternate in a row with those of other
-regions. Two combs that hang from above cannot alternate in a row, because their connections
-above it would cross, so the drawable form of two combs linked away in one row is a comb whose
-root a merge links away, with lone pixels between its teeth that the row below joins to the comb
-(cases ``alternation_linked`` and ``alternation_unlinked``, 101 teeth at every fourth column,
-W = 512, minimum blanking at a 90 MHz pixel clock). In the row where the lone pixels appear each
-new label writes the comb's entry back and the next tooth reads it again, 3 cycles a tooth, and
-in the row that joins them each tooth follows the comb's link, which the last link no longer
-holds, 1 to 5 cycles. Release 1.1 loses 671 pixels without the link and 997 with it, so a second
-link register alone removes at most the second part. The change of ``eco/`` keeps the displaced
-entry and the prior link (sections 3.2 and 3.3). On the patched RTL the labeler holds 115 cycles
-in either case, never more than 1 at a time, no pixel is lost and the record leaves 51 cycles
-after its closure pixel. As an ECO on release 1.1's final database the change misses setup by
-1.56 ns (run 27), so release 1.1 keeps this limit.
+Pixels are lost where the runs of one region alternate in a row with those of other regions,
+in release 1.1 and release 1.2 alike. Two combs that hang from above cannot alternate in a row,
+because their connections above it would cross, so the drawable form of two combs linked away in
+one row is a comb whose root a merge links away, with lone pixels between its teeth that the row
+below joins to the comb. In the row where the lone pixels appear each new label writes the
+comb's entry back and the next tooth reads it again, 3 cycles a tooth, and in the row that joins
+them each tooth follows the comb's link, which the link register no longer holds, 1 to 5
+cycles. The table gives the pixels lost at a 90 MHz pixel clock, with the comb's root linked
+away and without a link (run 29, release 1.2's RTL, with the same figures as release 1.1 in
+run 27).
+
+.. table:: Pixels lost by alternating teeth
+
+   ============ ======= ======================= ================= ===============
+   Tooth pitch  Teeth   Line                    Lost, unlinked    Lost, linked
+   ============ ======= ======================= ================= ===============
+   4 columns    24      W = 256, 16 blanking    0                 0
+   4 columns    48      W = 256, 16 blanking    4                 4
+   4 columns    96      W = 256, 16 blanking    153               204
+   4 columns    101     W = 512, 8 blanking     671               997
+   8 columns    48      W = 256, 16 blanking    0                 not run
+   8 columns    96      W = 256, 16 blanking    2                 not run
+   12 columns   48      W = 256, 16 blanking    0                 not run
+   ============ ======= ======================= ================= ===============
+
+So no pixel is lost up to 24 alternating teeth at every fourth column and 48 at every eighth.
+The two cases of the last row but one (``alternation_unlinked`` and ``alternation_linked``)
+stand in the testbench as listed misses of release 1.2. A second link register alone removes at
+most the difference between the last two columns. The change held in commit 4e9dbc3 keeps the
+displaced entry and a prior link, and on its RTL the labeler holds 115 cycles in either case,
+never more than 1 at a time, and no pixel is lost. As an ECO on release 1.1's final database it
+misses setup by 1.56 ns (run 27), so it waits for a release through the whole flow.
 
 The testbench runs the worst case within the label and peak limits that it can check: a comb of
 60 teeth at W = 192 with 16 blanking cycles, a blob that holds the cache while the teeth close,
@@ -773,6 +762,40 @@ release 1.0 used and what removed the need for each.
 
 The layout of run 19 was built without them and met setup by 0.18 ns and hold by 0.12 ns after
 routing. The 871 delay buffers that they took at the tree stage of the same RTL are gone.
+
+9.7 Release 1.2
+---------------
+
+Release 1.2 is release 1.1's final database with the change of section 3.2 taken in by a
+scripted ECO stage, while the RTL, constraints and flow of release 1.1 stay as they are. The
+change adds one term to one condition, so its gate-level form is one two-input gate in front of
+the loads of one net of the tail-term logic, fed by that net and by the column-valid signal. The
+stage finds that net by function, not by name. It simulates the netlist of the final database
+and a netlist synthesized from the changed RTL on the same 4,096 random vectors, and tries every
+net in the fanin of the endpoints whose values differ, with each of four two-input gates and
+every other net as the second input. The gate goes on the choice whose paths keep the most
+slack, in a free site beside its loads, and only its nets are routed, on Metal2 to Metal5.
+
+The repairs after placement and routing may size and buffer only the new gate's nets. Every cell
+of release 1.1 keeps its place, and TopMetal1 and TopMetal2, which hold the grid's straps and
+release 1.1's long routes, keep every shape. The bounds below follow from this form of the
+change.
+
+.. table:: ECO bounds of release 1.2
+
+   ================ ========= ======================================================================
+   Figure           Bound     Derivation
+   ================ ========= ======================================================================
+   cells_added      3         the gate, and two cells at most from the repairs on its nets
+   cells_removed    0         the change removes no logic
+   cells_moved      0         every cell of release 1.1 is locked
+   nets_rerouted    5         the gated net, the gate's output and the column-valid net, and one
+                              more for each repair cell
+   setup slack      +0.10 ns  the margin of release 1.1, in every mode at every corner
+   hold slack       0 ns      in every mode at every corner
+   power            74 mW     release 1.1's goal, on the workload run
+   clock network    23 mW     release 1.1's goal
+   ================ ========= ======================================================================
 
 10 Verification
 ===============
