@@ -339,9 +339,9 @@ run. The power and the drop rest on one simulated workload at the typical corner
 10 Open items and weaknesses
 ============================
 
-In release 1.1 (run 25) the three area goals of the sign-off are open (``signoff/pending``); every
-other check passes. The items below are limits of the design or of the views that the team that
-mounts the die should know.
+In release 1.1 (runs 25 and 29) the three area goals of the sign-off are open, and in release 1.2
+(run 29) the two alternation cases are listed misses (``signoff/pending``). The items below are
+limits of the design or of the views that the team that mounts the die should know.
 
 .. table:: Open items
 
@@ -369,6 +369,17 @@ mounts the die should know.
                                                    clear blend flag (run 27, design review finding
                                                    8.6); release 1.2 takes the term only with a
                                                    column (run 29)
+   ``frame_done`` and ``rec_busy`` with two        the record port's idle test compares the
+   records in the port                             handoff and sent toggles, which are equal again
+                                                   while one record is sent and the next waits, so
+                                                   ``frame_done`` can rise and ``rec_busy`` fall up
+                                                   to one record time early; seen by a probe in two
+                                                   random fields and in the RTL, not covered by a
+                                                   testbench case (run 29)
+   Record latency in dense fields                  requirement 5 holds up to a foreground density
+                                                   of 0.30 in random fields and not from 0.35 on,
+                                                   where the labeler's holds delay closures and
+                                                   lose pixels (run 29, specification section 9.1)
    Timing model of the record port                 arcs from every rising edge of ``clk`` and no
                                                    common path credit (section 7)
    Timing model of ``rst_n`` and the scan inputs   recovery checks at the pins and functionally

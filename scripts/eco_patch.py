@@ -364,6 +364,17 @@ def endpoints(netlist, cells):
     return result
 
 
+def input_loads(netlist, cells):
+    """The input pins on each net, as (instance, pin)."""
+    loads = defaultdict(list)
+    for name, (cell_name, pins) in netlist.instances.items():
+        cell = cells[cell_name]
+        for pin, net in pins.items():
+            if base_pin(pin) in cell.inputs or pin in cell.inputs:
+                loads[net].append((name, pin))
+    return loads
+
+
 def braced(items):
     return " ".join("{" + str(item) + "}" for item in items)
 
@@ -416,12 +427,7 @@ def single_gate(layout, cells, functions, values, drivers, order, changed, layou
     n follow from simulating n's fanout at 0 and at 1; g is then any net
     outside that fanout whose values give them."""
     rank = {name: index for index, name in enumerate(order)}
-    loads = defaultdict(list)
-    for name, (cell_name, pins) in layout.instances.items():
-        cell = cells[cell_name]
-        for pin, net in pins.items():
-            if base_pin(pin) in cell.inputs or pin in cell.inputs:
-                loads[net].append((name, pin))
+    loads = input_loads(layout, cells)
     ends_of_net = defaultdict(list)
     for key, net in layout_ends.items():
         if key in new_ends:
@@ -757,12 +763,7 @@ def main():
             nets.setdefault(net, pins[pin])
 
     # Cells of the layout that lose every load
-    loads = defaultdict(set)
-    for name, (cell_name, pins) in layout.instances.items():
-        cell = cells[cell_name]
-        for pin, net in pins.items():
-            if base_pin(pin) in cell.inputs or pin in cell.inputs:
-                loads[net].add((name, pin))
+    loads = defaultdict(set, {net: set(pins) for net, pins in input_loads(layout, cells).items()})
     for port, direction in layout.ports.items():
         if direction == "output":
             loads[layout.resolve(port)].add(("port", port))
