@@ -853,6 +853,13 @@ records in the order of section 2.5. The runs are listed below.
 The sign-off command runs the same cases on the synthesized and the routed netlists. A scan shift
 simulation through every chain and a four-state reset simulation complete the checks.
 
+Release 1.2's bench (``eco/test.patch``) holds these cases and four more in twelve runs. The
+runs ``extended`` and ``exhaustion`` share a run, as do ``clockstop`` and ``capture``.
+``merge_tail`` runs first in the run of ``reuse``, and ``alternating_links`` after
+``linked_comb``. ``alternation_linked`` and ``alternation_unlinked`` each have a run of their own,
+which fails as a listed miss (section 9.2). Coverage and mutants need every run to pass, so they
+are judged on the same bench without those two runs (``design_judged.json`` of the patched copy).
+
 The case ``comb`` holds a comb of 40 peaks in one row, joined by the row above, while another
 region holds the labeler's entry cache. At RTL freeze each tooth's peak was written back from its
 prefetched entry, a read-modify-write that held the pipeline for about 2.7 cycles a tooth, and
