@@ -57,11 +57,11 @@ define run_proof
 	@python3 tools/equiv_job.py --run-dir $$(realpath $(EQUIV_DIR))/$(1) --top $(DESIGN_TOP) $(2) \
 	  $(addprefix --lib ,$(SLOW_LIB_FILES)) $(addprefix --clock ,$(EQUIV_CLOCKS)) \
 	  $(addprefix --hold ,$(EQUIV_HOLD)) --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET_S)
-	@cd $$(realpath $(EQUIV_DIR))/$(1) && start=$$(date +%s); \
+	@dir=$$(realpath $(EQUIV_DIR)); cd $$dir/$(1) && start=$$(date +%s); \
 	  $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -h "Verdict" eqcheck.out | tail -n 1 | sed 's/^.*\] //'; \
 	  echo "equiv $(1): exit $$status after $$(( $$(date +%s) - start )) s, log in $(EQUIV_DIR)/$(1)"; \
-	  exit $$status
+	  if [ $$status -ne 0 ]; then echo "$(1)" >> $$dir/failed; fi
 endef
 
 equiv: $(EQUIV_NEEDS)
@@ -81,6 +81,10 @@ ifneq ($(EQUIV_NETLIST),$(NETLIST))
 	$(call run_proof,synth_layout,--golden-netlist $(NETLIST) \
 	  --netlist $(EQUIV_NETLIST))
 endif
+	@if [ -e $(EQUIV_DIR)/failed ]; then \
+	  echo "equiv: not proved: $$(tr '\n' ' ' < $(EQUIV_DIR)/failed)"; \
+	  exit 1; \
+	fi
 
 # ----------------------------------------------------------------------
 # Simulation models of the kit
