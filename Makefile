@@ -268,7 +268,7 @@ signoff: finish
 	$(call cell_breakdown,$(FINAL_DIR)/$(DESIGN_TOP).def,$(BUILD)/signoff_breakdown.txt,--signoff $(SIGNOFF_OUT)/report.json) \
 	  > /dev/null || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check || status=1; \
+	  $(MAKE) -k $$check || status=1; \
 	done; \
 	if $(MAKE) eco-finish; then \
 	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -529,7 +529,7 @@ eco-netlist: eco-finish
 
 eco-checks: eco-netlist
 	@status=0; \
-	$(MAKE) --no-print-directory equiv reset-check scan-check CHECK_DIR=$(ECO_CHECK_DIR) \
+	$(MAKE) -k --no-print-directory equiv reset-check scan-check CHECK_DIR=$(ECO_CHECK_DIR) \
 	  RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$(ECO_NETLIST) SYNTH_STAGES=$(ECO_BUILD)/synth/stages \
 	  EQUIV_NETLIST=$(ECO_FINAL_NETLIST) RESET_NETLIST=$(ECO_FINAL_NETLIST) SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
 	  || status=1; \
