@@ -547,16 +547,23 @@ CI_THREADS     = 8
 
 ci-flow: place
 
+# Every step runs, and the target fails at the end if any step failed.
 ci:
+	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/ci-function -j $(CI_THREADS)
-	$(MAKE) eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco -j $(CI_THREADS)
-	$(MAKE) ci-flow
-	$(MAKE) equiv reset-check
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN_TOP).def
+	  --out build/signoff/ci-function -j $(CI_THREADS) || status=1; \
+	if $(MAKE) eco-source; then \
+	  signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco -j $(CI_THREADS) || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	$(MAKE) ci-flow || status=1; \
+	$(MAKE) -k equiv reset-check || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN_TOP).def || status=1; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN_TOP).def \
-	  --chains $(BUILD)/place/scan_chains.rpt
+	  --chains $(BUILD)/place/scan_chains.rpt || status=1; \
+	if [ $$status -ne 0 ]; then echo "ci: a step failed"; fi; \
+	exit $$status
 
 tool-versions:
 	@$(TOOL_VERSIONS)
