@@ -498,12 +498,15 @@ eco-signoff: eco-finish
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Coverage and mutants stop on a failing bench run, so they are judged
-# again on the bench without the runs of the listed misses.
+# again on the bench without the runs of the listed misses, under a
+# configuration of their own name, to which the pending rows of the ECO
+# configuration do not apply.
 ECO_JUDGED_CHECKS = coverage,mutants
+ECO_JUDGED_CONFIG = signoff/$(ECO_NAME)_judged.toml
 ECO_JUDGED_OUT    = build/signoff/$(ECO_NAME)_judged
 
 eco-judged: eco-finish
-	signoff run $(ECO_CONFIG) -D design=design_judged.json --only $(ECO_JUDGED_CHECKS) \
+	signoff run $(ECO_JUDGED_CONFIG) -D design=design_judged.json --only $(ECO_JUDGED_CHECKS) \
 	  --out $(ECO_JUDGED_OUT) -j $(SIGNOFF_THREADS)
 
 # Own checks on the ECO's database, as on release 1.1's: the patched RTL
