@@ -331,6 +331,14 @@ The runs behind these notes are listed below.
                                                 passed
    own checks of run 25                         the same checks as run 14 passed; hand-off check
                                                 16 of 16 on the views of this run
+   run 29, ``make signoff`` of commit 996ffdf   release 1.1: SIGNOFF OPEN on the three area goals;
+   with ``--record``                            release 1.2 (ECO): SIGNOFF OPEN on the eight rows of
+                                                its two listed misses, frozen 8 of 8, goals 15 of 15,
+                                                every other check passed
+   own checks of run 29                         release 1.2: both equivalence proofs, reset, scan,
+                                                bus plan, floorplan and hand-off check (16 of 16)
+                                                passed; release 1.1: the RTL proof undecided on the
+                                                run's machine, every other own check passed
    ============================================ ======================================================
 
 The kit's extra rule deck, a timing analysis with crosstalk and a board-level simulation were not

@@ -45,6 +45,7 @@ area without fill.
    26    ``026_read_gates``         partial      +0.113    0.00        +0.101    n/a        n/a       1.130 mm2    1e92aa6 (mod.)
    27    ``027_alternation_eco``    ECO          -1.56     -226.37     +0.10     n/a        0         n/a          9adac08
    28    ``028_release_1_1_again``  sign-off     +0.185    0.00        +0.100    n/a        0         1.146 mm2    de2a87d
+   29    ``029_release_1_2``        ECO release  +0.184    0.00        +0.100    n/a        0         1.146 mm2    996ffdf
    ===== ========================== ============ ========= =========== ========= ========== ========= ============ ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was given
