@@ -491,8 +491,13 @@ eco-finish: eco-patch
 eco-picture: eco-finish
 	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(ECO_FINAL_DIR)/$(DESIGN_TOP).def ECO_PICTURE_MARGIN=25 \
 	  ECO_CELL_PATTERN='eco1_cell_*' ECO_PICTURE=$(ECO_FINAL_DIR)/eco_cells.png \
+	  ECO_PICTURE_FRAMES=$(ECO_FINAL_DIR)/eco_frames.txt \
 	  openroad -no_init -no_splash -exit flow/eco_picture.tcl > $(ECO_FINAL_DIR)/eco_picture.log 2>&1
 	@grep '^eco picture' $(ECO_FINAL_DIR)/eco_picture.log
+	@# A yellow frame round each patch cell, then the size of the committed picture
+	draw="$$(sed 's/^/rectangle /' $(ECO_FINAL_DIR)/eco_frames.txt | tr '\n' ' ')"; \
+	convert $(ECO_FINAL_DIR)/eco_cells.png -fill none -stroke yellow -strokewidth 4 -draw "$$draw" \
+	  -resize 560x560 -colors 256 $(ECO_FINAL_DIR)/eco_cells_framed.png
 
 eco-signoff: eco-finish
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

@@ -51,6 +51,17 @@ foreach net_type {Power Ground} {
   lappend options -display_option [list Nets/$net_type false]
 }
 lappend options -display_option [list Instances/Physical/Fill\ cell false]
+# Pixel box of each patch cell, for the frame that the Makefile draws round
+# it (the image is the window at a width of 900 pixels, y downwards).
+set scale [expr {900.0 / ($x1 - $x0)}]
+set frames [open $::env(ECO_PICTURE_FRAMES) w]
+foreach box $boxes {
+  puts $frames [format "%d,%d %d,%d" \
+    [expr {int(([$box xMin] - $x0) * $scale) - 6}] [expr {int(($y1 - [$box yMax]) * $scale) - 6}] \
+    [expr {int(([$box xMax] - $x0) * $scale) + 6}] [expr {int(($y1 - [$box yMin]) * $scale) + 6}]]
+}
+close $frames
+
 save_image -area [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
                        [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]] \
   -width 900 {*}$options $::env(ECO_PICTURE)

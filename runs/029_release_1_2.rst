@@ -85,7 +85,8 @@ layout tool shaped the stage (``tools/README.rst``, section 4).
    :width: 420
 
    The labeler around ``eco1_cell_1``, drawn from release 1.2's final DEF by ``make
-   eco-picture`` (``flow/eco_picture.tcl``); the patch's three nets are highlighted.
+   eco-picture`` (``flow/eco_picture.tcl``, run 29's build): the yellow frame marks the gate, and
+   the nets that it touches are highlighted.
 
 3 Bounds and frozen figures
 ===========================
