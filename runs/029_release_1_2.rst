@@ -212,7 +212,7 @@ failing one, and ``make -k checks`` at commit 14a3db7 on the same build then gav
 undecided again (1,073 s), the synthesized against the placed netlist proved (2 s), the reset
 check passed on the RTL and the netlist and the scan check passed with 0 mismatches in 8 chains.
 The same RTL proof of the same netlist had passed in runs 14, 15, 25 and 28 on earlier machines,
-and passed once on this machine in eleven tries (tools/README.rst, section 4), so release 1.1's own
+and passed once on this machine in eleven tries ("Minivet-SDP flow tools", section 4), so release 1.1's own
 RTL proof is open on this machine; the sign-off command's ``equiv`` and ``rtl`` checks of release
 1.1 passed in this run.
 

@@ -36,7 +36,7 @@ Run 29 built both releases from a clean checkout of commit 996ffdf beside the lo
 with `make signoff SIGNOFF_FLAGS=--record` (4 h 17 min on a shared machine in all) and signed off each configuration,
 with the project's own checks on both databases:
 
-- release 1.1 (`signoff/minivet.toml`): SIGNOFF OPEN, 29 checks passed and the goals check open on exactly the three area goals of `signoff/pending`; `--record` left `runs/signoff.csv` unchanged. Of the own checks, the proof of the RTL against the synthesized netlist was left undecided by the equivalence checker on this machine (tools/README.rst, section 4); the bus plan (20 of 20) and the hand-off check (16 of 16) passed, and the proof of the synthesized against the placed netlist, the reset check on the RTL and the netlist and the scan check of 8 chains, which the run skipped behind the undecided proof, passed on the same build afterwards (runs/029_release_1_2.rst, section 6).
+- release 1.1 (`signoff/minivet.toml`): SIGNOFF OPEN, 29 checks passed and the goals check open on exactly the three area goals of `signoff/pending`; `--record` left `runs/signoff.csv` unchanged. Of the own checks, the proof of the RTL against the synthesized netlist was left undecided by the equivalence checker on this machine ("Minivet-SDP flow tools", section 4); the bus plan (20 of 20) and the hand-off check (16 of 16) passed, and the proof of the synthesized against the placed netlist, the reset check on the RTL and the netlist and the scan check of 8 chains, which the run skipped behind the undecided proof, passed on the same build afterwards (runs/029_release_1_2.rst, section 6).
 - release 1.2 (`signoff/minivet_eco1.toml`): SIGNOFF OPEN, 27 checks passed, and bench, coverage, mutants and gatesim open only on the eight pending rows of the two listed misses; frozen 8 of 8 items with 0 changes, goals 15 of 15, faults 27 of 27. Every own check passed: both equivalence proofs (the RTL proof in 80 s), the reset check on the RTL and the netlist, the scan check of 8 chains with 0 mismatches, the bus plan (20 of 20), the floorplan and scan check and the hand-off check (16 of 16).
 
 The change that removes the loss of alternating teeth (a prior link entry and an upper entry
@@ -57,7 +57,7 @@ Open and weak:
   aaf29f5).
 - The project's own proof of release 1.1's RTL against its synthesized netlist was left undecided
   by the equivalence checker on run 29's machine in ten of eleven tries, with the inputs that runs
-  14, 15, 25 and 28 proved on earlier machines; one try proved it (tools/README.rst, section 4).
+  14, 15, 25 and 28 proved on earlier machines; one try proved it ("Minivet-SDP flow tools", section 4).
   The check stays in and fails where the proof is undecided, in `make signoff` and in CI. The
   sign-off command's own equiv and rtl checks pass on both releases.
 - Release 1.1 goals missed, and kept by release 1.2 as its layout: core utilization 55.42%
@@ -129,7 +129,7 @@ signoff SIGNOFF_FLAGS=--record`.
 | Cells | about 49,000 logic cells (sign-off limit 60,000 cells) | 45,985 logic cells | release 1.1's 45,985 and the ECO's one gate | yes |
 | Die | square, at most 11,628,100 um2, seal ring, fill | 3,410 um a side, 11,628,100 um2, sealed and filled | unchanged, sealed and filled | yes |
 | Bus plan on the final DEF | every bus | 20 of 20 | 20 of 20 | yes |
-| Equivalence | RTL to synthesized to routed proved | both proofs, and the sign-off command's equiv and rtl checks | both proofs, and the sign-off command's equiv and rtl checks | yes; in run 29 the own RTL proof of release 1.1 was undecided on its machine (tools/README.rst, section 4) |
+| Equivalence | RTL to synthesized to routed proved | both proofs, and the sign-off command's equiv and rtl checks | both proofs, and the sign-off command's equiv and rtl checks | yes; in run 29 the own RTL proof of release 1.1 was undecided on its machine ("Minivet-SDP flow tools", section 4) |
 | Mutants and coverage | 26 of 30 and 14 of 20; 90% | 26 of 30 and 14 of 20; 97.8% lines, 96.8% branches | 26 of 30 and 14 of 20; 97.764% lines, 96.785% branches, on the bench without the listed misses | yes |
 | Planted faults | every one caught | 26 of 26 | 27 of 27 | yes |
 | Release 1.1: core utilization after routing | at most 53.0% | 55.42% | 55.42% (not an ECO goal) | no, open |
