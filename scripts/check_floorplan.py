@@ -13,12 +13,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # Targets
-# The outline was set at freeze for 53% of the core, scan and placement
-# repair included, and was kept when the labeler grew after freeze, which
-# raised the placed chip to about 54.5%. One point either way allows for
-# the snap of rows and sites and for repair buffers that come and go.
-UTILIZATION_MIN = 0.535
-UTILIZATION_MAX = 0.555
+# The outline is set so that the placed chip, scan and placement repair
+# included, fills 53% of the core. Half a point either way allows for the
+# snap of rows and sites and for repair buffers that come and go.
+UTILIZATION_MIN = 0.525
+UTILIZATION_MAX = 0.535
 MACRO_COUNT = 12
 MACRO_ORIENTATIONS = {"N", "FS"}
 CHAIN_COUNT = 8
@@ -37,12 +36,14 @@ class Results:
         self.pending = pending
         self.failed = []
         self.passed = []
+        self.listed = []
 
     def item(self, key, ok, text):
         if ok:
             self.passed.append(key)
             print("PASS     %-26s %s" % (key, text))
         elif key in self.pending:
+            self.listed.append(key)
             print("PENDING  %-26s %s" % (key, text))
         else:
             self.failed.append(key)
@@ -434,7 +435,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain report of the stitch")
     parser.add_argument("--table", default=str(ROOT / "flow" / "pad_table.csv"))
     parser.add_argument("--settings", nargs="+", default=[str(ROOT / "flow" / "config.mk")])
-    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"))
+    parser.add_argument("--pending", default=str(ROOT / "scripts" / "floorplan_pending"))
     parser.add_argument("--lef", nargs="*", help="LEF files; the kit's cells, pads and SRAMs by default")
     args = parser.parse_args()
 
@@ -469,6 +470,9 @@ def main():
     if results.failed or stale:
         print("floorplan check: FAIL (%d)" % (len(results.failed) + len(stale)))
         return 1
+    if results.listed:
+        print("floorplan check: OPEN, listed in %s: %s" % (args.pending, ", ".join(results.listed)))
+        return 0
     print("floorplan check: PASS")
     return 0
 
