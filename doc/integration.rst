@@ -68,7 +68,10 @@ in range and ``clk`` runs, and then for at least four cycles of ``clk`` and, whe
 already sends, of ``pix_clk``, so that the reset synchronizers clear. ``rst_n`` asserts at once
 and is released through a two-flop synchronizer in each of the ``clk`` and ``pix_clk`` domains.
 ``spi_cs_n`` must be high when ``rst_n`` rises, and the first SPI transfer may start 10 ns
-later. Pixels are discarded until the next rising edge of ``pix_fv``.
+later. Pixels are discarded until the next rising edge of ``pix_fv``. A frame is processed only
+if ``pix_fv`` is low at the third ``pix_clk`` edge after the reset ends, or at a later edge before
+it rises, and a frame whose ``pix_fv`` is high earlier is discarded whole. Where the sensor's
+clock is stopped during the reset, these edges count from its restart.
 
 ``test_mode`` and ``scan_en`` must be tied low on the flight board. The soft reset and the
 ``spi_cs_n`` clear act inside the chip and need nothing at the pins. They are described in the

@@ -137,22 +137,26 @@ between records. The fields are listed below.
    63:42   flux           sum of the region's responses, saturating at 2^22 - 1
    41:32   pixels         number of pixels in the region, saturating at 1,023
    31      blend          peak count above 1
-   30      overflow       a sum or count saturated, or the region met a dropped run
+   30      overflow       a sum or count saturated, a peak sum of 31 or more, or the region
+                          met a dropped run
    29:15   centroid_x     min(floor(16 X / flux), 32,767), unsigned 11.4 pixels
    14:0    centroid_y     min(floor(16 Y / flux), 32,767), unsigned 11.4 pixels
    ======= ============== ==========================================================
 
 X and Y are the response-weighted sums of the columns and rows of the region's pixels, 33 bits
-each, saturating. Rows and columns are those of the frame. Records of one frame leave in the
+each, saturating. A sum or count saturates only when its value would exceed its largest value,
+so one that reaches it exactly (1,023 pixels, for example) sets no overflow flag. The peak sum
+sets the flag only at 31 or more. Its clip at -64 and +63 and the record's clamp at -32 set no
+flag. Rows and columns are those of the frame. Records of one frame leave in the
 order in which their regions close, which the specification defines as a position in the scan.
 Regions of the frame's last searched row close when ``pix_fv`` falls. Their records leave after
 every other record of that frame, in no fixed order among themselves, and none of them is
 dropped for lack of room in the closed-label queue.
 
 A record leaves within 80 core cycles of the last pixel that its closure needs, as defined in
-the specification, when no other record is queued or being sent. For a region of the last
-searched row that pixel is the frame's last pixel, and the bound holds when ``pix_fv`` falls 8
-``pix_clk`` cycles after the last line.
+the specification, when no other record is queued or being sent. The bound is for a 90 MHz
+pixel clock. At a slower pixel clock a record can leave up to one pixel clock period later. For a
+region of the last searched row the bound counts from the first sample with ``pix_fv`` low.
 
 5 SPI
 =====
@@ -184,6 +188,7 @@ ignored until ``spi_cs_n`` rises.
 -------------
 
 The registers are 32 bits wide at word addresses. Unused addresses read 0 and ignore writes.
+Bits that the register map does not list read 0 and ignore writes.
 The register map is listed below, with reset values.
 
 .. table:: Register map
@@ -201,7 +206,7 @@ The register map is listed below, with reset values.
    0x14      ACTIVE_THRESHOLD    RO     0xFFF      threshold in use
    0x15      ACTIVE_SCALE        RO     0          scale shift in use
    0x18+j    ACTIVE_OFFSET_j     RO     0x00010    offsets in use
-   0x24      FRAME_COUNT         RO     0          [15:0] frames processed
+   0x24      FRAME_COUNT         RO     0          [15:0] frames started
    0x25      RECORD_COUNT        RO     0          [31:0] records sent
    0x26      DROP_COUNT          RO     0          [15:0] regions dropped
    0x27      OVERFLOW_COUNT      RO     0          [15:0] pixels lost at the FIFO
@@ -209,7 +214,9 @@ The register map is listed below, with reset values.
 
 ``frame_irq`` is the OR of STATUS and IRQ_MASK. Counters wrap and are cleared by ``rst_n`` only.
 STATUS.frame_done is set for a frame once its last record has left the port, the records of its
-last searched row included, and at the frame end for a frame without records.
+last searched row included, and at the frame end for a frame without records. A frame that
+CONTROL.enable discards, or that a soft reset cuts, sets no frame_done. FRAME_COUNT counts each
+frame that starts with CONTROL.enable set, at its start, also one that a soft reset later cuts.
 
 CONTROL.soft_reset starts a soft reset when written with 1 and reads 1 while it runs.
 CONTROL.commit arms a configuration copy when written with 1 and reads 1 until the copy is made.
@@ -219,8 +226,10 @@ CONTROL.commit arms a configuration copy when written with 1 and reads 1 until t
 
 The threshold, the scale shift and the K offset pairs form the configuration. It is held three
 times. The host writes the shadow set at any time. Writing CONTROL with commit set copies the
-whole shadow set into the pending set at once and arms it. At the next frame start the pending
-set is copied into the active set, which the processing uses for the whole frame. Shadow writes
+whole shadow set into the pending set at once and arms it. At the start of the next frame that
+is processed the pending set is copied into the active set, which the processing uses for the
+whole frame. A frame that CONTROL.enable discards copies nothing, so the ACTIVE registers and
+CONTROL.commit keep their values while frames are discarded. Shadow writes
 after a commit do not change the pending set. Without a commit the active set never changes.
 
 An offset pair whose start or end is above 16 is refused. The register keeps its old value and
@@ -245,8 +254,10 @@ port accepts nothing.
    ================= ======================================= =====================================================
 
 After any reset, pixels are discarded until the next rising edge of ``pix_fv``, so processing
-resumes with a whole frame. Records that were queued but not yet started are lost in a soft
-reset. The record in flight is finished first. An SPI command that completes while the core
+resumes with a whole frame. A frame is processed only if ``pix_fv`` is low at the third
+``pix_clk`` edge after the reset ends, or at a later edge before it rises. A frame whose
+``pix_fv`` is high earlier is discarded whole. Records that were queued but not yet started are
+lost in a soft reset, and they are not counted in DROP_COUNT. The record in flight is finished first. An SPI command that completes while the core
 clock domain is in reset is ignored. The command holding registers of the SPI port are cleared
 by ``rst_n`` only, so raising ``spi_cs_n`` right after a write never loses it. The SPI port is
 armed while ``spi_cs_n`` is high after ``rst_n`` has risen, so the first transfer may start

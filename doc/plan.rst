@@ -117,8 +117,10 @@ change. Test cases contain no such region.
 -----------------------
 
 A region is an 8-connected set of foreground pixels of one frame. Its record holds the sums below,
-each saturating at its largest value. Any saturation, including a peak sum of 31 or more, sets
-the record's overflow flag.
+each saturating at its largest value. A sum saturates when its value would exceed its largest
+value, and that sets the record's overflow flag, so a sum that reaches its largest value exactly
+(1,023 pixels, for example) sets no flag. The peak sum sets the flag at 31 or more, and neither
+its clip at -64 and +63 nor the record's clamp at -32 sets it.
 
 .. table:: Region sums
 
