@@ -86,7 +86,7 @@ endef
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
-.PHONY: all synth pads floorplan pdn place picture cts route eco finish signoff handoff layout-check bus-plan \
+.PHONY: all synth pads floorplan pdn place picture cts route eco finish signoff handoff layout-check bus-plan floorplan-check \
         ci ci-flow tool-versions clean
 
 all: place
@@ -252,13 +252,10 @@ finish: eco
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
-# Release 1.1 is built and signed off first, with its own checks; then
-# release 1.2, the ECO on release 1.1's final database, with the same
-# checks on its database (eco-checks).
 # OWN_CHECKS lists the make targets of the project's own checks, which
 # run after the sign-off command whatever its verdict.
 # SIGNOFF_FLAGS takes more options of the command, such as --record.
-OWN_CHECKS      ?= checks bus-plan handoff-check
+OWN_CHECKS      ?= checks floorplan-check bus-plan handoff-check
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS   ?=
 
@@ -270,13 +267,6 @@ signoff: finish
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) -k $$check || status=1; \
 	done; \
-	if $(MAKE) eco-finish; then \
-	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) eco-judged || status=1; \
-	  $(MAKE) eco-checks || status=1; \
-	else \
-	  echo "signoff: the ECO database was not built"; status=1; \
-	fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------
@@ -342,10 +332,10 @@ HANDOFF_COMMAND  = mkdir -p $(HANDOFF_WORK) && \
                    $(foreach m,$(HANDOFF_MODES),cp constraints/$(DESIGN_TOP)_$(m).sdc $(HANDOFF_DIR)/ &&) \
                    ls -l $(HANDOFF_DIR)
 
-# make handoff writes the views of release 1.2, the ECO database, from its
-# sign-off run (make signoff or make eco-signoff), and reads them back.
-handoff: eco-finish
-	@$(MAKE) --no-print-directory handoff-views handoff-reports handoff-check $(ECO_HANDOFF)
+# make handoff writes the views of the final database from its sign-off
+# run (make signoff), and reads them back.
+handoff: finish
+	@$(MAKE) --no-print-directory handoff-views handoff-reports handoff-check
 
 handoff-views:
 	$(call run_stage,handoff,$(HANDOFF_INPUTS),$(HANDOFF_SETTINGS),HANDOFF_COMMAND)
@@ -386,6 +376,11 @@ handoff-reports:
 	  $(addprefix --rail ,$(HANDOFF_RAILS)) && \
 	echo "handoff reports: $$(( $$(date +%s) - start )) s"
 
+# Placed design against the floorplan and scan targets
+floorplan-check: place
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN_TOP).def \
+	  --chains $(BUILD)/place/scan_chains.rpt
+
 # Stations and layers of the long buses on the final DEF
 bus-plan: finish
 	python3 scripts/check_bus_plan.py --def $(FINAL_DIR)/$(DESIGN_TOP).def
@@ -394,158 +389,6 @@ bus-plan: finish
 layout-check: finish
 	signoff run $(SIGNOFF_CONFIG) --only routing,antenna,placement,macros,grid \
 	  --out build/route_check
-
-# ----------------------------------------------------------------------
-# Functional ECO on release 1.1
-# ----------------------------------------------------------------------
-# Release 1.1's RTL and scripts stay as they are. The change is a patch in
-# eco/, applied to a copy of the sources under the ECO's build folder; the
-# copy is synthesized with the release's settings, and the logic that
-# differs is taken into release 1.1's final database by a scripted stage.
-include flow/eco_config.mk
-
-ECO_NAME         = $(DESIGN_TOP)_eco1
-ECO_BUILD        = build/$(ECO_NAME)
-ECO_SRC          = $(ECO_BUILD)/src
-ECO_PATCHES      = eco/rtl.patch eco/test.patch
-ECO_SOURCES      = $(shell git ls-files rtl tb tests model design.json 2>/dev/null)
-ECO_RTL_FILES    = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_NETLIST      = $(ECO_BUILD)/synth/$(DESIGN_TOP).v
-ECO_START        = $(FINAL_DIR)/$(DESIGN_TOP).odb
-ECO_FINAL_DIR    = $(ECO_BUILD)/final
-ECO_CONFIG       = signoff/$(ECO_NAME).toml
-ECO_SIGNOFF_OUT  = build/signoff/$(ECO_NAME)
-
-STAGE_DIR_eco-source = $(ECO_BUILD)/source
-STAGE_DIR_eco-synth  = $(ECO_BUILD)/synth
-STAGE_DIR_eco-patch  = $(ECO_BUILD)/patch
-STAGE_DIR_eco-final  = $(ECO_FINAL_DIR)
-
-.PHONY: eco-source eco-synth eco-logic eco-patch eco-finish eco-picture eco-signoff
-
-# Patched copy of the sources, with a design file whose paths lead to it
-# The planted faults of the ECO's configuration patch the copy: those of
-# release 1.1 that still apply to it, and those of eco/faults in place of
-# the ones that the change touches, with their paths led into the copy.
-# Cases that release 1.2 fails, kept in its bench as listed misses
-ECO_LISTED_MISSES = alternation_linked alternation_unlinked
-ECO_FAULTS       = $(ECO_BUILD)/faults
-ECO_FAULT_FILES  = $(wildcard tests/faults/*.patch eco/faults/*.patch)
-ECO_SOURCE_COMMAND = rm -rf $(ECO_SRC) $(ECO_FAULTS) && mkdir -p $(ECO_SRC) $(ECO_FAULTS) && \
-                   tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_SRC) && \
-                   $(foreach p,$(ECO_PATCHES),patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(p) &&) \
-                   python3 scripts/eco_design.py --source $(ECO_SRC) --out $(ECO_SRC)/design.json \
-                     $(addprefix --miss ,$(ECO_LISTED_MISSES)) --out-judged $(ECO_SRC)/design_judged.json && \
-                   $(foreach f,$(wildcard tests/faults/*.patch),sed 's,^\(---\|+++\) \([ab]\)/,\1 \2/$(ECO_SRC)/,' \
-                     $(f) > $(ECO_FAULTS)/$(notdir $(f)) &&) \
-                   $(foreach f,$(wildcard eco/faults/*.patch),sed 's,^\(---\|+++\) \([ab]\)/,\1 \2/$(ECO_SRC)/,' \
-                     $(f) > $(ECO_FAULTS)/$(notdir $(f)) &&) \
-                   true
-
-eco-source:
-	$(call run_stage,eco-source,$(ECO_PATCHES) $(ECO_SOURCES) $(ECO_FAULT_FILES) scripts/eco_design.py,ECO_LISTED_MISSES,ECO_SOURCE_COMMAND)
-
-ECO_SYNTH_COMMAND  = $(SYNTH_RUN) $(ECO_BUILD)/synth $(ECO_RTL_FILES)
-
-eco-synth: eco-source
-	$(call run_stage,eco-synth,$(ECO_RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(SLOW_LIB_FILES) $(TECH_LEF),$(SYNTH_SETTINGS),ECO_SYNTH_COMMAND)
-	@cat $(ECO_BUILD)/synth/summary.rpt
-
-# The patch is worked out against the netlist of the start database, then
-# taken into a copy of that database.
-ECO_LOGIC_DIR      = $(ECO_BUILD)/logic
-ECO_LOGIC_INPUTS   = $(ECO_START) $(ECO_NETLIST) scripts/eco_patch.py flow/write_netlist.tcl
-ECO_LOGIC_SETTINGS = SLOW_LIB_FILES EQUIV_HOLD SCAN_TWINS ECO_PATCH_FORM
-ECO_LOGIC_COMMAND  = STAGE_INPUT=$(ECO_START) NETLIST_OUTPUT=$(ECO_LOGIC_DIR)/start.v \
-                   $(LAYOUT_RUN) flow/write_netlist.tcl && \
-                   python3 scripts/eco_patch.py --layout $(ECO_LOGIC_DIR)/start.v --new $(ECO_NETLIST) \
-                     $(addprefix --lib ,$(SLOW_LIB_FILES)) $(addprefix --hold ,$(EQUIV_HOLD)) \
-                     $(addprefix --scan-twin ,$(SCAN_TWINS)) $(if $(filter single-gate,$(ECO_PATCH_FORM)),--single-gate) \
-                     --out $(ECO_LOGIC_DIR)/patch.json --tcl $(ECO_LOGIC_DIR)/patch_data.tcl
-
-ECO_PATCH_INPUTS   = $(ECO_START) $(ECO_LOGIC_DIR)/patch_data.tcl flow/patch.tcl flow/eco_config.mk \
-                   flow/corners.tcl flow/rc_corners.tcl flow/channel_obstructions.tcl $(POST_CTS_SDC) $(SHIFT_SDC) \
-                   $(ROUTE_REPAIR_TCL) $(REPAIR_SETTINGS_TCL)
-ECO_PATCH_SETTINGS = FAST_LIB_FILES SLOW_LIB_FILES MIN_ROUTING_LAYER FILL_CELLS \
-                   ANTENNA_DIODE ANTENNA_MARGIN HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN ROUTE_THREADS \
-                   SYNTH_DONT_USE ECO_THREADS ECO_PLACE_SLACK_MARGIN PLACE_DENSITY ECO_FROZEN_ROUTING_LAYERS MAX_ROUTING_LAYER
-ECO_PATCH_COMMAND  = STAGE_DIR=$(ECO_BUILD)/patch STAGE_INPUT=$(ECO_START) PATCH_DATA=$(ECO_LOGIC_DIR)/patch_data.tcl \
-                   STAGE_THREADS=$(ECO_THREADS) $(LAYOUT_RUN) flow/patch.tcl
-
-STAGE_DIR_eco-logic = $(ECO_LOGIC_DIR)
-
-eco-logic: eco-synth finish
-	$(call run_stage,eco-logic,$(ECO_LOGIC_INPUTS),$(ECO_LOGIC_SETTINGS),ECO_LOGIC_COMMAND)
-
-eco-patch: eco-logic
-	$(call run_stage,eco-patch,$(ECO_PATCH_INPUTS),$(ECO_PATCH_SETTINGS),ECO_PATCH_COMMAND)
-	@cat $(ECO_BUILD)/patch/slack.rpt $(ECO_BUILD)/patch/route_checks.rpt
-
-ECO_FINISH_COMMAND = $(call finish_steps,$(ECO_FINAL_DIR),$(ECO_BUILD)/patch/$(DESIGN_TOP).odb)
-
-eco-finish: eco-patch
-	$(call run_stage,eco-final,$(ECO_BUILD)/patch/$(DESIGN_TOP).odb $(filter-out $(BUILD)/eco/%,$(FINISH_INPUTS)),$(FINISH_SETTINGS),ECO_FINISH_COMMAND)
-	@ls -l $(ECO_FINAL_DIR)/$(DESIGN_TOP).def $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds
-
-# Close view of the ECO cells and their nets on the final DEF
-eco-picture: eco-finish
-	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(ECO_FINAL_DIR)/$(DESIGN_TOP).def ECO_PICTURE_MARGIN=25 \
-	  ECO_CELL_PATTERN='eco1_cell_*' ECO_PICTURE=$(ECO_FINAL_DIR)/eco_cells.png \
-	  ECO_PICTURE_FRAMES=$(ECO_FINAL_DIR)/eco_frames.txt \
-	  openroad -no_init -no_splash -exit flow/eco_picture.tcl > $(ECO_FINAL_DIR)/eco_picture.log 2>&1
-	@grep '^eco picture' $(ECO_FINAL_DIR)/eco_picture.log
-	@# A yellow frame round each patch cell, then the size of the committed picture
-	draw="$$(sed 's/^/rectangle /' $(ECO_FINAL_DIR)/eco_frames.txt | tr '\n' ' ')"; \
-	convert $(ECO_FINAL_DIR)/eco_cells.png -fill none -stroke yellow -strokewidth 4 -draw "$$draw" \
-	  -resize 560x560 -colors 256 $(ECO_FINAL_DIR)/eco_cells_framed.png
-
-eco-signoff: eco-finish
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-
-# Coverage and mutants stop on a failing bench run, so they are judged
-# again on the bench without the runs of the listed misses, under a
-# configuration of their own name, to which the pending rows of the ECO
-# configuration do not apply.
-ECO_JUDGED_CHECKS = coverage,mutants
-ECO_JUDGED_CONFIG = signoff/$(ECO_NAME)_judged.toml
-ECO_JUDGED_OUT    = build/signoff/$(ECO_NAME)_judged
-
-eco-judged: eco-finish
-	signoff run $(ECO_JUDGED_CONFIG) -D design=design_judged.json --only $(ECO_JUDGED_CHECKS) \
-	  --out $(ECO_JUDGED_OUT) -j $(SIGNOFF_THREADS)
-
-# Own checks on the ECO's database, as on release 1.1's: the patched RTL
-# against its netlist and that netlist against the final one, the
-# four-state reset check and scan shift on the final netlist, the bus
-# plan, the floorplan and scan check, and the hand-off views read back.
-# The chains are release 1.1's, since the patch adds no register.
-ECO_CHECK_DIR     = $(ECO_BUILD)/checks
-ECO_FINAL_NETLIST = $(ECO_CHECK_DIR)/final/$(DESIGN_TOP).v
-ECO_HANDOFF       = HANDOFF_FINAL=$(ECO_FINAL_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF_DIR=$(ECO_BUILD)/handoff
-
-.PHONY: eco-netlist eco-checks eco-judged
-
-eco-netlist: eco-finish
-	@mkdir -p $(ECO_CHECK_DIR)/final
-	@if ! STAGE_INPUT=$(ECO_FINAL_DIR)/$(DESIGN_TOP).odb NETLIST_OUTPUT=$(ECO_FINAL_NETLIST) \
-	    $(LAYOUT_RUN) flow/write_netlist.tcl > $(ECO_CHECK_DIR)/final/write_netlist.log 2>&1; then \
-	  tail -n 20 $(ECO_CHECK_DIR)/final/write_netlist.log; \
-	  echo "ECO netlist: failed"; \
-	  exit 1; \
-	fi
-	@echo "ECO netlist: $(ECO_FINAL_NETLIST)"
-
-eco-checks: eco-netlist
-	@status=0; \
-	$(MAKE) -k --no-print-directory equiv reset-check scan-check CHECK_DIR=$(ECO_CHECK_DIR) \
-	  RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$(ECO_NETLIST) SYNTH_STAGES=$(ECO_BUILD)/synth/stages \
-	  EQUIV_NETLIST=$(ECO_FINAL_NETLIST) RESET_NETLIST=$(ECO_FINAL_NETLIST) SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
-	  || status=1; \
-	python3 scripts/check_bus_plan.py --def $(ECO_FINAL_DIR)/$(DESIGN_TOP).def || status=1; \
-	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DIR)/$(DESIGN_TOP).def \
-	  --chains $(BUILD)/place/scan_chains.rpt || status=1; \
-	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF) || status=1; \
-	exit $$status
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -560,16 +403,10 @@ ci:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci-function -j $(CI_THREADS) || status=1; \
-	if $(MAKE) eco-source; then \
-	  signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco -j $(CI_THREADS) || status=1; \
-	else \
-	  status=1; \
-	fi; \
 	$(MAKE) ci-flow || status=1; \
 	$(MAKE) -k equiv reset-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN_TOP).def || status=1; \
-	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN_TOP).def \
-	  --chains $(BUILD)/place/scan_chains.rpt || status=1; \
+	$(MAKE) floorplan-check || status=1; \
 	if [ $$status -ne 0 ]; then echo "ci: a step failed"; fi; \
 	exit $$status
 
