@@ -86,7 +86,7 @@
       "+case=exhaustion",
       "+case=offsets",
       "+case=resets",
-      "+case=overflow,irq,merge_chain,read_holds,edges,open_reset",
+      "+case=overflow,irq,merge_chain,read_holds,edges,open_reset,done_after_last,reset_in_flow,reset_count",
       "+case=reuse,retired_slot,queue_drop,link_reads",
       "+case=clockstop",
       "+case=capture",

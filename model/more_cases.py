@@ -661,3 +661,166 @@ CASES = [case_reuse, case_comb, case_holds, case_linked_comb, case_last_row, cas
          case_retired_slot, case_queue_drop, case_link_reads, case_merge_chain, case_read_holds, case_edges,
          case_open_reset]
 
+
+
+# ---------------------------------------------------------------
+# Soft resets and STATUS.frame_done against the record port
+# ---------------------------------------------------------------
+# These cases place SPI accesses inside records, so they take the record
+# port's timing from the chip as built, in the testbench's clock phases.
+# RECORD_LAUNCH is the time from the isolated record's reference pixel to
+# its first byte in reset_count, and FRAME_END_LAUNCH the time from
+# the frame end to the first byte of the frame end's first record.
+# Records that wait leave RECORD_PERIOD apart. Every access falls at
+# least 20 ns away from a byte edge where the outcome changes, and a
+# pipeline change that moves these figures by more calls for new ones.
+RECORD_LAUNCH = 367.0
+FRAME_END_LAUNCH = 377.0
+RECORD_PERIOD = 180.0
+BYTE_NS = 20.0
+
+# A read samples its register about 465 ns after the transfer starts.
+STATUS_SAMPLE = 465.0
+
+
+class PortCase(TimedCase):
+    """A case with soft resets inside records, whose outcome the builder
+    gives, written as raw SPI writes that the model does not follow.
+    `lost` lists the frames whose records the soft reset stops."""
+
+    def __init__(self, name, rules, pixel_period_ps=11111):
+        super().__init__(name, rules, pixel_period_ps)
+        self.lost = []
+
+    def raw_write(self, address, data, at):
+        time = self.spi_time(at)
+        self.add_line(time, f"spiw {int(round(time))} {address:02X} {data:08X}", time + SPI_STEP)
+        return time
+
+    def simulate(self):
+        super().simulate()
+        self.records = [record for record in self.records if record.frame not in self.lost]
+
+
+def identity_records(pixels, threshold):
+    start, end = identity_set()
+    active = model.ActiveSet(threshold=threshold, scale=0, start=start, end=end)
+    records, _, _ = model.process_frame(pixels, active)
+    return records
+
+
+def last_row_pixels(width, height, columns, values):
+    pixels = flat(width, height, 0)
+    pixels[height - 1, columns] = values
+    return pixels
+
+
+def case_done_after_last():
+    case = PortCase("done_after_last", [
+        "STATUS.frame_done is set once the frame's last record has left the port, not while the last "
+        "record is sent with the one before it handed over",
+        "three regions of the last searched row close when pix_fv falls, 89.99 MHz pixel clock",
+    ], pixel_period_ps=11112)
+    start, end = identity_set()
+    case.write_set(1, 0, start, end, at=1000.0)
+    width, height, blanking = 128, 12, 16
+    pixels = last_row_pixels(width, height, [20, 40, 60], 900)
+    frame_at = 40000.0
+    finish = case.frame(pixels, blanking, at=frame_at, expect_foreground=pixels > 0)
+
+    # STATUS is sampled halfway through the third record.
+    third = frame_at + case.frame_length(pixels, blanking) + FRAME_END_LAUNCH + 2 * RECORD_PERIOD
+    case.known_read(model.ADDR_STATUS, 0, model.STATUS_FRAME_DONE, at=third + 4 * BYTE_NS - STATUS_SAMPLE)
+    case.spi_free = finish + 5000.0
+    case.read(model.ADDR_STATUS, model.STATUS_FRAME_DONE)
+    case.read(model.ADDR_RECORD_COUNT)
+    return case
+
+
+def flow_frame(scale):
+    """Thirty single pixels in the last searched row, whose records leave
+    back to back after the frame end."""
+    columns = [20 + 12 * index for index in range(30)]
+    values = [(800 + 10 * index) // scale for index in range(30)]
+    return last_row_pixels(400, 12, columns, values)
+
+
+def case_reset_in_flow():
+    case = PortCase("reset_in_flow", [
+        "soft reset while the records of the frame end leave back to back: the record in flight "
+        "leaves whole, the records queued are lost and RECORD_COUNT counts those sent",
+        "the next frame gives all its records",
+    ])
+    case.subset = True
+    start, end = identity_set()
+    case.write_set(1, 0, start, end, at=1000.0)
+    blanking = 16
+    pixels = flow_frame(1)
+    frame_at = 40000.0
+    finish = case.frame(pixels, blanking, at=frame_at, expect_foreground=pixels > 0)
+
+    # The write lands 60 ns into the tenth record.
+    sent = 10
+    landing = (frame_at + case.frame_length(pixels, blanking) + FRAME_END_LAUNCH
+               + (sent - 1) * RECORD_PERIOD + 3 * BYTE_NS)
+    case.raw_write(model.ADDR_CONTROL, model.CONTROL_ENABLE | model.CONTROL_SOFT_RESET,
+                   at=landing - base.SPI_WRITE_LANDS)
+    case.spi_free = finish + 10000.0
+    case.known_read(model.ADDR_RECORD_COUNT, sent)
+
+    pixels = flow_frame(2)
+    finish = case.frame(pixels, blanking, at=case.spi_free + 3000.0, expect_foreground=pixels > 0)
+    case.spi_free = finish + 10000.0
+    case.known_read(model.ADDR_RECORD_COUNT, sent + 30)
+    case.known_read(model.ADDR_FRAME_COUNT, 2, 0xFFFF)
+    return case
+
+
+def sweep_frame():
+    pixels = flat(96, 13, 0)
+    pixels[7, 30:38] = 900
+    return pixels
+
+
+# Landings of the soft reset write against the first byte. A write that
+# lands 40 ns before it stops the record, and the others, from 20 ns
+# after it to past the last byte, let it finish.
+SWEEP_POSITIONS = [-40.0] + [10.0 * step for step in range(2, 19)]
+SOFT_RESET_TAKEN = 25.0
+
+# 10,000 periods of the testbench's core clock (10.001 ns), so every frame
+# meets the same core clock phase. The pixel clock's phase drifts 0.11 ns
+# a frame, and the first frame starts where that keeps the pixel FIFO's
+# crossing at the same cycle in every frame.
+SWEEP_START = 40033.0
+SWEEP_SPACING = 100010.0
+
+
+def case_reset_count():
+    case = PortCase("reset_count", [
+        "RECORD_COUNT counts a record in flight when a soft reset begins, the write landing from "
+        "20 ns after its first byte to past its last byte, one frame each",
+        "a soft reset taken before a record's first byte has left stops the record, which is not counted",
+    ])
+    start, end = identity_set()
+    case.write_set(1, 0, start, end, at=1000.0)
+    width, blanking = 96, 16
+    pixels = sweep_frame()
+    (record,) = identity_records(pixels, 1)
+    frame_at = SWEEP_START
+    count = 0
+    for index, position in enumerate(SWEEP_POSITIONS):
+        finish = case.frame(pixels, blanking, at=frame_at, expect_foreground=pixels > 0)
+        reference = case.pixel_time(frame_at, width, blanking, record.ref_row, record.ref_col)
+        case.raw_write(model.ADDR_CONTROL, model.CONTROL_ENABLE | model.CONTROL_SOFT_RESET,
+                       at=reference + RECORD_LAUNCH + position - base.SPI_WRITE_LANDS)
+        if position < -SOFT_RESET_TAKEN:
+            case.lost.append(index)
+        else:
+            count += 1
+        case.known_read(model.ADDR_RECORD_COUNT, count, at=finish + 3000.0)
+        frame_at += SWEEP_SPACING
+    return case
+
+
+CASES += [case_done_after_last, case_reset_in_flow, case_reset_count]

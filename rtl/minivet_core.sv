@@ -162,25 +162,26 @@ module minivet_core
   );
 
   region_path u_region_path (
-    .clk         (clk),
-    .rst_core_n  (rst_core_n),
-    .scan_en     (scan_en),
-    .test_mode   (test_mode),
-    .rec_div_clk (rec_div_clk),
-    .rst_rec_n   (rst_rec_n),
-    .resp_valid  (resp_valid),
-    .resp_fg     (resp_fg),
-    .resp_sol    (resp_sol),
-    .resp_eol    (resp_eol),
-    .resp_eof    (resp_eof),
-    .resp_data   (resp_data),
-    .resp_ready  (resp_ready),
-    .rec_valid_q (rec_valid_q),
-    .rec_data_q  (rec_data_q),
-    .rec_sent    (rec_sent),
-    .region_drop (region_drop),
-    .frame_done  (frame_done),
-    .rec_busy    (rec_busy)
+    .clk               (clk),
+    .rst_core_n        (rst_core_n),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .rec_div_clk       (rec_div_clk),
+    .rst_rec_n         (rst_rec_n),
+    .soft_reset_active (soft_reset_active),
+    .resp_valid        (resp_valid),
+    .resp_fg           (resp_fg),
+    .resp_sol          (resp_sol),
+    .resp_eol          (resp_eol),
+    .resp_eof          (resp_eof),
+    .resp_data         (resp_data),
+    .resp_ready        (resp_ready),
+    .rec_valid_q       (rec_valid_q),
+    .rec_data_q        (rec_data_q),
+    .rec_sent          (rec_sent),
+    .region_drop       (region_drop),
+    .frame_done        (frame_done),
+    .rec_busy          (rec_busy)
   );
 
   // ---------------------------------------------------------------

@@ -6,6 +6,7 @@ module record_out import minivet_pkg::*; import region_pkg::*; (
   input  logic               rst_n,
   input  logic               rec_div_clk,
   input  logic               rst_rec_n,
+  input  logic               soft_reset_active,
 
   // Closed labels and frame ends from the labeler
   input  logic               close_push,
@@ -92,12 +93,16 @@ module record_out import minivet_pkg::*; import region_pkg::*; (
   logic               sent_toggle;
   logic               sent_seen;
   logic               handoff_free;
+  logic               sending_record;
   logic               port_idle;
 
-  assign handoff_free = (hold_toggle == taken_toggle);
-  assign port_idle    = (hold_toggle == sent_toggle);
-  assign table_req    = (build_state == BUILD_READ);
-  assign table_addr   = head_label;
+  // A record can be sending while the next one waits in record_hold,
+  // so the port is idle only when both toggles have caught up.
+  assign handoff_free   = (hold_toggle == taken_toggle);
+  assign sending_record = (taken_toggle != sent_toggle);
+  assign port_idle      = handoff_free & ~sending_record;
+  assign table_req      = (build_state == BUILD_READ);
+  assign table_addr     = head_label;
 
   always_comb begin
     queue_pop = 1'b0;
@@ -236,7 +241,7 @@ module record_out import minivet_pkg::*; import region_pkg::*; (
         sending     <= 1'b0;
         sent_toggle <= ~sent_toggle;
       end
-    end else if (hold_toggle != taken_toggle) begin
+    end else if (!handoff_free && !soft_reset_active) begin
       taken_toggle <= hold_toggle;
       rec_valid_q  <= 1'b1;
       rec_data_q   <= record_hold[63:56];
@@ -259,6 +264,10 @@ module record_out import minivet_pkg::*; import region_pkg::*; (
     end
   end
 
-  assign rec_busy = ~port_idle;
+  // No record starts while a soft reset waits, so the queued ones are
+  // dropped. The reset waits for the record that is leaving and for its
+  // sent event, which the core reset would otherwise clear before the
+  // registers count it.
+  assign rec_busy = sending_record | (sent_seen != sent_toggle) | rec_sent;
 
 endmodule

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------
 module region_path import minivet_pkg::*; (
   input  logic        clk, rst_core_n, scan_en, test_mode,
-  input  logic        rec_div_clk, rst_rec_n,
+  input  logic        rec_div_clk, rst_rec_n, soft_reset_active,
   input  logic        resp_valid, resp_fg, resp_sol, resp_eol, resp_eof,
   input  logic [11:0] resp_data,
   output logic        resp_ready,
@@ -325,26 +325,27 @@ module region_path import minivet_pkg::*; (
   );
 
   record_out u_record_out (
-    .clk             (clk),
-    .rst_n           (rst_core_n),
-    .rec_div_clk     (rec_div_clk),
-    .rst_rec_n       (rst_rec_n),
-    .close_push      (close_push),
-    .close_frame_end (close_frame_end),
-    .close_label     (close_label),
-    .close_full      (close_full),
-    .table_req       (record_req),
-    .table_addr      (record_addr),
-    .table_grant     (record_grant),
-    .table_rvalid    (record_rvalid),
-    .table_rdata     (table_rdata[105:0]),
-    .free_valid      (free_valid),
-    .free_label      (free_label),
-    .rec_valid_q     (rec_valid_q),
-    .rec_data_q      (rec_data_q),
-    .rec_sent        (rec_sent),
-    .frame_done      (frame_done),
-    .rec_busy        (rec_busy)
+    .clk               (clk),
+    .rst_n             (rst_core_n),
+    .rec_div_clk       (rec_div_clk),
+    .rst_rec_n         (rst_rec_n),
+    .soft_reset_active (soft_reset_active),
+    .close_push        (close_push),
+    .close_frame_end   (close_frame_end),
+    .close_label       (close_label),
+    .close_full        (close_full),
+    .table_req         (record_req),
+    .table_addr        (record_addr),
+    .table_grant       (record_grant),
+    .table_rvalid      (record_rvalid),
+    .table_rdata       (table_rdata[105:0]),
+    .free_valid        (free_valid),
+    .free_label        (free_label),
+    .rec_valid_q       (rec_valid_q),
+    .rec_data_q        (rec_data_q),
+    .rec_sent          (rec_sent),
+    .frame_done        (frame_done),
+    .rec_busy          (rec_busy)
   );
 
 endmodule
