@@ -122,6 +122,14 @@ fails = "bench:run/case=comb,holds,linked_comb,last_row"
 patch = "tests/faults/slot_retired_by_root.patch"
 fails = "bench:run/case=reuse,retired_slot,queue_drop,link_reads"
 
+[[fault]]
+patch = "tests/faults/idle_by_sent_toggle.patch"
+fails = "bench:run/case=overflow,irq,merge_chain,read_holds,edges,open_reset,done_after_last,reset_in_flow,reset_count"
+
+[[fault]]
+patch = "tests/faults/sent_event_reset.patch"
+fails = "bench:run/case=overflow,irq,merge_chain,read_holds,edges,open_reset,done_after_last,reset_in_flow,reset_count"
+
 # ----------------------------------------------------------------------
 # Release 1.1 targets
 # ----------------------------------------------------------------------
