@@ -377,13 +377,14 @@ limits of the design or of the views that the team that mounts the die should kn
                                                    clear blend flag (run 27, design review finding
                                                    8.6); release 1.2 takes the term only with a
                                                    column (run 29)
-   ``frame_done`` and ``rec_busy`` with two        the record port's idle test compares the
-   records in the port                             handoff and sent toggles, which are equal again
-                                                   while one record is sent and the next waits, so
-                                                   ``frame_done`` can rise and ``rec_busy`` fall up
-                                                   to one record time early; seen by a probe in two
-                                                   random fields and in the RTL, not covered by a
-                                                   testbench case (run 29)
+   ``frame_done`` and ``rec_busy`` with two        releases 1.1 and 1.2: the record port's idle
+   records in the port                             test compares the handoff and sent toggles,
+                                                   which are equal again while one record is sent
+                                                   and the next waits, so ``frame_done`` can rise
+                                                   and ``rec_busy`` fall up to one record time
+                                                   early and a soft reset cuts the record on the
+                                                   port (run 29); mended in the RTL after release
+                                                   1.2, not in either layout
    Record latency in dense fields                  requirement 5 holds up to a foreground density
                                                    of 0.30 in random fields and not from 0.35 on,
                                                    where the labeler's holds delay closures and

@@ -68,10 +68,13 @@ Open and weak:
   fields); from 0.35 on, the labeler's holds delay closures and lose pixels (8 of 1,000 fields
   lose pixels and 3 leave a record late at 0.35, 183 and 45 at 0.40), in releases 1.1 and 1.2
   alike. The late records wait in the labeler, not behind other records on the record port.
-- `frame_done` and `rec_busy` with two records in the port: the port's idle test compares the
-  handed-off and sent toggles, which are equal again while one record is sent and the next one
-  waits, so `frame_done` can rise and `rec_busy` fall up to one record time early. Seen by a
-  probe in random fields and in the RTL; no bench case covers it, and it is not fixed.
+- `frame_done` and `rec_busy` with two records in the port: in releases 1.1 and 1.2 the port's
+  idle test compares the handed-off and sent toggles, which are equal again while one record is
+  sent and the next one waits, so `frame_done` can rise and `rec_busy` fall up to one record time
+  early, and a soft reset then cuts the record on the port. A soft reset that begins as a
+  record's last byte leaves also loses that record's count in RECORD_COUNT. The RTL after
+  release 1.2 mends both, with the bench cases done_after_last, reset_in_flow and
+  reset_count; neither release's layout has the mend.
 - The labeler's step is still one cycle: synthesis reports 969 failing endpoints at about
   -1.7 ns against the aim of -0.5 ns and 200, and the layout's repair closes them. Restructuring
   its logic without a new stage (run 24) reached 167 endpoints but -1.08 ns, with 2,402 more
