@@ -4,6 +4,7 @@
     "rtl/minivet_pkg.sv",
     "rtl/region_pkg.sv",
     "rtl/sync_2ff.sv",
+    "rtl/sync_3ff.sv",
     "rtl/set_reset_flop.sv",
     "rtl/scan_mux.sv",
     "rtl/reset_mux.sv",
@@ -86,9 +87,9 @@
       "+case=exhaustion",
       "+case=offsets",
       "+case=resets",
-      "+case=overflow,irq,merge_chain,read_holds,edges,open_reset",
+      "+case=fifo_stop,overflow,irq,merge_chain,read_holds,edges,open_reset",
       "+case=reuse,retired_slot,queue_drop,link_reads",
-      "+case=clockstop",
+      "+case=frame_stop,clockstop",
       "+case=capture",
       "+case=comb,holds,linked_comb,last_row"
     ]

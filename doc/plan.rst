@@ -234,6 +234,14 @@ asynchronous FIFO of 32 entries with Gray-coded pointers. The core side reads on
 Line and frame ends travel through the FIFO as markers, so the pipeline drains at every line end
 and needs no knowledge of the frame size.
 
+The frame end marker is written at the ``pix_clk`` edge after the sample with ``pix_fv`` low, and
+that edge may not come, because ``pix_clk`` may stop between frames. The captured ``pix_fv``
+therefore also crosses into ``clk`` through three flops, one more than the write pointer, so
+every entry written up to the frame end has crossed when it is seen low. The core side then ends
+the frame itself once those entries are read, with a line end first where a line is open. Frame
+and line end markers that the pixel side writes later for that frame are skipped up to the next
+frame start.
+
 The background unit keeps the window sum and subtracts the mean. Row y is written into line
 buffer y mod (K - 1), two 16-bit values a word, once every two pixels. Each line buffer feeds a
 fixed kernel lane, and the offset pairs are rotated onto the lanes instead of the data, which
@@ -583,8 +591,9 @@ The latency of section 2.7 is counted below for a record that meets no other.
 
 Two cases add to this total. A region of the last searched row closes on the frame end. The
 first sample with ``pix_fv`` low comes 9 ``pix_clk`` edges after the last pixel (10 core cycles
-at 90 MHz) and then takes the path of a pixel, and the first cycle of the frame end, which also
-writes back the cache, adds 1, so such a record is budgeted at 66 cycles. A record also waits
+at 90 MHz) and then crosses the three-flop synchronizer of section 3.1, which takes as long as
+the path of a pixel, and the first cycle of the frame end, which also writes back the cache,
+adds 1, so such a record is budgeted at 66 cycles. A record also waits
 for the backlog that the labeler's holds of section 9.2 leave at its closure pixel, which is
 4 cycles for each table read in the row before it. The cycles left under the limit of 80 cover
 these reads, later stations and the rounding of the pixel clock crossing. The testbench
@@ -829,16 +838,22 @@ records in the order of section 2.5. The runs are listed below.
    offsets      offsets across a frame start with and without commit, an offset of 17, a
                 threshold write mid-frame, shadow writes after a commit
    resets       each reset alone in mid-traffic, each followed by an access in its first cycle
-   overflow,irq pixel clock faster than the core, overflow flagged and counted; then, after a
-                chip reset, frame interrupt, mask and write-one-to-clear, identification; then
-                the stage hazards of section 3.3: a run joining 41 regions (``merge_chain``),
-                holds in successive columns and six table reads in a row (``read_holds``), the
-                first and last searched columns with the frame end and a full queue (``edges``),
-                and soft reset and ``rst_n`` with regions open (``open_reset``)
+   fifo_stop,   a frame at a 6 ns pixel clock with the FIFO full at its end and ``pix_clk``
+   overflow,    stopped right after the first sample with ``pix_fv`` low, STATUS.frame_done read
+   irq          in the stop; then a pixel clock faster than the core, overflow flagged and
+                counted; then, after a chip reset, frame interrupt, mask and write-one-to-clear,
+                identification; then the stage hazards of section 3.3: a run joining 41 regions
+                (``merge_chain``), holds in successive columns and six table reads in a row
+                (``read_holds``), the first and last searched columns with the frame end and a
+                full queue (``edges``), and soft reset and ``rst_n`` with regions open
+                (``open_reset``)
    reuse        label reuse with 137 regions open, a peak sum that passes 31 from the label row
                 alone, frame heights of 17 to 22 rows in a row, a frame discarded by enable
-   clockstop    ``rst_n`` while ``pix_clk`` is stopped, and an ``rst_n`` pulse between two ``clk``
-                edges in test mode, each followed by reads of STATUS and OVERFLOW_COUNT
+   frame_stop,  ``pix_clk`` stopped right after the first sample with ``pix_fv`` low, for 200 us
+   clockstop    and for 20 us with a soft reset in the stop, with the records of the last searched
+                row, STATUS and RECORD_COUNT checked in the stop; then ``rst_n`` while ``pix_clk``
+                is stopped, and an ``rst_n`` pulse between two ``clk`` edges in test mode, each
+                followed by reads of STATUS and OVERFLOW_COUNT
    capture      ``test_mode`` raised with ``scan_en`` low after the first byte of a record, whose
                 other bytes then follow on ``clk``, with STATUS and RECORD_COUNT read afterwards
    comb,holds,  a comb of 40 peaks in one row, joined by the row above, while another region

@@ -661,3 +661,99 @@ CASES = [case_reuse, case_comb, case_holds, case_linked_comb, case_last_row, cas
          case_retired_slot, case_queue_drop, case_link_reads, case_merge_chain, case_read_holds, case_edges,
          case_open_reset]
 
+
+
+# ---------------------------------------------------------------
+# Pixel clock stopped right after the frame end
+# ---------------------------------------------------------------
+# In the first case of a testbench run pix_clk first rises 1.3 ns after the
+# run begins, and stimulus time starts when the chip reset ends 201.25 ns in.
+FIRST_PIXEL_EDGE = 1.3 - 201.25
+
+
+def next_pixel_edge(case, time):
+    """First rising edge of pix_clk after `time`, for the first case of a run."""
+    cycles = math.floor((time - FIRST_PIXEL_EDGE) / case.pixel_ns) + 1
+    return FIRST_PIXEL_EDGE + cycles * case.pixel_ns
+
+
+def frame_stop_frame():
+    """Five single pixels in the frame and two in its last line, the last
+    searched row of the identity kernel."""
+    pixels = flat(128, 13, 100)
+    for row, column in ((4, 30), (5, 90), (7, 45), (9, 100), (10, 20), (12, 40), (12, 90)):
+        pixels[row, column] = 1500
+    return pixels
+
+
+def stopped_frame(case, pixels, at, stop_length, expect_foreground=None):
+    """A frame whose pix_clk stops half a cycle after the first sample with
+    pix_fv low, so that no further edge follows it for the whole stop.
+    Returns the frame end."""
+    frame_at = next_pixel_edge(case, at) + case.pixel_ns / 2.0
+    finish = case.frame(pixels, 16, at=frame_at, expect_foreground=expect_foreground)
+    frame_end = next_pixel_edge(case, frame_at) + case.frame_length(pixels, 16)
+    if abs(frame_end - finish) > case.pixel_ns:
+        raise base.CaseError(f"{case.name}: frame end at {frame_end:.1f} ns, expected near {finish:.1f} ns")
+    case.pixel_stop(frame_end + case.pixel_ns / 2.0, stop_length)
+    return frame_end
+
+
+def case_frame_stop():
+    case = TimedCase("frame_stop", [
+        "pix_clk stops right after the edge that samples pix_fv low: the regions of the last searched row close and their records leave within the latency bound",
+        "STATUS.frame_done and RECORD_COUNT are set for that frame while pix_clk is stopped",
+        "the next frame, after the clock runs again and writes the stopped frame's end marker, is processed whole",
+        "soft reset while pix_clk is stopped after a frame end, then a whole frame once it runs again",
+    ], pixel_period_ps=11112)
+    pixels = frame_stop_frame()
+    start, end = identity_set()
+    case.write_set(1, 0, start, end, at=1000.0)
+
+    # Stop of 200 us
+    frame_end = stopped_frame(case, pixels, case.spi_free + 3000.0, 200000.0, mask_of(pixels, 100))
+    case.spi_free = frame_end + 5000.0
+    case.read(model.ADDR_STATUS, 0xF)
+    case.read(model.ADDR_RECORD_COUNT)
+    case.write(model.ADDR_STATUS, model.STATUS_FRAME_DONE)
+    case.read(model.ADDR_STATUS, 0xF)
+
+    # Soft reset in a stop of 20 us
+    frame_end = stopped_frame(case, pixels, frame_end + 203000.0, 20000.0, mask_of(pixels, 100))
+    case.spi_free = frame_end + 5000.0
+    case.read(model.ADDR_STATUS, 0xF)
+    case.read(model.ADDR_RECORD_COUNT)
+    case.write(model.ADDR_CONTROL, model.CONTROL_ENABLE | model.CONTROL_SOFT_RESET)
+    case.read(model.ADDR_CONTROL, 0x3)
+
+    finish = case.frame(pixels, 16, at=frame_end + 23000.0, expect_foreground=mask_of(pixels, 100))
+    case.read(model.ADDR_STATUS, 0xF, at=finish + 5000.0)
+    case.read(model.ADDR_RECORD_COUNT)
+    case.read(model.ADDR_FRAME_COUNT)
+    return case
+
+
+def case_fifo_stop():
+    case = TimedCase("fifo_stop", [
+        "pix_clk at 6 ns stops right after the first sample with pix_fv low while the FIFO is full: STATUS.frame_done is set in the stop",
+        "the frame after the clock runs again is counted and sets STATUS.frame_done",
+    ], pixel_period_ps=6000)
+    pixels = flat(256, 16, 0x100)
+    start, end = identity_set()
+    case.write_set(1, 0, start, end, at=1000.0)
+
+    frame_end = stopped_frame(case, pixels, case.spi_free + 3000.0, 20000.0)
+    case.spi_free = frame_end + 5000.0
+    case.read(model.ADDR_STATUS, model.STATUS_FRAME_DONE)
+    case.read(model.ADDR_FRAME_COUNT)
+    case.write(model.ADDR_STATUS, model.STATUS_FRAME_DONE)
+    case.read(model.ADDR_STATUS, model.STATUS_FRAME_DONE)
+
+    finish = case.frame(pixels, 16, at=frame_end + 23000.0)
+    case.read(model.ADDR_STATUS, model.STATUS_FRAME_DONE, at=finish + 5000.0)
+    case.read(model.ADDR_FRAME_COUNT)
+    case.read(model.ADDR_OVERFLOW_COUNT, mask=0xFFFF, nonzero=True)
+    return case
+
+
+CASES += [case_frame_stop, case_fifo_stop]

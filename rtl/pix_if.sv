@@ -159,17 +159,72 @@ module pix_if import minivet_pkg::*; (
   );
 
   // ---------------------------------------------------------------
+  // Frame valid into clk
+  // ---------------------------------------------------------------
+  // One stage more than the write pointer synchronizer, so that every entry
+  // written up to the edge that sampled pix_fv low is visible first.
+  logic fv_sync;
+
+  sync_3ff u_fv_sync (
+    .clk   (clk),
+    .rst_n (rst_core_n),
+    .d     (fv_q),
+    .q     (fv_sync)
+  );
+
+  // ---------------------------------------------------------------
   // Output token (clk)
   // ---------------------------------------------------------------
   logic               token_valid;
   logic [ENTRY_W-1:0] token;
+  logic               advance;
+  logic               head_pixel;
+  logic               head_eol;
+  logic               head_sof;
+  logic               head_eof;
+  logic               frame_open;
+  logic               line_open;
+  logic               fv_seen;
+  logic               ended;
+  logic               end_found;
+  logic               make_end;
+  logic               make_eol;
+  logic               skip_head;
+  logic               take_head;
+  logic               load;
+  logic               issue_pixel;
+  logic               issue_eol;
+  logic               issue_sof;
+  logic               issue_eof;
 
-  assign rd_en = ~empty & (~token_valid | pix_ready);
+  assign advance    = ~token_valid | pix_ready;
+  assign head_eol   = ~empty & rd_data[EOL_BIT];
+  assign head_sof   = ~empty & rd_data[SOF_BIT];
+  assign head_eof   = ~empty & rd_data[EOF_BIT];
+  assign head_pixel = ~empty & ~rd_data[EOL_BIT] & ~rd_data[SOF_BIT] & ~rd_data[EOF_BIT];
+
+  // The core side ends a frame itself once pix_fv is seen low and every
+  // entry ahead of the frame end is read, so no further pix_clk edge is
+  // needed. A line still open is ended first. Markers that the pixel side
+  // writes later for that frame are skipped up to the next frame start.
+  assign end_found = frame_open & fv_seen & ~fv_sync & ~ended & (empty | head_sof);
+  assign make_end  = frame_open & (ended | end_found);
+  assign make_eol  = make_end & line_open;
+  assign skip_head = ended & (head_eol | head_eof);
+
+  assign take_head = ~make_end & ~skip_head & advance & ~empty & ~(head_sof & frame_open);
+  assign rd_en     = take_head | skip_head;
+  assign load      = take_head | (make_end & advance);
+
+  assign issue_pixel = take_head & head_pixel;
+  assign issue_sof   = take_head & head_sof;
+  assign issue_eol   = (take_head & head_eol) | (make_end & advance & line_open);
+  assign issue_eof   = (take_head & head_eof) | (make_end & advance & ~line_open);
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       token_valid <= 1'b0;
-    end else if (rd_en) begin
+    end else if (load) begin
       token_valid <= 1'b1;
     end else if (pix_ready) begin
       token_valid <= 1'b0;
@@ -177,8 +232,46 @@ module pix_if import minivet_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (rd_en) begin
+    if (take_head) begin
       token <= rd_data;
+    end else if (make_end & advance) begin
+      token <= {make_eol, 1'b0, ~make_eol, PIXEL_W'(0)};
+    end
+  end
+
+  // Frame and line state as sent
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      frame_open <= 1'b0;
+      line_open  <= 1'b0;
+      fv_seen    <= 1'b0;
+      ended      <= 1'b0;
+    end else begin
+      if (issue_sof) begin
+        frame_open <= 1'b1;
+      end else if (issue_eof) begin
+        frame_open <= 1'b0;
+      end
+
+      if (issue_pixel) begin
+        line_open <= 1'b1;
+      end else if (issue_eol | issue_sof | issue_eof) begin
+        line_open <= 1'b0;
+      end
+
+      // pix_fv must be seen high within the frame, because the start marker
+      // can cross ahead of the rise of the synchronized frame valid.
+      if (issue_sof) begin
+        fv_seen <= fv_sync;
+      end else if (fv_sync) begin
+        fv_seen <= 1'b1;
+      end
+
+      if (end_found) begin
+        ended <= 1'b1;
+      end else if (issue_sof) begin
+        ended <= 1'b0;
+      end
     end
   end
 

@@ -122,6 +122,10 @@ fails = "bench:run/case=comb,holds,linked_comb,last_row"
 patch = "tests/faults/slot_retired_by_root.patch"
 fails = "bench:run/case=reuse,retired_slot,queue_drop,link_reads"
 
+[[fault]]
+patch = "tests/faults/frame_end_needs_edge.patch"
+fails = "bench:run/case=frame_stop,clockstop"
+
 # ----------------------------------------------------------------------
 # Release 1.1 targets
 # ----------------------------------------------------------------------

@@ -135,6 +135,12 @@ from   = ["u_core.u_pixel_path.u_pix_if.lost_gray"]
 reason = "count of pixels lost at the full FIFO, in Gray code"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_pixel_path.u_pix_if.fv_q"]
+stages = 3
+reason = "captured frame valid, one stage longer than the write pointer synchronizer, so that the FIFO entries written up to the frame end have crossed when it is seen low"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_pixel_path.u_pix_if.u_fifo.g_entry[*].word"]
 reason = "FIFO words, read only once the write pointer that covers them has crossed"
