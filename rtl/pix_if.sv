@@ -122,6 +122,17 @@ module pix_if import minivet_pkg::*; (
   logic [15:0] lost_bin;
   logic [15:0] lost_bin_next;
   logic [15:0] lost_gray;
+  logic        drop_sync;
+
+  // The soft reset clears drop at a time unrelated to pix_clk, so drop is
+  // synchronized before the count loads on it. A count bit that loads and
+  // its neighbour that does not would pass a broken code to the core.
+  sync_2ff u_drop_sync (
+    .clk   (pix_clk),
+    .rst_n (rst_pix_chip_n),
+    .d     (drop),
+    .q     (drop_sync)
+  );
 
   assign lost_bin_next = lost_bin + 1'b1;
 
@@ -129,7 +140,7 @@ module pix_if import minivet_pkg::*; (
     if (!rst_pix_chip_n) begin
       lost_bin  <= '0;
       lost_gray <= '0;
-    end else if (drop) begin
+    end else if (drop_sync) begin
       lost_bin  <= lost_bin_next;
       lost_gray <= lost_bin_next ^ (lost_bin_next >> 1);
     end

@@ -156,5 +156,7 @@ reason = "the SPI logic has no running clock to release on, so it is cleared by 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "u_core.u_reset_ctrl.core_release"]
+to     = ["u_core.u_reset_ctrl.u_regs_sync.*", "u_core.u_reset_ctrl.u_pix_chip_sync.*",
+          "u_core.u_reset_ctrl.u_pix_sync.*"]
 modes  = ["func"]
 reason = "chip reset and soft reset release, through two-flop reset synchronizers in clk and pix_clk"
