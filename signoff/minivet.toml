@@ -124,11 +124,15 @@ fails = "bench:run/case=reuse,retired_slot,queue_drop,link_reads"
 
 [[fault]]
 patch = "tests/faults/idle_by_sent_toggle.patch"
-fails = "bench:run/case=overflow,irq,merge_chain,read_holds,edges,open_reset,done_after_last,reset_in_flow,reset_count"
+fails = "bench:run/case=fifo_stop,overflow,irq,merge_chain,read_holds,edges,open_reset,done_after_last,reset_in_flow,reset_count"
 
 [[fault]]
 patch = "tests/faults/sent_event_reset.patch"
-fails = "bench:run/case=overflow,irq,merge_chain,read_holds,edges,open_reset,done_after_last,reset_in_flow,reset_count"
+fails = "bench:run/case=fifo_stop,overflow,irq,merge_chain,read_holds,edges,open_reset,done_after_last,reset_in_flow,reset_count"
+
+[[fault]]
+patch = "tests/faults/frame_end_needs_edge.patch"
+fails = "bench:run/case=frame_stop,clockstop"
 
 # ----------------------------------------------------------------------
 # Release 1.1 targets
