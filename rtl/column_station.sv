@@ -28,10 +28,13 @@ module column_station import minivet_pkg::*; import region_pkg::*; (
   input  logic                in_wb_upgt,
   output logic                ready,
 
-  // Last link of the labeler
+  // Last two links of the labeler
   input  logic                link_valid,
   input  logic [LABEL_W-1:0]  link_label,
   input  logic [LABEL_W-1:0]  link_root,
+  input  logic                prior_link_valid,
+  input  logic [LABEL_W-1:0]  prior_link_label,
+  input  logic [LABEL_W-1:0]  prior_link_root,
 
   // Decoded column to the labeler
   input  logic                hold,
@@ -137,7 +140,12 @@ module column_station import minivet_pkg::*; import region_pkg::*; (
   // way in and while they wait, so that a link made after the peak
   // detection's column register reaches the waiting columns too.
   function automatic logic [LABEL_W-1:0] through_link(input logic [LABEL_W-1:0] label);
-    return (link_valid && label == link_label) ? link_root : label;
+    if (link_valid && label == link_label) begin
+      return link_root;
+    end else if (prior_link_valid && label == prior_link_label) begin
+      return prior_link_root;
+    end
+    return label;
   endfunction
 
   logic [LABEL_W-1:0] label_now;

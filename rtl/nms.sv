@@ -45,10 +45,13 @@ module nms import minivet_pkg::*; (
   output logic                ahead_start,
   output logic [LABEL_W-1:0]  ahead_label,
 
-  // Last link of the labeler
+  // Last two links of the labeler
   input  logic                link_valid,
   input  logic [LABEL_W-1:0]  link_label,
-  input  logic [LABEL_W-1:0]  link_root
+  input  logic [LABEL_W-1:0]  link_root,
+  input  logic                prior_link_valid,
+  input  logic [LABEL_W-1:0]  prior_link_label,
+  input  logic [LABEL_W-1:0]  prior_link_root
 );
 
   localparam logic [1:0] KIND_COLUMN = 2'd0;
@@ -143,7 +146,12 @@ module nms import minivet_pkg::*; (
   // off its path to the macros. A link learned after a label has passed is
   // followed by the labeler itself.
   function automatic logic [LABEL_W-1:0] through_link(input logic [LABEL_W-1:0] label);
-    return (link_valid && label == link_label) ? link_root : label;
+    if (link_valid && label == link_label) begin
+      return link_root;
+    end else if (prior_link_valid && label == prior_link_label) begin
+      return prior_link_root;
+    end
+    return label;
   endfunction
 
   // ---------------------------------------------------------------

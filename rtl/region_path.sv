@@ -82,6 +82,9 @@ module region_path import minivet_pkg::*; (
   logic                link_valid;
   logic [LABEL_W-1:0]  link_label;
   logic [LABEL_W-1:0]  link_root;
+  logic                prior_link_valid;
+  logic [LABEL_W-1:0]  prior_link_label;
+  logic [LABEL_W-1:0]  prior_link_root;
 
   logic                wb_valid;
   logic [COLUMN_W-1:0] wb_column;
@@ -186,7 +189,10 @@ module region_path import minivet_pkg::*; (
     .ahead_label            (ahead_label),
     .link_valid             (link_valid),
     .link_label             (link_label),
-    .link_root              (link_root)
+    .link_root              (link_root),
+    .prior_link_valid       (prior_link_valid),
+    .prior_link_label       (prior_link_label),
+    .prior_link_root        (prior_link_root)
   );
 
   column_station u_station (
@@ -216,6 +222,9 @@ module region_path import minivet_pkg::*; (
     .link_valid           (link_valid),
     .link_label           (link_label),
     .link_root            (link_root),
+    .prior_link_valid     (prior_link_valid),
+    .prior_link_label     (prior_link_label),
+    .prior_link_root      (prior_link_root),
     .hold                 (hold),
     .col_valid            (st_valid),
     .col_end              (st_end),
@@ -301,7 +310,10 @@ module region_path import minivet_pkg::*; (
     .region_drop           (region_drop),
     .link_valid            (link_valid),
     .link_label            (link_label),
-    .link_root             (link_root)
+    .link_root             (link_root),
+    .prior_link_valid      (prior_link_valid),
+    .prior_link_label      (prior_link_label),
+    .prior_link_root       (prior_link_root)
   );
 
   region_table u_region_table (
