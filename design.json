@@ -87,10 +87,10 @@
       "+case=offsets",
       "+case=resets",
       "+case=overflow,irq,merge_chain,read_holds,edges,open_reset",
-      "+case=reuse,retired_slot,queue_drop,link_reads",
-      "+case=clockstop",
-      "+case=capture",
-      "+case=comb,holds,linked_comb,last_row"
+      "+case=merge_tail,reuse,retired_slot,queue_drop,link_reads",
+      "+case=clockstop,capture",
+      "+case=comb,holds,linked_comb,alternating_links,last_row",
+      "+case=alternating_teeth,bar_comb,alternation_linked,alternation_unlinked"
     ]
   },
   "spec": "doc/interface.rst",

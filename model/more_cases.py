@@ -365,6 +365,53 @@ def case_link_reads():
 
 
 # ---------------------------------------------------------------
+# Teeth that alternate with other regions
+# ---------------------------------------------------------------
+def alternating_frame(width, teeth, pitch, linked, step=1):
+    """A comb under a zigzag whose teeth alternate with lone pixels in the
+    label row. The scan row joins each lone pixel to the comb, a new link
+    at every tooth. With linked set, a run left of the comb first links the
+    comb's root away, so each tooth also shows a link that the last link
+    no longer holds. The zigzag's runs are step pixels long; longer runs
+    keep a wide comb within the label count."""
+    height, row = 16, 10
+    pixels = flat(width, height, 0)
+    first = 20
+    last = first + pitch * (teeth - 1)
+    offset = np.arange(last + 1 - first)
+    upper = (offset // step) % 2 == 1
+    pixels[row - 6, first:last + 1][upper & (offset < last - first)] = 1000
+    pixels[row - 5, first:last + 1][~upper] = 1000
+    for column in range(first, last + 1, pitch):
+        pixels[row - 4:row, column] = 1500
+        if column < last:
+            pixels[row - 1, column + pitch // 2] = 1200
+            pixels[row, column + 1:column + pitch // 2] = 1500
+            pixels[row, column + pitch // 2 + 1:column + pitch] = 1500
+    if linked:
+        pixels[row, 10:first] = 1000
+    return pixels
+
+
+def bar_comb_frame(width, teeth, pitch):
+    """A comb hanging from a bar, teeth three rows long with a lone pixel
+    between each two in their last row, and a solid row below that joins
+    every tooth and lone pixel. The bar and the joining row rise 7 a
+    column, so that the background's lag keeps them above the threshold."""
+    height, row = 16, 6
+    pixels = flat(width, height, 0)
+    first = 20
+    last = first + pitch * (teeth - 1)
+    pixels[row, first:last + 1] = 380 + 7 * np.arange(last + 1 - first)
+    for column in range(first, last + 1, pitch):
+        pixels[row + 1:row + 4, column] = 1500
+        if column < last:
+            pixels[row + 3, column + pitch // 2] = 1200
+    pixels[row + 4, first:last + 1] = pixels[row, first:last + 1]
+    return pixels
+
+
+# ---------------------------------------------------------------
 # Labeler steps of successive columns
 # ---------------------------------------------------------------
 def ramp(length, first=400, step=40):
@@ -657,7 +704,113 @@ def case_capture():
     return case
 
 
+def case_alternating_links():
+    case = base.Case("alternating_links", [
+        "comb teeth of a label linked away alternate with new links in the scan row, the last link "
+        "changing at every tooth, minimum blanking at a 90 MHz pixel clock, no pixel lost",
+    ])
+    start, end = identity_set()
+    case.write_set(200, 0, start, end, at=1000.0)
+    pixels = alternating_frame(256, 7, 4, linked=True)
+    finish = case.frame(pixels, 8, at=40000.0, expect_foreground=pixels > 0)
+    pixels = alternating_frame(256, 4, 8, linked=True)
+    finish = case.frame(pixels, 8, at=finish + 5000.0, expect_foreground=pixels > 0)
+    case.read(model.ADDR_OVERFLOW_COUNT, at=finish + 10000.0)
+    case.read(model.ADDR_RECORD_COUNT)
+    return case
+
+
+def alternation_case(name, linked):
+    rules = ["101 comb teeth alternating with 100 lone pixels that the scan row joins to the comb, "
+             "minimum blanking at a 90 MHz pixel clock, no pixel lost"]
+    if linked:
+        rules.append("the comb's root is linked away at its first tooth, so the last link changes at every tooth")
+    case = base.Case(name, rules)
+    start, end = identity_set()
+    case.write_set(200, 0, start, end, at=1000.0)
+    pixels = alternating_frame(512, 101, 4, linked)
+    finish = case.frame(pixels, 8, at=40000.0, expect_foreground=pixels > 0)
+    case.read(model.ADDR_OVERFLOW_COUNT, at=finish + 10000.0)
+    case.read(model.ADDR_RECORD_COUNT)
+    return case
+
+
+def case_alternation_linked():
+    return alternation_case("alternation_linked", linked=True)
+
+
+def case_alternation_unlinked():
+    return alternation_case("alternation_unlinked", linked=False)
+
+
+def case_alternating_teeth():
+    case = base.Case("alternating_teeth", [
+        "24 comb teeth at every fourth column alternating with lone pixels that the scan row joins to the comb, "
+        "W = 256 at a 90 MHz pixel clock with 8 and 16 blanking cycles, no pixel lost",
+        "the same comb with its root linked away at the first tooth",
+    ])
+    start, end = identity_set()
+    case.write_set(200, 0, start, end, at=1000.0)
+    finish = 40000.0 - 5000.0
+    for blanking in (8, 16):
+        for linked in (False, True):
+            pixels = alternating_frame(256, 24, 4, linked)
+            finish = case.frame(pixels, blanking, at=finish + 5000.0, expect_foreground=pixels > 0)
+    case.read(model.ADDR_OVERFLOW_COUNT, at=finish + 10000.0)
+    case.read(model.ADDR_RECORD_COUNT)
+    return case
+
+
+def case_bar_comb():
+    case = base.Case("bar_comb", [
+        "24 teeth at every fourth and at every eighth column hanging from a bar, with lone pixels between them "
+        "in their last row and a solid row below that joins them, W = 256, minimum blanking at a 90 MHz pixel "
+        "clock, no pixel lost",
+    ])
+    start, end = identity_set()
+    case.write_set(200, 0, start, end, at=1000.0)
+    finish = 40000.0 - 5000.0
+    for pitch in (4, 8):
+        pixels = bar_comb_frame(256, 24, pitch)
+        finish = case.frame(pixels, 8, at=finish + 5000.0, expect_foreground=pixels > 0)
+    case.read(model.ADDR_OVERFLOW_COUNT, at=finish + 10000.0)
+    case.read(model.ADDR_RECORD_COUNT)
+    return case
+
+
+def merge_tail_frame(seed, density, width=128, height=16):
+    """A seeded random field of lone pixels and short runs."""
+    rng = np.random.default_rng(seed)
+    pixels = flat(width, height, 100)
+    foreground = rng.random((height, width)) < density
+    foreground[:, :8] = False
+    foreground[:, width - 9:] = False
+    foreground[:KH, :] = False
+    pixels[foreground] = 1200
+    return pixels
+
+
+def case_merge_tail():
+    # Seed 685 of a search over random fields, at the frame times of that
+    # search, which set where the gaps of the 90 MHz pixel clock fall.
+    case = base.Case("merge_tail", [
+        "random fields in which a merge is joined in a cycle without a column after a run end, "
+        "whose provisional term is then counted once",
+    ])
+    start, end = identity_set()
+    case.write_set(200, 0, start, end, at=1000.0)
+    finish = 40000.0
+    for index, density in enumerate((0.30, 0.35, 0.40)):
+        pixels = merge_tail_frame(6850 + index, density)
+        finish = case.frame(pixels, 16, at=finish if index == 0 else finish + 5000.0,
+                            expect_foreground=mask_of(pixels, 100))
+    case.read(model.ADDR_OVERFLOW_COUNT, at=finish + 10000.0)
+    case.read(model.ADDR_RECORD_COUNT)
+    return case
+
+
 CASES = [case_reuse, case_comb, case_holds, case_linked_comb, case_last_row, case_clockstop, case_capture,
          case_retired_slot, case_queue_drop, case_link_reads, case_merge_chain, case_read_holds, case_edges,
-         case_open_reset]
+         case_open_reset, case_alternating_links, case_alternation_linked, case_alternation_unlinked,
+         case_merge_tail, case_alternating_teeth, case_bar_comb]
 
