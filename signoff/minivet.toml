@@ -76,7 +76,7 @@ fails = "bench:run/case=resets"
 
 [[fault]]
 patch = "tests/faults/lost_link_write.patch"
-fails = "bench:run/case=comb,holds,linked_comb,last_row"
+fails = "bench:run/case=comb,holds,linked_comb,alternating_links,last_row"
 
 [[fault]]
 patch = "tests/faults/commit_from_shadow.patch"
@@ -92,11 +92,11 @@ fails = "bench:run/case=latency"
 
 [[fault]]
 patch = "tests/faults/tooth_write_back.patch"
-fails = "bench:run/case=comb,holds,linked_comb,last_row"
+fails = "bench:run/case=comb,holds,linked_comb,alternating_links,last_row"
 
 [[fault]]
 patch = "tests/faults/merge_hold.patch"
-fails = "bench:run/case=comb,holds,linked_comb,last_row"
+fails = "bench:run/case=comb,holds,linked_comb,alternating_links,last_row"
 
 [[fault]]
 patch = "tests/faults/fetch_unguarded.patch"
@@ -104,7 +104,7 @@ fails = "bench:run/case=merges"
 
 [[fault]]
 patch = "tests/faults/label_row_unlinked.patch"
-fails = "bench:run/case=comb,holds,linked_comb,last_row"
+fails = "bench:run/case=comb,holds,linked_comb,alternating_links,last_row"
 
 [[fault]]
 patch = "tests/faults/link_kept_after_reuse.patch"
@@ -112,15 +112,27 @@ fails = "bench:run/case=merges"
 
 [[fault]]
 patch = "tests/faults/link_read_ignored.patch"
-fails = "bench:run/case=comb,holds,linked_comb,last_row"
+fails = "bench:run/case=alternating_teeth,bar_comb,alternation_linked,alternation_unlinked"
 
 [[fault]]
 patch = "tests/faults/frame_end_overfill.patch"
-fails = "bench:run/case=comb,holds,linked_comb,last_row"
+fails = "bench:run/case=comb,holds,linked_comb,alternating_links,last_row"
 
 [[fault]]
 patch = "tests/faults/slot_retired_by_root.patch"
-fails = "bench:run/case=reuse,retired_slot,queue_drop,link_reads"
+fails = "bench:run/case=merge_tail,reuse,retired_slot,queue_drop,link_reads"
+
+[[fault]]
+patch = "tests/faults/tail_in_idle_cycle.patch"
+fails = "bench:run/case=merge_tail,reuse,retired_slot,queue_drop,link_reads"
+
+[[fault]]
+patch = "tests/faults/prior_link_dropped.patch"
+fails = "bench:run/case=alternating_teeth,bar_comb,alternation_linked,alternation_unlinked"
+
+[[fault]]
+patch = "tests/faults/victim_written_back.patch"
+fails = "bench:run/case=alternating_teeth,bar_comb,alternation_linked,alternation_unlinked"
 
 # ----------------------------------------------------------------------
 # Release 1.1 targets
