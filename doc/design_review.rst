@@ -334,9 +334,9 @@ control logic, the numbers that it needs. Its survivors are listed with their re
 specification (section 10). None of them changes a value at the pins. Three (the kernel
 sequencer's step count, ``table_written`` inverted and the line-buffer read clock) change only
 when a record leaves or when a read is taken within a cycle, which the locked bench does not
-check, so they are left to release 1.2, whose bench is to check exact record times. The register holds
+check, so they are left to release 1.2, whose bench is to check exact record times. The register held
 one link, so two combs linked away in one row whose teeth alternate would still hold at every
-tooth. The cases ``retired_slot``, ``queue_drop`` and ``link_reads`` now reach a table read that
+tooth. The prior link entry that section 8 reviews now covers that case. The cases ``retired_slot``, ``queue_drop`` and ``link_reads`` now reach a table read that
 returns a link and a prefetched slot that shows one, and catch a slot retired by the label that
 reaches the scan instead of the label as stored.
 
@@ -418,12 +418,12 @@ the entry was read again later. It was older than the change (358 held cycles in
 frame of ``exhaustion`` on release 1.0, 124 now) and is fixed as stated in section 3.3.
 
 8 Review of the alternation change
-=================================
+==================================
 
 The alternation change keeps a prior link beside the last link and lets the upper entry take
-the cache's displaced entry. It was proposed for release 1.2 and is held in commit 4e9dbc3
-(specification sections 3.2, 3.3 and 9.2 and ``eco/rtl.patch`` of that commit), since it does
-not fit as an ECO. Release 1.2 takes in only the fix of finding 8.6. The change was reviewed by reading only the requirements, the specification and the
+the cache's displaced entry (specification sections 3.2, 3.3 and 9.2). It did not fit as an ECO,
+so release 1.2 takes in only the fix of finding 8.6. The RTL now carries both, for a release
+through the whole flow. The change was reviewed by reading only the requirements, the specification and the
 patch, with every case worked through by hand on the patched RTL and none simulated. One finding
 was serious, two moderate and two minor. Random fields run afterwards found one more fault, listed
 last. The runs named are those of run 27.
@@ -457,5 +457,5 @@ last. The runs named are those of run 27.
      - cases ``last_row`` and ``edges``
    * - 8.6 In a random field (seed 19 of 30, 128 x 16, three frames) one record of the patched RTL had its blend flag clear. A merge joined in a cycle without a column, right after a scan run ended, took the stale station entry's provisional term a second time. The fault is older than the change: release 1.1 gives the same wrong flag in 3 of 1,424 random fields, where the labeler's holds put a gap of the pixel clock after such a merge.
      - serious
-     - Fixed in release 1.2, alone, by the ECO of specification section 9.7. The term is taken only in a cycle with a column (section 3.2). Release 1.1 keeps the fault, since its RTL is frozen.
+     - Fixed in release 1.2, alone, by the ECO of specification section 9.7. The term is taken only in a cycle with a column (section 3.2). Release 1.1 keeps the fault, and the present RTL carries the fix.
      - case ``merge_tail`` (seed 685, first in the bench run ``merge_tail,reuse,retired_slot,queue_drop,link_reads`` of release 1.2), which fails on release 1.1 and passes on release 1.2's RTL, synthesized netlist and final netlist (sign-off run 29); fault ``tail_in_idle_cycle``, which takes the fix out and fails that run; 1,424 random fields of run 27, of which none that passes on release 1.1 fails with the fix

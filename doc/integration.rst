@@ -368,8 +368,9 @@ limits of the design or of the views that the team that mounts the die should kn
                                                    linked away among them also follows its link
                                                    at each tooth; 101 such teeth at every fourth
                                                    column lose 671 and 997 pixels at a 90 MHz
-                                                   pixel clock, and 24 lose none, in releases 1.1
-                                                   and 1.2 (run 29, specification section 9.2)
+                                                   pixel clock, in releases 1.1 and 1.2 (run 29);
+                                                   the present RTL, not yet released, loses none
+                                                   (specification section 9.2)
    Blend flag after a merge in an idle cycle       release 1.1 only: a merge joined in a cycle
                                                    without a column, right after a scan run ends,
                                                    counts the run's provisional peak term twice;

@@ -270,11 +270,11 @@ per-pixel loop. The current region's entry is kept in a cache across successive 
 and written once. A second entry register, the upper entry, holds the region of the label-row
 runs that the cache does not hold. It takes their peak sums and closure tests, so the teeth of a
 comb cost no table access, and it is written back once, when the region closes or another region
-needs the register. The last link that the labeler made or read, the linked label and its
-target, is kept in a register. The label row passes through it at the column register of the
-peak detection, so a label that was linked away reaches the scan as its target. The teeth of a
-comb whose root was linked away therefore cost nothing either, apart from the first tooth after
-another link. Every input of the register comes from a register, so it adds no logic to the
+needs the register. The last two links that the labeler made or read, each a linked label and
+its target, are kept in the last and the prior link entry. The label row passes through both at
+the column register of the peak detection, so a label that was linked away reaches the scan as
+its target. The teeth of a comb whose root was linked away therefore cost nothing either, apart
+from the first tooth after two other links. Every input of the register comes from a register, so it adds no logic to the
 labeler's column steps. A link made in a step is taken a cycle later from the registers of the
 open-label map, with its target still in the run's label or the operation's kept label, and is
 passed on directly in that cycle. A link that an operation or a prefetch reads is taken from the
@@ -291,13 +291,23 @@ the cache in the next cycle, and only a column that needs the cache in that cycl
 labeler holds only while it waits for the table, and the column station, the elastic buffer and
 the pixel FIFO take up the hold.
 
-Release 1.2 takes the provisional peak term that follows a scan run only in a cycle with a
-column. Release 1.1 takes it in a cycle without one as well, where a merge joined in that cycle
-adds the station's stale term a second time and can clear a region's blend flag (3 of 1,424
-random fields in run 27). Both releases keep one link register. A change that keeps a second
-link and lets the upper entry take the cache's displaced entry removes the pixel loss of
-alternating runs (section 9.2). It is held in commit 4e9dbc3 for a release through the whole
-flow, because its logic lies in the labeler's single-cycle step.
+A new link, made or read, becomes the last link, and the last link moves to the prior entry
+unless it has the same label. A link read from the table stays in the prior entry against a
+link made later, since a read shows that its label still reaches the scan, while a made link is
+needed mostly by the columns already past the register. A new link whose label is the prior
+entry's root gives the prior entry its own root. A link read late, after its root was linked
+away in turn, can still pass a label linked away, and the labeler then reads and follows that
+root, 4 cycles and 1, and the entries take the whole link. Both entries clear at the frame end
+and when their label is taken again, also in a cycle that brings a new link. Two links that
+alternate along a row therefore both pass their labels as roots. A third one costs one table
+read of the link at the first tooth after each change, 1 cycle, and 4 more when the linked-to
+entry is not held. The prior entry takes 18 registers, the last entry one flag more, and each
+label that the peak detection and the column station pass through the links takes a second
+compare and select.
+
+The provisional peak term that follows a scan run is taken only in a cycle with a column. A
+merge joined in a cycle without one would otherwise add the station's stale term a second time
+and could clear a region's blend flag (case ``merge_tail``).
 
 The region-table macros take address, enables and write data from registers at their pins, so
 an access of the labeler or the record path reaches the macros one cycle after it is asked for
@@ -333,7 +343,7 @@ label maps a cycle later.
    Stage Registers                              Place            Work
    ===== ====================================== ================ ==============================================
    1     ``u_nms.col_*``                        channel A        column of the 3 x 3 window, label row through
-                                                                 the last link
+                                                                 both link entries
    2     ``u_station.entries``, two entries     beside channel B column view: run start and end, left and right
                                                                  touches, closure inputs, Euler steps of the
                                                                  peak sums, run sums up to the column
@@ -360,17 +370,66 @@ Stage 3 puts three kinds of its results into registers first:
 - A prefetched entry is used from its slot register, one cycle after its read data arrive.
 
 Every item of the stream takes an entry and a step cycle, the flush item that ends each row and
-the frame-end item included. The station passes the labels of the label row through the last
-link once more, on the way in and in every cycle that they wait, so a link made in stage 3
+the frame-end item included. The station passes the labels of the label row through both link
+entries once more, on the way in and in every cycle that they wait, so a link made in stage 3
 reaches the columns in stage 2 as well. Only the column in the step itself can then carry a
 label linked away in the cycle before, and that column cannot start a new run of it. A region
 held in the upper entry that a merge links away gives its sums from the upper entry, which is
 then emptied without a write-back. When a link is made and another is read in the same cycle,
-the register takes the made one and the read one is dropped. A slot claimed in a cycle in which
+the last entry takes the made one and the read one is dropped. A slot claimed in a cycle in which
 its previous label is retired or written keeps the claim, and a write of the claimed label
 itself, asked in that cycle, drops the claim when it reaches the macros a cycle later, before
 the read data could reach the slot register. Every register of the stages is cleared by the core
 reset, which the soft reset drives as well.
+
+The cache and the upper entry hold the last two regions that the labeler changed or tested. A
+dirty cache entry that a new label or a load from a slot displaces moves into the upper entry,
+and the upper entry's own entry is written back if it is dirty, one write in the cycle of the
+move. A clean upper entry is dropped, since the table holds the same data. A touch at a run
+start of the region in the upper entry swaps the cache and the upper entry with their dirty bits
+and needs no table access. So a region whose runs alternate in one row with runs of other
+regions, new or continued, is not written back and read again at each change. The labeler also
+keeps the last label whose label-row run came into view while the cache or the upper entry held
+it, because no slot was claimed for that run. While the upper entry holds this label, a
+displaced cache entry is written back instead and the upper entry stays. A touch that must read
+its region writes a dirty cache back first. An entry leaves the upper entry for the table when a
+move displaces it, when a closure test of another root replaces it, when its region closes and
+at the frame end. Only one label is kept, and it clears only at the frame end, so a second run
+whose claim was skipped, a run that comes into view in the cycle of a displacement, or a kept
+label gone stale can each cost one table read of 4 cycles. The hazards of the moves are listed
+below.
+
+.. table:: Hazards of the upper entry
+
+   ============================================ ================================================ ===================
+   Case                                         Resolution                                       Cases
+   ============================================ ================================================ ===================
+   Frame end with both entries dirty            both are written back, 2 cycles at most; the     last_row, edges
+                                                first closure is pushed with the cache's
+                                                write-back, and the record read that follows it
+                                                two cycles later comes after both
+   Closure test of a region held as a displaced the entry's last row and rightmost column are    alternation_linked,
+   entry                                        current, because the run end updates the cache   holds
+                                                and a new run starts two columns later at the
+                                                earliest
+   Merge of a region held in the upper entry    its sums come from the upper entry, the link     merge_chain,
+                                                write carries them to the table and the upper    alternation_linked
+                                                entry is emptied, dirty or not
+   Write-back of a displaced entry              passes the pin registers like any write and      alternation_unlinked,
+                                                drops the slot copies of its label, so a later   link_reads
+                                                read sees it; a slot copy of a region in the
+                                                cache or the upper entry is not used
+   Run whose claim was skipped while the upper  the upper entry stays against a displacement     alternating_links,
+   entry held its region                        while its label is the kept one                  alternation_linked
+   Record read of a closed region               a region closes only through a closure test,     every run
+                                                which writes the upper entry back, or at the
+                                                frame end after both write-backs
+   Swap and closure in one column               the closure uses the step's own values, so it    alternation_linked
+                                                finds the entry where the swap put it
+   Reset in mid-frame                           the kept label and the read flags of both link   open_reset, resets
+                                                entries clear with the core reset, the kept
+                                                label also at the frame end
+   ============================================ ================================================ ===================
 
 Each case below puts a column in a later stage next to the following one in an earlier stage.
 
@@ -382,8 +441,8 @@ Each case below puts a column in a later stage next to the following one in an e
    Run start two columns after a run end        none needed, the decode reads the stream only    holds,
                                                                                                  linked_comb,
                                                                                                  retired_slot
-   Merges in consecutive runs, a link every     the station passes waiting labels through the    merge_chain,
-   second column                                last link; a label linked away after that is     linked_comb,
+   Merges in consecutive runs, a link every     the station passes waiting labels through both   merge_chain,
+   second column                                link entries; a label linked away after that is  linked_comb,
                                                 followed by the labeler, since the link write    comb
                                                 drops its slot copy and its entry shows the link
    Link read that returns during a step         the step waits one cycle for the slot register   link_reads,
@@ -590,7 +649,7 @@ for the backlog that the labeler's holds of section 9.2 leave at its closure pix
 these reads, later stations and the rounding of the pixel clock crossing. The testbench
 measures the figure on every record that meets no other, from the closure pixel of section 2.7.
 It measures at most 53 cycles in the workload run, up to 66 for records of the last searched
-row, and 59 in the holds run.
+row, and 57 in the holds run.
 
 The backlog is not bounded in dense fields, and requirement 5 is then not met. Random fields of
 128 x 16 pixels, three frames each at a 90 MHz pixel clock, were run on the RTL of releases 1.1
@@ -636,8 +695,9 @@ cycles. The 32-entry FIFO therefore covers a single hold of 30 cycles. Holds mus
 than 9 times their length.
 
 The labeler takes one column a cycle except in the cases below. The teeth of a comb, whose peak
-sums go to the cache, the upper entry or the root of the last link, a busy cache and merges cost
-nothing. A merge writes its link through the registers at the table pins, and the prefetch
+sums go to the cache, the upper entry or the root of either link entry, a busy cache and merges
+cost nothing. Nor do the runs of a region that alternate in a row with those of another, since
+the cache and the upper entry swap. A merge writes its link through the registers at the table pins, and the prefetch
 reads of section 3.2 take the cycles between. A prefetch claimed in the cycle after a labeler
 access or a record read is read one cycle late, though, and a touch at the lookahead limit then
 waits a cycle for it. Merges at every second column hold for this reason about once in 18
@@ -671,51 +731,55 @@ times, so about 20 regions can close at the frame end before a pixel of the next
 
 A hold delays a record by the backlog that is still left at its closure pixel. In the closure
 pass of a region only its own label-row runs are looked up, and a label that a merge in its last
-row linked away costs at most 5 cycles, once for each level of such links. The link register of
-section 3.2 then holds the link, and later runs of that label cost nothing until another link
-is made or read. Entries are read outside the prefetch only where a run joins a region whose
+row linked away costs at most 5 cycles, once for each level of such links. The link entries of
+section 3.2 then hold the link, and later runs of that label cost nothing until two other links
+are made or read. Entries are read outside the prefetch only where a run joins a region whose
 label-row run came into view while the slots were full, or where a region left the cache or the
 upper entry for another one.
 
-Pixels are lost where the runs of one region alternate in a row with those of other regions,
-in release 1.1 and release 1.2 alike. Two combs that hang from above cannot alternate in a row,
-because their connections above it would cross, so the drawable form of two combs linked away in
-one row is a comb whose root a merge links away, with lone pixels between its teeth that the row
-below joins to the comb. In the row where the lone pixels appear each new label writes the
-comb's entry back and the next tooth reads it again, 3 cycles a tooth, and in the row that joins
-them each tooth follows the comb's link, which the link register no longer holds, 1 to 5
-cycles. The table gives the pixels lost at a 90 MHz pixel clock, with the comb's root linked
-away and without a link (run 29, release 1.2's RTL, with the same figures as release 1.1 in
-run 27).
+Where the runs of one region alternate in a row with those of other regions, the cache and the
+upper entry of section 3.3 swap, and two links that alternate are both held. Two combs that hang
+from above cannot alternate in a row, because their connections above it would cross, so the
+drawable form of two combs linked away in one row is a comb whose root a merge links away, with
+lone pixels between its teeth that the row below joins to the comb. The table gives the pixels
+lost at a 90 MHz pixel clock, the cycles that the labeler held and the worst record latency, for
+such a comb with its root linked away and without a link. The zigzag above the two widest combs
+has runs of two pixels, which keeps its first row within the 254 labels. The figures come from
+testbench runs of the cases that ``model/teeth_table.py`` writes, one case a run, on the RTL
+with both entries, with the hold cycles counted on the labeler's hold output in the same
+simulation. The last column gives the pixels that the release 1.1 labeler, with one link
+register and a cache entry written back at every displacement, lost in the same runs.
 
 .. table:: Pixels lost by alternating teeth
 
-   ============ ======= ======================= ================= ===============
-   Tooth pitch  Teeth   Line                    Lost, unlinked    Lost, linked
-   ============ ======= ======================= ================= ===============
-   4 columns    24      W = 256, 16 blanking    0                 0
-   4 columns    48      W = 256, 16 blanking    4                 4
-   4 columns    96      W = 256, 16 blanking    153               204
-   4 columns    101     W = 512, 8 blanking     671               997
-   8 columns    48      W = 256, 16 blanking    0                 not run
-   8 columns    96      W = 256, 16 blanking    2                 not run
-   12 columns   48      W = 256, 16 blanking    0                 not run
-   ============ ======= ======================= ================= ===============
+   ============ ======= ======================= =========== ================ ============ =================
+   Tooth pitch  Teeth   Line                    Lost        Labeler held,    Worst record Lost with one
+                                                            unlinked and     (cycles)     link register,
+                                                            linked (cycles)               unlinked and
+                                                                                          linked
+   ============ ======= ======================= =========== ================ ============ =================
+   4 columns    24      W = 256, 16 blanking    0           24, 29           52           102, 193
+   4 columns    48      W = 256, 16 blanking    0           52, 57           51           166, 448
+   4 columns    96      W = 512, 16 blanking    0           108, 109         52           550, 851
+   4 columns    101     W = 512, 8 blanking     0           115, 115         51           671, 997
+   8 columns    48      W = 512, 16 blanking    0           61, 61           52           2,469, 2,662
+   8 columns    96      W = 1024, 16 blanking   0           94, 94           52           1,180, 1,536
+   12 columns   48      W = 768, 16 blanking    0           69, 69           53           0, 0
+   ============ ======= ======================= =========== ================ ============ =================
 
-So no pixel is lost up to 24 alternating teeth at every fourth column and 48 at every eighth.
-The two cases of the last row but one (``alternation_unlinked`` and ``alternation_linked``)
-stand in the testbench as listed misses of release 1.2. A second link register alone removes at
-most the difference between the last two columns. The change held in commit 4e9dbc3 keeps the
-displaced entry and a prior link, and on its RTL the labeler holds 115 cycles in either case,
-never more than 1 at a time, and no pixel is lost. As an ECO on release 1.1's final database it
-misses setup by 1.56 ns (run 27), so it waits for a release through the whole flow.
+No hold in these runs is longer than 4 cycles, and only the linked combs of 24 and 48 teeth at
+every fourth column have holds longer than 1. The testbench run ``alternating_teeth`` holds the
+24-teeth comb at 8 and 16 blanking cycles, with and without the link, and ``bar_comb`` a comb
+of 24 teeth at every fourth and every eighth column that hangs from a bar and is joined by a
+solid row below its last row of lone pixels. No pixel is lost in either, and no record leaves
+later than 53 cycles after its closure pixel.
 
 The testbench runs the worst case within the label and peak limits that it can check: a comb of
 60 teeth at W = 192 with 16 blanking cycles, a blob that holds the cache while the teeth close,
 and a region nested in a U just behind the comb, whose last row links one label away, and then a
-comb of 70 teeth whose running peak sum stays at +63. The record of the nested region leaves 59
+comb of 70 teeth whose running peak sum stays at +63. The record of the nested region leaves 57
 cycles after its closure pixel and the others after 51 to 53, and no pixel is lost at a 90 MHz
-pixel clock. The labeler holds 43 of 13,936 cycles in that run. Plateau combs of up to 240 teeth at every second column (peak sum 1) were also
+pixel clock. The labeler holds 40 of 13,936 cycles in that run. Plateau combs of up to 240 teeth at every second column (peak sum 1) were also
 run, with 51 cycles for the record behind them and no pixel lost.
 
 9.3 SRAM timing
@@ -766,8 +830,10 @@ routing. The 871 delay buffers that they took at the tree stage of the same RTL 
 9.7 Release 1.2
 ---------------
 
-Release 1.2 is release 1.1's final database with the change of section 3.2 taken in by a
-scripted ECO stage, while the RTL, constraints and flow of release 1.1 stay as they are. The
+Release 1.2 is release 1.1's final database with the tail-term change of section 3.2 taken in
+by a scripted ECO stage, built from the RTL, constraints and flow of release 1.1. The RTL now
+carries the change itself, together with the link entries and the upper entry of sections 3.2
+and 3.3, which wait for a release through the whole flow. The
 change adds one term to one condition, so its gate-level form is one two-input gate in front of
 the loads of one net of the tail-term logic, fed by that net and by the column-valid signal. The
 stage finds that net by function, not by name. It simulates the netlist of the final database
@@ -835,11 +901,14 @@ records in the order of section 2.5. The runs are listed below.
                 holds in successive columns and six table reads in a row (``read_holds``), the
                 first and last searched columns with the frame end and a full queue (``edges``),
                 and soft reset and ``rst_n`` with regions open (``open_reset``)
-   reuse        label reuse with 137 regions open, a peak sum that passes 31 from the label row
-                alone, frame heights of 17 to 22 rows in a row, a frame discarded by enable
-   clockstop    ``rst_n`` while ``pix_clk`` is stopped, and an ``rst_n`` pulse between two ``clk``
-                edges in test mode, each followed by reads of STATUS and OVERFLOW_COUNT
-   capture      ``test_mode`` raised with ``scan_en`` low after the first byte of a record, whose
+   merge_tail,  random fields in which a merge is joined in a cycle without a column just after a
+   reuse        run end (``merge_tail``, first so that the pixel clock's gaps fall where its
+                search found them); then label reuse with 137 regions open, a peak sum that passes
+                31 from the label row alone, frame heights of 17 to 22 rows in a row, a frame
+                discarded by enable, and the slot, queue and link-read cases of section 3.3
+   clockstop,   ``rst_n`` while ``pix_clk`` is stopped, and an ``rst_n`` pulse between two ``clk``
+   capture      edges in test mode, each followed by reads of STATUS and OVERFLOW_COUNT; then
+                ``test_mode`` raised with ``scan_en`` low after the first byte of a record, whose
                 other bytes then follow on ``clk``, with STATUS and RECORD_COUNT read afterwards
    comb,holds,  a comb of 40 peaks in one row, joined by the row above, while another region
    linked_comb, holds the labeler's entry cache; then a comb of 60 teeth at W = 192 with 16
@@ -847,18 +916,23 @@ records in the order of section 2.5. The runs are listed below.
                 cache, a 70-tooth comb whose running peak sum stays at +63, and OVERFLOW_COUNT
                 read as 0; then a comb of 61 teeth whose root is linked away at its first tooth,
                 and a comb whose link is followed after a second link, at a 90 MHz pixel clock;
-                then 20 regions that close at the frame end, with RECORD_COUNT 20 and DROP_COUNT 0
+                then combs linked away whose teeth alternate with new links
+                (``alternating_links``); then 20 regions that close at the frame end, with
+                RECORD_COUNT 20 and DROP_COUNT 0
+   alternating  combs whose teeth alternate with lone pixels at a 90 MHz pixel clock, each with
+   teeth        OVERFLOW_COUNT read as 0: 24 teeth at every fourth column, W = 256, 8 and 16
+                blanking cycles, with and without the root linked away (``alternating_teeth``),
+                24 teeth from a bar at every fourth and eighth column (``bar_comb``), and 101
+                teeth at W = 512 with and without the link (``alternation_linked``,
+                ``alternation_unlinked``)
    ============ ===================================================================================
 
 The sign-off command runs the same cases on the synthesized and the routed netlists. A scan shift
 simulation through every chain and a four-state reset simulation complete the checks.
 
-Release 1.2's bench (``eco/test.patch``) holds these cases and four more in twelve runs. The
-runs ``extended`` and ``exhaustion`` share a run, as do ``clockstop`` and ``capture``.
-``merge_tail`` runs first in the run of ``reuse``, and ``alternating_links`` after
-``linked_comb``. ``alternation_linked`` and ``alternation_unlinked`` each have a run of their own,
-which fails as a listed miss (section 9.2). Coverage and mutants need every run to pass, so they
-are judged on the same bench without those two runs (``design_judged.json`` of the patched copy).
+Release 1.2 was signed off with its own bench, in which ``alternation_linked`` and
+``alternation_unlinked`` were listed misses, since its labeler kept one link register. Both
+cases pass on the present RTL.
 
 The case ``comb`` holds a comb of 40 peaks in one row, joined by the row above, while another
 region holds the labeler's entry cache. At RTL freeze each tooth's peak was written back from its
@@ -890,9 +964,13 @@ labeler branches that no case reached before (a region dropped at a full close q
 read that returns a link) and catch a slot retired by the translated label. With the column station of release 1.1 the draw changes and again catches 26 of 30 and
 14 of 20. Its ten survivors are of the kinds below, and only the last row is new. With the
 storage clock gates the draw changes once more, catches 26 of 30 and 14 of 20 again, proves one
-mutant of each draw equivalent, and leaves ten survivors of the same kinds. Each survivor
-below but the last was applied by hand on release 1.0 and run on every case and on 18 random
-fields; the last was reasoned through only. None of them changes a value
+mutant of each draw equivalent, and leaves ten survivors of the same kinds. With the link
+entries and the upper entry the draw catches 26 of 30 and 14 of 20 again, with coverage of 98.5%
+of lines and 97.2% of branches. Eight of its ten survivors are of the kinds below, and two lie
+in the kept label of section 3.3, the last two rows. Each survivor
+below but the last three was applied by hand on release 1.0 and run on every case and on 18
+random fields. The third from last was reasoned through only, and the last two were applied by
+hand on the present RTL and run on every case and on the cases of the alternating-teeth table. None of them changes a value
 at the pins. Three change only when a record leaves, inside the 80-cycle bound, so only a bench
 that checks exact record times could catch them. The sign-off command could not try them for
 equivalence, because it cannot model the design's memories.
@@ -922,6 +1000,10 @@ equivalence, because it cannot model the design's memories.
      - the first touch of a labeled run finds the run's root in the cache, so the branch is not taken in any case or random field; in the release 1.1 draw the mutant acts only on ``v_label``, and the run then carries the label that it has just linked away, which the last link turns back into the root, so no record changes
    * - ``blocked`` stuck at 1 after a run that finds no free label, in the logic of ``v_cache_dirty``
      - a clean cache is marked dirty and written back once more with the same entry, which changes no record
+   * - ``seen_label == v_upper_label`` inverted in the first touch
+     - the upper entry stays, or moves out, against a displacement where it should not, which only adds or saves a table access; every case and the alternating-teeth table pass, and the labeler holds up to 85 cycles more in a run (``merge_chain``), never enough to fill the pixel FIFO; nested arches of up to 30 levels were tried as a case that would show it and lost no pixel
+   * - the kept label taken at every lookahead run start, not only for regions in the cache or the upper entry
+     - the kept label then names regions that a slot holds, so a displacement keeps the upper entry a little more often, which again only moves table accesses (at most 6 held cycles more in any case)
 
 11 Size and the choice of K
 ===========================

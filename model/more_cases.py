@@ -7,6 +7,7 @@ import numpy as np
 
 import make_cases as base
 import minivet_model as model
+import random_fields
 from make_cases import CORE_NS, KH, SPI_RESET_RECOVERY, SPI_STEP, flat, identity_set, mask_of
 
 
@@ -778,18 +779,6 @@ def case_bar_comb():
     return case
 
 
-def merge_tail_frame(seed, density, width=128, height=16):
-    """A seeded random field of lone pixels and short runs."""
-    rng = np.random.default_rng(seed)
-    pixels = flat(width, height, 100)
-    foreground = rng.random((height, width)) < density
-    foreground[:, :8] = False
-    foreground[:, width - 9:] = False
-    foreground[:KH, :] = False
-    pixels[foreground] = 1200
-    return pixels
-
-
 def case_merge_tail():
     # Seed 685 of a search over random fields, at the frame times of that
     # search, which set where the gaps of the 90 MHz pixel clock fall.
@@ -801,7 +790,7 @@ def case_merge_tail():
     case.write_set(200, 0, start, end, at=1000.0)
     finish = 40000.0
     for index, density in enumerate((0.30, 0.35, 0.40)):
-        pixels = merge_tail_frame(6850 + index, density)
+        pixels = random_fields.field(6850 + index, density)
         finish = case.frame(pixels, 16, at=finish if index == 0 else finish + 5000.0,
                             expect_foreground=mask_of(pixels, 100))
     case.read(model.ADDR_OVERFLOW_COUNT, at=finish + 10000.0)
