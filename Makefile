@@ -255,7 +255,7 @@ finish: eco
 # OWN_CHECKS lists the make targets of the project's own checks, which
 # run after the sign-off command whatever its verdict.
 # SIGNOFF_FLAGS takes more options of the command, such as --record.
-OWN_CHECKS      ?= checks floorplan-check bus-plan handoff-check
+OWN_CHECKS      ?= checks floorplan-check bus-plan handoff-check handoff-reports
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS   ?=
 

@@ -86,8 +86,8 @@
       "+case=extended",
       "+case=exhaustion",
       "+case=offsets",
-      "+case=resets",
-      "+case=fifo_stop,overflow,irq,merge_chain,read_holds,edges,open_reset,done_after_last,reset_in_flow,reset_count",
+      "+case=resets,done_after_last,reset_in_flow,reset_count",
+      "+case=fifo_stop,overflow,irq,merge_chain,read_holds,edges,open_reset",
       "+case=merge_tail,reuse,retired_slot,queue_drop,link_reads",
       "+case=frame_stop,clockstop,capture",
       "+case=comb,holds,linked_comb,alternating_links,last_row",

@@ -905,7 +905,12 @@ records in the order of section 2.5. The runs are listed below.
    exhaustion   more open regions than labels
    offsets      offsets across a frame start with and without commit, an offset of 17, a
                 threshold write mid-frame, shadow writes after a commit
-   resets       each reset alone in mid-traffic, each followed by an access in its first cycle
+   resets,      each reset alone in mid-traffic, each followed by an access in its first cycle;
+   done_after_  then STATUS.frame_done read while the frame end's last record is sent
+   last,        (``done_after_last``), a soft reset among the frame end's records
+   reset_in_    (``reset_in_flow``) and RECORD_COUNT after a soft reset at 18 points of a record
+   flow,        (``reset_count``)
+   reset_count
    fifo_stop,   a frame at a 6 ns pixel clock with the FIFO full at its end and ``pix_clk``
    overflow,    stopped right after the first sample with ``pix_fv`` low, STATUS.frame_done read
    irq          in the stop; then a pixel clock faster than the core, overflow flagged and
@@ -914,10 +919,7 @@ records in the order of section 2.5. The runs are listed below.
                 (``merge_chain``), holds in successive columns and six table reads in a row
                 (``read_holds``), the first and last searched columns with the frame end and a
                 full queue (``edges``), and soft reset and ``rst_n`` with regions open
-                (``open_reset``); then STATUS.frame_done read while the frame end's last record
-                is sent (``done_after_last``), a soft reset among the frame end's records
-                (``reset_in_flow``) and RECORD_COUNT after a soft reset at 18 points of a record
-                (``reset_count``)
+                (``open_reset``)
    merge_tail,  random fields in which a merge is joined in a cycle without a column just after a
    reuse        run end (``merge_tail``, first so that the pixel clock's gaps fall where its
                 search found them); then label reuse with 137 regions open, a peak sum that passes

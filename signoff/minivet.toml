@@ -32,7 +32,7 @@ fails = "bench:run/case=workload"
 
 [[fault]]
 patch = "tests/faults/spi_unarmed.patch"
-fails = "bench:run/case=resets"
+fails = "bench:run/case=resets,done_after_last,reset_in_flow,reset_count"
 
 [[fault]]
 patch = "tests/faults/no_zero_row.patch"
@@ -72,7 +72,7 @@ fails = "bench:run/case=extended"
 
 [[fault]]
 patch = "tests/faults/spi_hold_cleared.patch"
-fails = "bench:run/case=resets"
+fails = "bench:run/case=resets,done_after_last,reset_in_flow,reset_count"
 
 [[fault]]
 patch = "tests/faults/lost_link_write.patch"
@@ -84,7 +84,7 @@ fails = "bench:run/case=offsets"
 
 [[fault]]
 patch = "tests/faults/soft_reset_counters.patch"
-fails = "bench:run/case=resets"
+fails = "bench:run/case=resets,done_after_last,reset_in_flow,reset_count"
 
 [[fault]]
 patch = "tests/faults/zero_row_closure.patch"
@@ -136,11 +136,11 @@ fails = "bench:run/case=alternating_teeth,bar_comb,alternation_linked,alternatio
 
 [[fault]]
 patch = "tests/faults/idle_by_sent_toggle.patch"
-fails = "bench:run/case=fifo_stop,overflow,irq,merge_chain,read_holds,edges,open_reset,done_after_last,reset_in_flow,reset_count"
+fails = "bench:run/case=resets,done_after_last,reset_in_flow,reset_count"
 
 [[fault]]
 patch = "tests/faults/sent_event_reset.patch"
-fails = "bench:run/case=fifo_stop,overflow,irq,merge_chain,read_holds,edges,open_reset,done_after_last,reset_in_flow,reset_count"
+fails = "bench:run/case=resets,done_after_last,reset_in_flow,reset_count"
 
 [[fault]]
 patch = "tests/faults/frame_end_needs_edge.patch"
