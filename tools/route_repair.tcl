@@ -13,6 +13,8 @@ proc repair_on_routes {extract_args setup_margin hold_margin drc_report {design_
     repair_routed_timing -rounds 1 -extract_args $extract_args -setup_margin $setup_margin \
       -hold_margin $hold_margin -route_args [list -output_drc $drc_report]
   }
-  repair_routed_timing -extract_args $extract_args -setup_margin $setup_margin -hold_margin $hold_margin \
+  # Later rounds keep any gain, and a narrow miss at the end has its late
+  # nets that go round shortened.
+  repair_routed_timing -all_gains -extract_args $extract_args -setup_margin $setup_margin -hold_margin $hold_margin \
     -skip_design -route_args [list -output_drc $drc_report]
 }
