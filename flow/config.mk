@@ -117,7 +117,11 @@ export SETUP_SLACK_MARGIN   = 0.10
 # twice the margin that sign-off is to show.
 export ECO_SETUP_SLACK_MARGIN = 0.20
 export REPAIR_AREA_PER_PERIOD = 20
-export REPAIR_EFFORT        = normal
+# The labeler's prior link and upper entry left it 2.4 ns short at
+# synthesis, which normal effort repaired only to -1.27 ns after routing
+# and high effort with wide late nets to -0.18 ns (run 30).
+export REPAIR_EFFORT        = high
+export REPAIR_WIDE_LATE_NETS = 1
 export HOLD_SLACK_MARGIN    = 0.05
 export SRAM_HOLD_MARGIN     = 0.10
 export INPUT_HOLD_CELL      = sg13g2_dlygate4sd3_1
@@ -132,9 +136,12 @@ export LATE_CLOCK_GROUPS    =
 # Routing
 # ----------------------------------------------------------------------
 export ROUTE_THREADS        = 8
-export GRT_ADJUST_METAL2    = 0.65
-export GRT_ADJUST_METAL3    = 0.50
-export GRT_ADJUST_UPPER     = 0.15
+# The region path's wider buses through channel B overflowed 4,390
+# tracks at 0.65, 0.50 and 0.15, and the detours cost up to 1.5 ns; these
+# left 1,740 (run 30).
+export GRT_ADJUST_METAL2    = 0.45
+export GRT_ADJUST_METAL3    = 0.35
+export GRT_ADJUST_UPPER     = 0.10
 export TOPMETAL_LANDING     = 60
 export ANTENNA_DIODE        = sg13g2_antennanp
 export ANTENNA_MARGIN       = 10

@@ -430,6 +430,8 @@ foreach port [get_ports {pix_data[*] pix_lv pix_fv spi_mosi spi_cs_n}] {
 # ----------------------------------------------------------------------
 # Later clocks for long-path ends
 # ----------------------------------------------------------------------
+estimate_parasitics -placement
+set core_mean [dict get [clock_tree_of [get_nets [get_full_name [lindex $core_root 0]]]] mean]
 source [file join [file dirname [info script]] late_clocks.tcl]
 
 # ----------------------------------------------------------------------
