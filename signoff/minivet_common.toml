@@ -77,6 +77,10 @@ reason = "clocked through their read gates after the latest line-buffer memory c
 name   = ["u_core.u_pixel_path.u_pix_if.u_fifo.g_entry*"]
 reason = "pixel FIFO words, each clocked through its own gate behind the pixel clock mux, which in shift puts them up to 1.5 ns after the core registers; their only port path is scan_en in shift, with over 18 ns in hand"
 
+[[timing.offset]]
+name   = ["u_core.u_pixel_path.u_lane_*.window*", "u_core.u_pixel_path.u_lane_*.lane_sum*"]
+reason = "kernel lane registers, clocked through their lane's step gate, whose own tree puts them up to 1.4 ns after the core registers; they start and end no port path in func, and their only port path is scan_en in shift, with over 18 ns in hand"
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
