@@ -127,10 +127,10 @@ export SRAM_HOLD_MARGIN     = 0.10
 export INPUT_HOLD_CELL      = sg13g2_dlygate4sd3_1
 export TABLE_CLOCK_SKEW     = 0
 
-# No late clocks: with the column station and the label maps fed from
-# registers, the paths into the region table, the link flags and the
-# record queue count meet timing without them (run 19).
-export LATE_CLOCK_GROUPS    =
+# The region table's write data registers end the labeler's longest paths
+# and start only the paths into the memory, which have about 5 ns in hand,
+# so their clocks come 0.3 ns after the core registers' mean (run 30).
+export LATE_CLOCK_GROUPS    = u_core.u_region_path.u_region_table.wdata_q*=0.3
 
 # ----------------------------------------------------------------------
 # Routing
