@@ -662,38 +662,46 @@ measures the figure on every record that meets no other, from the closure pixel 
 It measures at most 53 cycles in the workload run, up to 66 for records of the last searched
 row, and 57 in the holds run.
 
-The backlog is not bounded in dense fields, and requirement 5 is then not met. Random fields of
-128 x 16 pixels, three frames each at a 90 MHz pixel clock, were run on the RTL of releases 1.1
-and 1.2, which gave the same result in every field (run 29). Every record over 80 cycles in a
-field without pixel loss reached the serializer 17 to 19 cycles after its closure was queued,
-as a record does on an idle port, so no such record waited behind another record. The extra
-cycles come from the labeler's holds. Each hold stops the column pipeline, the response buffer
-and then the pixel FIFO take up the arriving pixels, and the backlog drains by one entry in 10
-core cycles while a line runs, so holds a few columns apart add up and a closure waits about one
-cycle for each entry that stands in front of it. In the 93-cycle record of one such field the
-labeler held 38, 18 and 43 cycles in the last three searched rows, mostly for entries not read
-ahead, and the frame end reached the labeler 29 cycles later than in a frame without backlog.
-When the backlog reaches the 32 entries of the pixel FIFO, pixels are lost. The table gives the
-fields, with the same seeds at each density.
+The backlog is not bounded in dense fields, and requirement 5 is then not met. The extra cycles
+come from the labeler's holds. Each hold stops the column pipeline, the response buffer and then
+the pixel FIFO take up the arriving pixels, and the backlog drains by one entry in 10 core cycles
+while a line runs, so holds a few columns apart add up and a closure waits about one cycle for
+each entry that stands in front of it. When the backlog reaches the 32 entries of the pixel FIFO,
+pixels are lost. On release 1.2 every record over 80 cycles in a field without pixel loss reached
+the serializer 17 to 19 cycles after its closure was queued, as a record does on an idle port, so
+no such record waited behind another record (run 29). The testbench sees only the ports, and
+this was not measured again on the RTL of run 31.
 
-.. table:: Random fields of 128 x 16 pixels
+Random fields of 128 x 16 pixels, three frames each at a 90 MHz pixel clock, are written by the
+reference model from seeds 1 to 1,000 (1 to 200 at 0.38 and 0.45), the same at each density. The
+dense-field study of run 31 ran them on the RTL of that run and, as a check of the method, on
+release 1.2, which gives the figures of run 29 again. A field has lost pixels when the
+OVERFLOW_COUNT read at its end is not 0, or when the testbench stops at its limit of 20 errors
+before that read. Each field that stopped on the RTL of run 31 (1, 1, 20 and 31 fields from 0.35
+to 0.45) showed a nonzero count when run again with OVERFLOW_COUNT read every 2.6 us. Latencies
+are those of records that meet no other. The table gives release 1.2's figures in parentheses.
+
+.. table:: Random fields of 128 x 16 pixels, run 31
 
    ========== ======= ============== ===================== ================================
-   Density    Fields  Pixels lost    Records over 80,      Worst record, fields
-                                     no pixel lost         without loss (cycles)
+   Density    Fields  Fields with    Fields with a record  Worst record, fields
+                      pixels lost    over 80, none lost    without loss (cycles)
    ========== ======= ============== ===================== ================================
-   0.30       997     0              0                     69
-   0.35       1,000   8              3                     101
-   0.38       200     9              7                     105
-   0.40       1,000   183            45                    175
-   0.45       200     147            17                    141
+   0.30       997     0 (0)          0 (0)                 63 (69)
+   0.35       1,000   1 (8)          0 (3)                 68 (101)
+   0.38       200     1 (9)          0 (7)                 68 (105)
+   0.40       1,000   29 (183)       5 (45)                90 (175)
+   0.45       200     48 (147)       7 (17)                133 (141)
    ========== ======= ============== ===================== ================================
 
-No pixel is lost and requirement 5 is met up to a foreground density of 0.30 in these fields
-(three more fields at 0.30 were refused by the generator because 13 records would wait in the
-closed-label queue). From 0.35 on it is not met, for the backlog above, in both releases.
-Densities between 0.30 and 0.35, full 2,048-pixel lines and other kernels were not run, and
-other foreground shapes can reach these limits at a lower density.
+No pixel is lost and requirement 5 is met up to a foreground density of 0.30 in these fields.
+Three more fields at 0.30 are refused by the generator because 13 records would wait in the
+closed-label queue. At 0.35 and 0.38 one field each loses pixels (seed 626 in its first frame
+and seed 40 in its second), while no record of a field without loss takes more than 68 cycles.
+From 0.40 on, records of fields without loss also exceed 80 cycles. The fields whose final read
+was made lost 211 pixels at 0.40 and 477 at 0.45. Densities between 0.30 and 0.35, full
+2,048-pixel lines and other kernels were not run, and other foreground shapes can reach these
+limits at a lower density.
 
 9.2 Throughput and holds
 ------------------------
