@@ -244,6 +244,14 @@ the frame itself once those entries are read, with a line end first where a line
 and line end markers that the pixel side writes later for that frame are skipped up to the next
 frame start.
 
+The count of pixels lost at the full FIFO lies in the ``pix_clk`` domain, in binary and Gray
+code, and only ``rst_n`` clears it. A soft reset clears the FIFO's write side through the reset
+synchronizer's asynchronous input, at a time unrelated to ``pix_clk``, and the lost-pixel strobe
+falls with it. The count therefore loads on that strobe through a two-flop synchronizer, so an
+edge close to the assertion loads either the whole increment or none, two ``pix_clk`` cycles
+late. The crossing check follows no reset assertion into the registers that it clears, so this
+rests on reasoning.
+
 The background unit keeps the window sum and subtracts the mean. Row y is written into line
 buffer y mod (K - 1), two 16-bit values a word, once every two pixels. Each line buffer feeds a
 fixed kernel lane, and the offset pairs are rotated onto the lanes instead of the data, which
@@ -828,10 +836,13 @@ hold buffers on about 700 SRAM inputs add 1,000 to 4,000 cells after synthesis.
 9.6 Late clocks
 ---------------
 
-No register has a late clock. Release 1.0 set three groups later than the mean arrival of the
-core registers, by delay buffers on their leaf nets, because the labeler's column step ran 7 to
-9 ns of logic from the peak detection in channel A into them. The table gives the offsets that
-release 1.0 used and what removed the need for each.
+One group of registers has a late clock. The region table's write data registers
+(``u_region_table.wdata_q``) end the labeler's longest paths, from the column station's read
+pointer and the entry cache, and start only the paths into the memory, which have about 5 ns in
+hand. Their clocks come 0.3 ns after the mean arrival of the core registers, by delay buffers on
+their leaf nets (221 on 57 nets in run 30). Release 1.0 set three other groups late, because the
+labeler's column step ran 7 to 9 ns of logic from the peak detection in channel A into them. The
+table gives the offsets that release 1.0 used and what removed the need for each.
 
 .. table:: Late clock groups of release 1.0
 
@@ -843,16 +854,13 @@ release 1.0 used and what removed the need for each.
    record queue count (``u_queue.count``)         0.3 ns   storage enable from the count register
    ============================================== ======== ===============================================
 
-The layout of run 19 was built without them and met setup by 0.18 ns and hold by 0.12 ns after
-routing. The 871 delay buffers that they took at the tree stage of the same RTL are gone.
-
 9.7 Release 1.2
 ---------------
 
 Release 1.2 is release 1.1's final database with the tail-term change of section 3.2 taken in
-by a scripted ECO stage, built from the RTL, constraints and flow of release 1.1. The RTL now
-carries the change itself, together with the link entries and the upper entry of sections 3.2
-and 3.3, which wait for a release through the whole flow. The
+by a scripted ECO stage, built from the RTL, constraints and flow of release 1.1. The stages and
+their patches stay in ``eco/`` and run at commit c8f96af. Release 1.3 carries the change in its
+RTL and was laid out anew. The
 change adds one term to one condition, so its gate-level form is one two-input gate in front of
 the loads of one net of the tail-term logic, fed by that net and by the column-valid signal. The
 stage finds that net by function, not by name. It simulates the netlist of the final database
@@ -913,12 +921,11 @@ records in the order of section 2.5. The runs are listed below.
    exhaustion   more open regions than labels
    offsets      offsets across a frame start with and without commit, an offset of 17, a
                 threshold write mid-frame, shadow writes after a commit
-   resets,      each reset alone in mid-traffic, each followed by an access in its first cycle;
-   done_after_  then STATUS.frame_done read while the frame end's last record is sent
-   last,        (``done_after_last``), a soft reset among the frame end's records
-   reset_in_    (``reset_in_flow``) and RECORD_COUNT after a soft reset at 18 points of a record
-   flow,        (``reset_count``)
-   reset_count
+   resets and   each reset alone in mid-traffic, each followed by an access in its first cycle;
+   three record then STATUS.frame_done read while the frame end's last record is sent
+   port cases   (``done_after_last``), a soft reset among the frame end's records
+                (``reset_in_flow``) and RECORD_COUNT after a soft reset at 18 points of a record
+                (``reset_count``)
    fifo_stop,   a frame at a 6 ns pixel clock with the FIFO full at its end and ``pix_clk``
    overflow,    stopped right after the first sample with ``pix_fv`` low, STATUS.frame_done read
    irq          in the stop; then a pixel clock faster than the core, overflow flagged and
@@ -960,16 +967,15 @@ records in the order of section 2.5. The runs are listed below.
 The sign-off command runs the same cases on the synthesized and the routed netlists. A scan shift
 simulation through every chain and a four-state reset simulation complete the checks.
 
-Release 1.2 was signed off with its own bench, in which ``alternation_linked`` and
-``alternation_unlinked`` were listed misses, since its labeler kept one link register. Both
-cases pass on the present RTL.
+Release 1.2's bench held ``alternation_linked`` and ``alternation_unlinked`` as listed misses,
+since its labeler kept one link register. Both cases pass on the present RTL.
 
 The case ``comb`` holds a comb of 40 peaks in one row, joined by the row above, while another
 region holds the labeler's entry cache. At RTL freeze each tooth's peak was written back from its
 prefetched entry, a read-modify-write that held the pipeline for about 2.7 cycles a tooth, and
 the record left 158 core cycles after its reference pixel. The teeth now go to the upper entry of
 section 3.2, and the record leaves after 50 cycles. The case ``holds`` is the worst case of
-section 9.2. It runs after ``comb`` in the run ``+case=comb,holds,linked_comb,last_row``.
+section 9.2. It runs after ``comb`` in the run ``+case=comb,holds,linked_comb,alternating_links,last_row``.
 
 The case ``linked_comb`` hangs a comb of 61 teeth, at every second column, from a zigzag region.
 A run of the scan row that starts left of the comb takes a new label and links the comb's root
