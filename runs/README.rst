@@ -46,6 +46,9 @@ area without fill.
    27    ``027_alternation_eco``    ECO          -1.56     -226.37     +0.10     n/a        0         n/a          9adac08
    28    ``028_release_1_1_again``  sign-off     +0.185    0.00        +0.100    n/a        0         1.146 mm2    de2a87d
    29    ``029_release_1_2``        ECO release  +0.184    0.00        +0.100    n/a        0         1.146 mm2    996ffdf
+   30    ``030_mended_layout``      route        -1.48 to  -417 to     +0.08     1,095 to   0         1.208 mm2    711e9ad to
+                                                 +0.106    0.00                  5,997                               825d977
+   31    ``031_release_1_3``        sign-off     -0.024    -0.024      +0.086    1,241      1 (dens.) 1.208 mm2    b4f326c
    ===== ========================== ============ ========= =========== ========= ========== ========= ============ ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was given
