@@ -10,10 +10,9 @@ Minivet-SDP is delivered as a full chip: a sealed and filled die of 3,410 um a s
 SG13G2, with 72 pads for the 72-lead ceramic quad flat pack of the previous detector. These notes
 give what the team that mounts and bonds the die needs beyond the Minivet-SDP interface
 description, which remains the reference for the pins, registers and records. Unless a section
-names another run, the figures come from run 14, a clean build of commit 408493e with ``make
-signoff``, and from the hand-off reports that ``make handoff`` wrote from its database. Run 15,
-the release run of commit ffd3e35, rebuilt the same database from a clean checkout and differs
-from it only in the GatPoly fill of the GDS (section 9).
+names another run, the figures come from run 31, a clean build of commit b4f326c (release 1.3)
+with ``make signoff``, and from the hand-off reports that it wrote from its database. Release 1.3
+is not signed off (section 10).
 
 1 Die and bonding
 =================
@@ -53,12 +52,12 @@ to it. The drop at the power of the sustained workload is listed below.
    ====== ============ =========== =========================================
    Rail   Drop         Share       Worst instance
    ====== ============ =========== =========================================
-   VDD    7.33 mV      0.61%       ``late_clkdelay35187`` at (2466, 1013) um
-   VSS    7.89 mV      0.66%       ``fanout53929`` at (554, 1637) um
+   VDD    5.80 mV      0.48%       ``remap61032`` at (2170, 1354) um
+   VSS    6.70 mV      0.56%       ``clkbuf_leaf_133__001092_`` at (2179, 1296) um
    ====== ============ =========== =========================================
 
-The workload draws 81.95 mW at the typical corner, of which the clock network takes 29.1 mW, the
-pads 5.2 mW and the twelve memories 7.0 mW. The drop leaves out the current of the pads themselves.
+The workload draws 69.84 mW at the typical corner, of which the clock network takes 19.5 mW, the
+pads 5.2 mW and the twelve memories 7.0 mW (run 31). The drop leaves out the current of the pads themselves.
 
 3 Power-up and resets
 =====================
@@ -89,18 +88,18 @@ the port paths, from the clock report of the hand-off, and port skew is the sign
    Clock      Pin      Frequency and relation         Insertion,     Insertion,   Port skew,
                                                       slow (ns)      fast (ns)    slow (ns)
    ========== ======== ============================== ============== ============ ============
-   clk        input    100 MHz, 25 MHz in scan shift  2.52           1.18         0.63 (shift)
-   pix_clk    input    up to 90 MHz, asynchronous     2.05           0.92         0.080
-   spi_sclk   input    up to 20 MHz, asynchronous     2.17           1.00         0.048
-   rec_clk    output   ``clk`` divided by 2           4.46 (data)    2.05 (data)  0.081
+   clk        input    100 MHz, 25 MHz in scan shift  3.06           1.38         0.914 (shift)
+   pix_clk    input    up to 90 MHz, asynchronous     2.99           1.34         0.448
+   spi_sclk   input    up to 20 MHz, asynchronous     1.92           0.82         0.087
+   rec_clk    output   ``clk`` divided by 2           5.81 (data)    2.51 (data)  0.034
    ========== ======== ============================== ============== ============ ============
 
 ``pix_clk`` may stop between frames and ``spi_sclk`` idles low between transfers. ``rec_clk``
 is forwarded from a register on the falling edge of ``clk``. It rises 15 ns after each record
 byte is launched, and the record registers are clocked by the internal divided clock
 ``rec_div``, whose insertion is the one listed. The ``clk`` figure includes the frame interrupt
-register, which is clocked from the ``clk`` pad ahead of the core tree (0.83 ns at the slow
-corner).
+register, which is clocked from the ``clk`` pad ahead of the core tree (0.85 ns at the slow
+corner). The figures are those of run 31's hand-off reports and sign-off run.
 
 5 Board timing
 ==============
@@ -115,16 +114,16 @@ the worst slack of each interface over its ports are listed below.
    Interface                   Reference    Budget (ns)            Setup,     Setup,     Hold,
                                                                    slow (ns)  fast (ns)  fast (ns)
    =========================== ============ ====================== ========== ========== ==========
-   pix_data, pix_lv, pix_fv    pix_clk      input 1.0 to 5.0       +2.567     +4.058     +0.904
-   rec_data, rec_valid         rec_clk      output -2.0 to 9.0     +3.075     +4.602     +2.902
-   frame_irq                   clk          output 0.0 to 4.0      +0.145     +3.332     +1.754
-   spi_mosi, spi_cs_n,         spi_sclk     input 0.0 to 20.0,     +17.640    +21.659    +0.494
+   pix_data, pix_lv, pix_fv    pix_clk      input 1.0 to 5.0       +0.283     +3.659     +1.308
+   rec_data, rec_valid         rec_clk      output -2.0 to 9.0     +2.715     +4.502     +3.100
+   frame_irq                   clk          output 0.0 to 4.0      +0.209     +3.360     +1.756
+   spi_mosi, spi_cs_n,         spi_sclk     input 0.0 to 20.0,     +17.926    +21.821    +0.433
    spi_miso                                 output 0.0 to 25.0
    =========================== ============ ====================== ========== ========== ==========
 
 The worst SPI setup slack is that of ``spi_miso`` and the worst SPI hold slack that of
 ``spi_mosi``. In scan shift every port is held to the tester timing of section 6, with a worst
-setup slack of +1.532 ns (``rec_clk``) and a worst hold slack of +1.754 ns.
+setup slack of +0.835 ns (``rec_clk``) and a worst hold slack of +1.756 ns (run 31).
 
 The record port is source synchronous. The receiver samples ``rec_data`` and ``rec_valid`` on
 the rising edge of ``rec_clk``, so the traces of ``rec_clk`` and ``rec_data`` must be matched.
@@ -138,21 +137,21 @@ to one core period.
 
 Scan shift runs at 25 MHz with ``test_mode`` and ``scan_en`` high. The clock muxes then put
 ``clk`` on every register. The eight chains are listed below, with their lengths from the chain
-report of run 14.
+report of run 31.
 
 .. table:: Scan chains
 
    ====== ================ ================ ========= =========
    Chain  Scan in          Scan out         Flops     Lockups
    ====== ================ ================ ========= =========
-   0      ``pix_data[0]``  ``rec_data[0]``  1,136     2
-   1      ``pix_data[1]``  ``rec_data[1]``  1,136     1
-   2      ``pix_data[2]``  ``rec_data[2]``  1,136     1
-   3      ``pix_data[3]``  ``rec_data[3]``  1,136     2
-   4      ``pix_data[4]``  ``rec_data[4]``  1,136     2
-   5      ``pix_data[5]``  ``rec_data[5]``  1,136     2
-   6      ``pix_data[6]``  ``rec_data[6]``  1,136     2
-   7      ``pix_data[7]``  ``rec_data[7]``  1,136     3
+   0      ``pix_data[0]``  ``rec_data[0]``  1,184     3
+   1      ``pix_data[1]``  ``rec_data[1]``  1,184     3
+   2      ``pix_data[2]``  ``rec_data[2]``  1,183     3
+   3      ``pix_data[3]``  ``rec_data[3]``  1,184     2
+   4      ``pix_data[4]``  ``rec_data[4]``  1,184     1
+   5      ``pix_data[5]``  ``rec_data[5]``  1,184     1
+   6      ``pix_data[6]``  ``rec_data[6]``  1,183     1
+   7      ``pix_data[7]``  ``rec_data[7]``  1,184     0
    ====== ================ ================ ========= =========
 
 The tester drives inputs 5 to 15 ns after the rising edge of ``clk`` and samples outputs 10 ns
@@ -178,14 +177,12 @@ the memory enables low while ``test_mode`` is high, so scan leaves their content
 7 Hand-off views
 ================
 
-``make handoff`` writes the views below of release 1.2 into ``build/minivet_eco1/handoff``, from
-the ECO's final database and from the outputs of its sign-off run in ``make signoff``, and reads
-them back. It runs no flow stage again. ``make handoff-views``, ``make handoff-reports`` and ``make
-handoff-check`` do the same steps without the flow, by default for release 1.1 into
-``build/minivet/handoff``, and ``HANDOFF_FINAL``, ``SIGNOFF_OUT`` and ``HANDOFF_DIR`` name a final
-folder, a sign-off output folder and a view folder made elsewhere. Release 1.2 differs from
-release 1.1 by one gate and three nets (specification section 9.7), so the figures of release 1.1
-below hold for it where run 29 gives no other.
+``make handoff`` writes the views below into ``build/minivet/handoff``, from the final database
+and from the outputs of its sign-off run in ``make signoff``, and reads them back. It runs no
+flow stage again. ``make handoff-views``, ``make handoff-reports`` and ``make handoff-check`` do
+the same steps without the flow, and ``HANDOFF_FINAL``, ``SIGNOFF_OUT`` and ``HANDOFF_DIR`` name
+a final folder, a sign-off output folder and a view folder made elsewhere. In run 31 the views of
+release 1.3 were read back, 16 of 16.
 
 .. table:: Hand-off views
 
@@ -247,7 +244,7 @@ the model must take the byte period of 20 ns from ``rec_clk``.
 
 ``make handoff`` also writes the reports below into ``build/minivet/handoff/reports``. The timing
 reports come from the final database with the sign-off parasitics of each corner. The excerpts
-come from run 25 (commit 14cb141).
+come from run 31 (commit b4f326c).
 
 .. table:: Hand-off reports
 
@@ -267,41 +264,41 @@ come from run 25 (commit 14cb141).
 The worst slack at the slow and fast corners, from ``summary.rpt``, is shown below::
 
     mode   corner                  setup         hold     sign-off     sign-off
-    func   slow_1p08V_125C        0.1850       0.3160       +0.185       +0.317
-    func   fast_1p32V_m40C        3.3613       0.0997       +3.361       +0.100
-    shift  slow_1p08V_125C        1.3407       0.3160       +1.341       +0.317
-    shift  fast_1p32V_m40C        3.9640       0.0997       +3.964       +0.100
+    func   slow_1p08V_125C       -0.0256       0.3243       -0.024       +0.324
+    func   fast_1p32V_m40C        3.3600       0.0862       +3.360       +0.086
+    shift  slow_1p08V_125C        0.8347       0.3243       +0.835       +0.324
+    shift  fast_1p32V_m40C        4.6430       0.0862       +4.643       +0.086
 
 The worst setup path of the mode ``func`` at the slow corner, from the sign-off command's slack
-check, runs from the column station into a region-table input register::
+check, runs from the labeler's operation register into its entry cache, and misses by 24 ps::
 
-    setup/func/slow_1p08V_125C: 0.18451 ns (at least 0),
-      u_core.u_region_path.u_station.read_pointer$_DFFE_PN0P_/Q to
-      u_core.u_region_path.u_region_table.wdata_q[61]$_DFF_P_/D
+    setup/func/slow_1p08V_125C: -0.024335 ns (at least 0),
+      u_core.u_region_path.u_labeler.op_kind[0]$_DFFE_PN0P_/Q to
+      u_core.u_region_path.u_labeler.cache[60]$_DFF_PN0_/D
 
 The record port at the slow corner, from ``ports.rpt``, is shown below::
 
     interface             mode   budget      corner             setup      hold  worst port
-    rec_data*,rec_valid   func   out -2/9    slow_1p08V_125C    +2.152    +4.297  rec_data[3] / rec_data[7]
+    rec_data*,rec_valid   func   out -2/9    slow_1p08V_125C    +2.715    +3.888  rec_data[6] / rec_valid
 
 The clock arrival in the mode ``func``, from ``clock_report_func.rpt``, is shown below::
 
     clock      corner registers      min     mean      max off mean
-    pix_clk    slow         23    3.137    3.414    4.031    0.617
-    rec_div    slow          9    5.743    5.782    5.816    0.039
-    spi_sclk   slow         83    1.802    1.885    1.891    0.083
-    Design area 3973742 um^2 55% utilization.
+    pix_clk    slow         22    2.862    2.988    3.537    0.550
+    rec_div    slow          9    5.799    5.809    5.815    0.009
+    spi_sclk   slow         83    1.857    1.924    1.929    0.066
+    Design area 4036510 um^2 56% utilization.
 
 The report counts every register of a port path. The sign-off command counts 16 pixel port
 registers and finds them within 0.448 ns of their mean, against 0.5 ns allowed.
 
 The drop of the VSS rail, from ``ir_power.rpt``, is shown below::
 
-    drop/VSS   PASS  0.49042 % (at most 3), 5.88 mV at _067187_ (1723.68, 2166.23)
-    VSS: worst 5.89 mV, average 4.81 mV, 284051 pins
+    drop/VSS   PASS  0.55867 % (at most 3), 6.7 mV at clkbuf_leaf_133__001092_ (2179.08, 1296.16)
+    VSS: worst 6.70 mV, average 5.02 mV, 282441 pins
 
 The clock report counts the scan enable tree only where ``scan_en`` is not held by case
-analysis, so its line reads 0 in ``func`` and 1,994 buffers and inverters with a largest fanout
+analysis, so its line reads 0 in ``func`` and 2,119 buffers and inverters with a largest fanout
 of 8 in ``shift``.
 
 9 What was run
@@ -342,6 +339,16 @@ The runs behind these notes are listed below.
                                                 bus plan, floorplan and hand-off check (16 of 16)
                                                 passed; release 1.1: the RTL proof undecided on the
                                                 run's machine, every other own check passed
+   run 30, layouts of commits 711e9ad to        the mended RTL with release 1.1's settings missed
+   825d977                                      setup by 1.48 ns; tries of the flow settings
+   run 31, ``make signoff`` of commit b4f326c   release 1.3: SIGNOFF FAIL, 26 checks passed;
+   with ``--record``                            slack (-0.024 ns, one endpoint), electrical (two
+                                                pins 1.7 and 1.9 fF over 300 fF), drc (one
+                                                Metal2 density window) and goals (setup under
+                                                +0.10 ns, and the three listed area goals) failed
+   own checks of run 31                         both equivalence proofs, reset, scan, bus plan 20
+                                                of 20, hand-off check 16 of 16 passed; floorplan
+                                                check open on its listed utilization
    ============================================ ======================================================
 
 The kit's extra rule deck, a timing analysis with crosstalk and a board-level simulation were not
@@ -350,49 +357,32 @@ run. The power and the drop rest on one simulated workload at the typical corner
 10 Open items and weaknesses
 ============================
 
-In release 1.1 (runs 25 and 29) the three area goals of the sign-off are open, and in release 1.2
-(run 29) the two alternation cases are listed misses (``signoff/pending``). The items below are
-limits of the design or of the views that the team that mounts the die should know.
+Release 1.3 (run 31) is not signed off: the sign-off command failed the slack check by 24 ps on
+one endpoint, the electrical check on two loads 1.7 and 1.9 fF over their 300 fF limit, the
+Metal2 fill density in one 800 um window at (2800, 1200) um, and the setup goal of +0.10 ns; the
+three area goals are listed misses (``signoff/pending``). The items below are limits of the design or of the views that the
+team that mounts the die should know.
 
 .. table:: Open items
 
    =============================================== ===================================================
    Item                                            Status
    =============================================== ===================================================
-   Cell count                                      45,985 logic cells against about 30,000 planned,
-                                                   55.4% utilization after routing (run 25)
+   Cell count                                      50,454 logic cells after synthesis against
+                                                   about 30,000 planned, 71,958 placed cells and
+                                                   56.3% utilization after routing (run 31)
    Clock margins                                   pixel port registers within 0.448 ns of their
-                                                   mean against 0.5, shift port skew 1.09 ns
-                                                   against 1.2, clock slew 121 ps against 150
-                                                   (run 25)
-   Regions alternating in one row                  a region whose runs alternate in a row with
-                                                   those of other regions is written back and
-                                                   read again at each change, 3 cycles, and a comb
-                                                   linked away among them also follows its link
-                                                   at each tooth; 101 such teeth at every fourth
-                                                   column lose 671 and 997 pixels at a 90 MHz
-                                                   pixel clock, in releases 1.1 and 1.2 (run 29);
-                                                   the present RTL, not yet released, loses none
-                                                   (specification section 9.2)
-   Blend flag after a merge in an idle cycle       release 1.1 only: a merge joined in a cycle
-                                                   without a column, right after a scan run ends,
-                                                   counts the run's provisional peak term twice;
-                                                   3 of 1,424 random fields gave one record a
-                                                   clear blend flag (run 27, design review finding
-                                                   8.6); release 1.2 takes the term only with a
-                                                   column (run 29)
-   ``frame_done`` and ``rec_busy`` with two        releases 1.1 and 1.2: the record port's idle
-   records in the port                             test compares the handoff and sent toggles,
-                                                   which are equal again while one record is sent
-                                                   and the next waits, so ``frame_done`` can rise
-                                                   and ``rec_busy`` fall up to one record time
-                                                   early and a soft reset cuts the record on the
-                                                   port (run 29); mended in the RTL after release
-                                                   1.2, not in either layout
-   Record latency in dense fields                  requirement 5 holds up to a foreground density
-                                                   of 0.30 in random fields and not from 0.35 on,
-                                                   where the labeler's holds delay closures and
-                                                   lose pixels (run 29, specification section 9.1)
+                                                   mean against 0.5, shift port skew 0.914 ns
+                                                   against 1.2 with the kernel lane registers
+                                                   listed as clocked apart, clock slew 114 ps
+                                                   against 150 (run 31)
+   Record latency in dense fields                  in random fields no pixel is lost and every
+                                                   record leaves within 63 cycles up to a
+                                                   foreground density of 0.30; at 0.35 one field
+                                                   of 1,000 loses pixels, and from 0.40 on
+                                                   requirement 5 is not met, where the labeler's
+                                                   holds delay closures and lose pixels (run 31's
+                                                   dense-field study, specification section 9.1)
    Timing model of the record port                 arcs from every rising edge of ``clk`` and no
                                                    common path credit (section 7)
    Timing model of ``rst_n`` and the scan inputs   recovery checks at the pins and functionally
