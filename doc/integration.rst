@@ -360,8 +360,8 @@ run. The power and the drop rest on one simulated workload at the typical corner
 Release 1.3 (run 31) is not signed off: the sign-off command failed the slack check by 24 ps on
 one endpoint, the electrical check on two loads 1.7 and 1.9 fF over their 300 fF limit, the
 Metal2 fill density in one 800 um window at (2800, 1200) um, and the setup goal of +0.10 ns; the
-three area goals are listed misses (``signoff/pending``). The items below are limits of the design or of the views that the
-team that mounts the die should know.
+three area goals are listed misses (``signoff/pending``). The items below are limits of the
+design or of the views that the team that mounts the die should know.
 
 .. table:: Open items
 
