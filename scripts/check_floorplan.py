@@ -435,7 +435,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain report of the stitch")
     parser.add_argument("--table", default=str(ROOT / "flow" / "pad_table.csv"))
     parser.add_argument("--settings", nargs="+", default=[str(ROOT / "flow" / "config.mk")])
-    parser.add_argument("--pending", default=str(ROOT / "scripts" / "floorplan_pending"))
+    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"))
     parser.add_argument("--lef", nargs="*", help="LEF files; the kit's cells, pads and SRAMs by default")
     args = parser.parse_args()
 

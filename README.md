@@ -81,7 +81,7 @@ Open and weak:
   loses pixels, and from 0.40 on requirement 5 is not met (29 of 1,000 fields lose pixels and 5
   more leave a record late), run 31's dense-field study on the RTL of release 1.3.
 - The floorplan check holds the placed chip to 53% of the core and is open on its listed miss
-  (`scripts/floorplan_pending`): 54.6% of the core after placement.
+  (`signoff/pending`): 54.6% of the core after placement.
 - The layout tool's repair is sensitive at this design's margins: settings that should matter
   little moved routed setup by up to 0.6 ns in run 30, and raising the routed repair stage's
   margin stopped the tool with an internal error (tools/README.rst, section 4).
