@@ -86,7 +86,7 @@ endef
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
-.PHONY: all synth pads floorplan pdn place picture cts route eco finish signoff handoff layout-check bus-plan floorplan-check \
+.PHONY: all synth pads floorplan pdn place picture cts route eco close finish signoff handoff layout-check bus-plan floorplan-check \
         ci ci-flow tool-versions clean
 
 all: place
@@ -204,6 +204,29 @@ eco: route
 	@cat $(BUILD)/eco/slack.rpt $(BUILD)/eco/route_checks.rpt
 
 # ----------------------------------------------------------------------
+# Driver changes on the routed database
+# ----------------------------------------------------------------------
+# The edits of CLOSE_EDITS resize and move a few drivers of nets that
+# cross a memory, keep every other cell in place, and route only their
+# nets again. No repair runs in this stage.
+STAGES          += close
+
+CLOSE_EDITS     ?= flow/close_edits.tcl
+export CLOSE_EDITS
+
+CLOSE_INPUTS     = $(BUILD)/eco/$(DESIGN_TOP).odb $(POST_CTS_SDC) $(SHIFT_SDC) $(CLOSE_EDITS) \
+                   flow/corners.tcl flow/rc_corners.tcl flow/close.tcl \
+                   flow/floorplan_areas.tcl flow/channel_obstructions.tcl
+CLOSE_SETTINGS   = FAST_LIB_FILES SLOW_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS \
+                   ANTENNA_DIODE ANTENNA_MARGIN ROUTE_THREADS SYNTH_DONT_USE MACRO_HALO TOPMETAL_LANDING
+CLOSE_COMMAND    = STAGE_DIR=$(BUILD)/close STAGE_INPUT=$(BUILD)/eco/$(DESIGN_TOP).odb \
+                   STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/close.tcl
+
+close: eco
+	$(call run_stage,close,$(CLOSE_INPUTS),$(CLOSE_SETTINGS),CLOSE_COMMAND)
+	@cat $(BUILD)/close/slack.rpt $(BUILD)/close/route_checks.rpt
+
+# ----------------------------------------------------------------------
 # Final database, GDS and picture
 # ----------------------------------------------------------------------
 # The GDS is streamed from the final DEF with the kit's cell layouts, then
@@ -218,7 +241,7 @@ KIT_SCRIPTS      = $(KLAYOUT_TECH_DIR)/tech/scripts
 KLAYOUT_RUN      = PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH_DIR) \
                    klayout -n sg13g2 -zz
 
-FINISH_INPUTS    = $(BUILD)/eco/$(DESIGN_TOP).odb flow/finish.tcl flow/final_picture.tcl \
+FINISH_INPUTS    = $(BUILD)/close/$(DESIGN_TOP).odb flow/finish.tcl flow/final_picture.tcl \
                    scripts/stream_gds.py scripts/fill_metal.py scripts/fill_activ.py $(CELL_GDS) $(LAYER_MAP)
 FINISH_SETTINGS  = CELL_LEFS CELL_GDS LAYER_MAP KLAYOUT_TECH_DIR MAX_ROUTING_LAYER
 # Arguments: final folder, routed database.
@@ -243,9 +266,9 @@ finish_steps     = STAGE_DIR=$(1) STAGE_INPUT=$(2) \
                    QT_QPA_PLATFORM=offscreen STAGE_DIR=$(1) \
                      STAGE_INPUT=$(1)/$(DESIGN_TOP).def \
                      openroad -no_init -no_splash -exit flow/final_picture.tcl
-FINISH_COMMAND   = $(call finish_steps,$(FINAL_DIR),$(BUILD)/eco/$(DESIGN_TOP).odb)
+FINISH_COMMAND   = $(call finish_steps,$(FINAL_DIR),$(BUILD)/close/$(DESIGN_TOP).odb)
 
-finish: eco
+finish: close
 	$(call run_stage,final,$(FINISH_INPUTS),$(FINISH_SETTINGS),FINISH_COMMAND)
 	@ls -l $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).gds
 
