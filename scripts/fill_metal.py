@@ -1,9 +1,17 @@
 # ----------------------------------------------------------------------
-# fill_metal.py  Metal1 to Metal5 fill squares
+# fill_metal.py  Metal1 to Metal5 fill
 # ----------------------------------------------------------------------
-"""Adds Metal1 to Metal5 fill squares to the top cell of a sealed GDS,
-outside the macros and pad cells, at a pitch fine enough that every 800 um
-window reaches the minimum coverage of the kit's fill rules."""
+"""Adds Metal1 to Metal5 fill to the top cell of a sealed GDS, outside the
+macros and pad cells, dense enough that every 800 um window reaches the
+minimum coverage of the kit's fill rules.
+
+Metal1, Metal3, Metal4 and Metal5 take squares on a fixed pitch. Metal2,
+whose short routing leaves narrow gaps of every length between the
+memories, takes the free area itself, cut by a grid of cells no wider than
+the kit's largest fill shape and opened to its smallest width. There the
+squares left a window of Metal2 at 24.4% coverage (run 31), and the cut
+free area gives 33%. On Metal3 to Metal5 it took the windows over the pad
+ring past the 75% maximum, so they keep the squares."""
 
 import argparse
 import multiprocessing
@@ -24,6 +32,11 @@ NO_METAL_FILL = (160, 0)
 METAL_SPACE = 0.5
 FILL_SPACE = 0.5
 SQUARES = (2.0, 1.0)
+MIN_WIDTH = 1.1
+CELL = 5.0
+
+# Layers filled with squares; the others take the cut free area
+SQUARE_LAYERS = ("Metal1", "Metal3", "Metal4", "Metal5")
 
 # Pad cells keep their whole outline free of added fill, and the memory
 # macros below Metal5, which the signal wires cross over them
@@ -76,6 +89,7 @@ def fill_layer(job):
     # fill spacing holds across tile edges.
     placed = {key: db.Region() for key in tiles}
     squares = []
+    pieces = []
     for (row, column), tile in tiles.items():
         area = frame & db.Region(tile)
         area -= kept
@@ -85,11 +99,14 @@ def fill_layer(job):
         blocked = db.Region()
         for datatype in DRAWN:
             blocked += shapes(layer, datatype, halo)
-        blocked.size(units(METAL_SPACE))
+        blocked.size(units(METAL_SPACE), units(METAL_SPACE), 5)
         for datatype in NO_FILL:
             blocked += shapes(layer, datatype, halo)
         blocked += shapes(*NO_METAL_FILL, halo)
         area -= blocked
+        if name not in SQUARE_LAYERS:
+            pieces.append(cut_pieces(area, tile, units))
+            continue
         kit_fill = shapes(layer, FILL, halo)
         for side in SQUARES:
             fills = kit_fill.dup()
@@ -120,7 +137,25 @@ def fill_layer(job):
                 corner_y = box.bottom + 1 - half
                 squares.append((side, corner_x, corner_y))
                 placed[(row, column)].insert(db.Box(corner_x, corner_y, corner_x + edge, corner_y + edge))
-    return name, layer, squares
+    return name, layer, squares, [polygon for region in pieces for polygon in region.each()]
+
+
+def cut_pieces(area, tile, units):
+    """The free area of a tile, cut by a grid of CELL um cells that lie
+    FILL_SPACE apart, without the parts narrower than MIN_WIDTH. The tile's
+    edges lie on the grid, so pieces of neighbouring tiles keep the spacing
+    as well."""
+    cells = db.Region()
+    gap = units(FILL_SPACE) // 2
+    pitch = units(CELL)
+    for x in range(tile.left, tile.right, pitch):
+        for y in range(tile.bottom, tile.top, pitch):
+            cells.insert(db.Box(x + gap, y + gap, min(x + pitch, tile.right) - gap,
+                                min(y + pitch, tile.top) - gap))
+    half = units(MIN_WIDTH) // 2
+    free = area & cells
+    found = free.sized(-half, -half, 5).sized(half, half, 5) & free
+    return found.merged()
 
 
 def main():
@@ -140,9 +175,9 @@ def main():
     if layout.find_layer(*EDGE_SEAL) is None:
         sys.exit("fill: no seal ring in " + args.input)
     area = top.dbbox().width() * top.dbbox().height()
-    for name, layer, squares in results:
+    for name, layer, squares, pieces in results:
         cells = {}
-        for side in SQUARES:
+        for side in sorted({side for side, _, _ in squares}):
             cell = layout.create_cell(f"{name.lower()}_fill_{side:.0f}um")
             edge = int(round(side / dbu))
             cell.shapes(layout.layer(layer, FILL)).insert(db.Box(0, 0, edge, edge))
@@ -151,7 +186,14 @@ def main():
         for side, x, y in squares:
             top.insert(db.CellInstArray(cells[side], db.Trans(x, y)))
             filled += side * side
-        print(f"fill: {name} {len(squares)} squares, {filled / 1e6:.3f} mm2, "
+        if pieces:
+            cell = layout.create_cell(f"{name.lower()}_fill_pieces")
+            target = cell.shapes(layout.layer(layer, FILL))
+            for polygon in pieces:
+                target.insert(polygon)
+                filled += polygon.area() * dbu * dbu
+            top.insert(db.CellInstArray(cell.cell_index(), db.Trans()))
+        print(f"fill: {name} {len(squares)} squares, {len(pieces)} pieces, {filled / 1e6:.3f} mm2, "
               f"{100.0 * filled / area:.2f} % of the die")
     layout.write(args.output)
 
