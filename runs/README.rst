@@ -49,6 +49,9 @@ area without fill.
    30    ``030_mended_layout``      route        -1.48 to  -417 to     +0.08     1,095 to   0         1.208 mm2    711e9ad to
                                                  +0.106    0.00                  5,997                               825d977
    31    ``031_release_1_3``        sign-off     -0.024    -0.024      +0.086    1,241      1 (dens.) 1.208 mm2    b4f326c
+   32    ``032_close_stage``        partial      +0.136    0.00        +0.086    n/a        0         1.209 mm2    b71de18 to
+                                                                                                                   6b22845
+   33    ``033_release_1_4``        sign-off     +0.136    0.00        +0.086    1,241      0         1.209 mm2    bc3f05b
    ===== ========================== ============ ========= =========== ========= ========== ========= ============ ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was given

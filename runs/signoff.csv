@@ -4,20 +4,20 @@ minivet,bench_record_latency_last_row_max,66
 minivet,bench_record_latency_max,53
 minivet,bench_workload_overflows,0
 minivet,bench_workload_pixels,32768
-minivet,cell_area_um2,1.20848e+06
+minivet,cell_area_um2,1.20851e+06
 minivet,core_area_um2,7.17061e+06
 minivet,die_area_um2,1.16281e+07
 minivet,die_aspect,0
 minivet,excepted_endpoints,732
 minivet,exceptions,13
-minivet,hold_slack_ns,0.086281
+minivet,hold_slack_ns,0.08617
 minivet,max_delays_ns,10
 minivet,period_ns,10
-minivet,power_mw,69.8404
-minivet,setup_slack_ns,-0.024335
+minivet,power_mw,69.8416
+minivet,setup_slack_ns,0.135855
 minivet,synth_cells,52485
 minivet,timed_endpoints,57282
-minivet,wire_length_um,4.9993e+06
+minivet,wire_length_um,4.99459e+06
 minivet_eco1,bench_cycles,43836
 minivet_eco1,bench_record_latency_last_row_max,66
 minivet_eco1,bench_record_latency_max,53
