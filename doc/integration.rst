@@ -10,8 +10,8 @@ Minivet-SDP is delivered as a full chip: a sealed and filled die of 3,410 um a s
 SG13G2, with 72 pads for the 72-lead ceramic quad flat pack of the previous detector. These notes
 give what the team that mounts and bonds the die needs beyond the Minivet-SDP interface
 description, which remains the reference for the pins, registers and records. Unless a section
-names another run, the figures come from run 31, a clean build of commit b4f326c (release 1.3)
-with ``make signoff``, and from the hand-off reports that it wrote from its database. Release 1.3
+names another run, the figures come from run 33, a clean build of commit bc3f05b (release 1.4)
+with ``make signoff``, and from the hand-off reports that it wrote from its database. Release 1.4
 is not signed off (section 10).
 
 1 Die and bonding
@@ -57,7 +57,7 @@ to it. The drop at the power of the sustained workload is listed below.
    ====== ============ =========== =========================================
 
 The workload draws 69.84 mW at the typical corner, of which the clock network takes 19.5 mW, the
-pads 5.2 mW and the twelve memories 7.0 mW (run 31). The drop leaves out the current of the pads themselves.
+pads 5.2 mW and the twelve memories 7.0 mW (run 33). The drop leaves out the current of the pads themselves.
 
 3 Power-up and resets
 =====================
@@ -99,7 +99,7 @@ is forwarded from a register on the falling edge of ``clk``. It rises 15 ns afte
 byte is launched, and the record registers are clocked by the internal divided clock
 ``rec_div``, whose insertion is the one listed. The ``clk`` figure includes the frame interrupt
 register, which is clocked from the ``clk`` pad ahead of the core tree (0.85 ns at the slow
-corner). The figures are those of run 31's hand-off reports and sign-off run.
+corner). The figures are those of run 33's hand-off reports and sign-off run.
 
 5 Board timing
 ==============
@@ -115,7 +115,7 @@ the worst slack of each interface over its ports are listed below.
                                                                    slow (ns)  fast (ns)  fast (ns)
    =========================== ============ ====================== ========== ========== ==========
    pix_data, pix_lv, pix_fv    pix_clk      input 1.0 to 5.0       +0.283     +3.659     +1.308
-   rec_data, rec_valid         rec_clk      output -2.0 to 9.0     +2.715     +4.502     +3.100
+   rec_data, rec_valid         rec_clk      output -2.0 to 9.0     +2.720     +4.504     +3.099
    frame_irq                   clk          output 0.0 to 4.0      +0.209     +3.360     +1.756
    spi_mosi, spi_cs_n,         spi_sclk     input 0.0 to 20.0,     +17.926    +21.821    +0.433
    spi_miso                                 output 0.0 to 25.0
@@ -123,7 +123,7 @@ the worst slack of each interface over its ports are listed below.
 
 The worst SPI setup slack is that of ``spi_miso`` and the worst SPI hold slack that of
 ``spi_mosi``. In scan shift every port is held to the tester timing of section 6, with a worst
-setup slack of +0.835 ns (``rec_clk``) and a worst hold slack of +1.756 ns (run 31).
+setup slack of +0.831 ns (``rec_clk``) and a worst hold slack of +1.756 ns (run 33).
 
 The record port is source synchronous. The receiver samples ``rec_data`` and ``rec_valid`` on
 the rising edge of ``rec_clk``, so the traces of ``rec_clk`` and ``rec_data`` must be matched.
@@ -137,7 +137,7 @@ to one core period.
 
 Scan shift runs at 25 MHz with ``test_mode`` and ``scan_en`` high. The clock muxes then put
 ``clk`` on every register. The eight chains are listed below, with their lengths from the chain
-report of run 31.
+report of run 33.
 
 .. table:: Scan chains
 
@@ -181,8 +181,8 @@ the memory enables low while ``test_mode`` is high, so scan leaves their content
 and from the outputs of its sign-off run in ``make signoff``, and reads them back. It runs no
 flow stage again. ``make handoff-views``, ``make handoff-reports`` and ``make handoff-check`` do
 the same steps without the flow, and ``HANDOFF_FINAL``, ``SIGNOFF_OUT`` and ``HANDOFF_DIR`` name
-a final folder, a sign-off output folder and a view folder made elsewhere. In run 31 the views of
-release 1.3 were read back, 16 of 16.
+a final folder, a sign-off output folder and a view folder made elsewhere. In run 33 the views of
+release 1.4 were read back, 16 of 16.
 
 .. table:: Hand-off views
 
@@ -244,7 +244,7 @@ the model must take the byte period of 20 ns from ``rec_clk``.
 
 ``make handoff`` also writes the reports below into ``build/minivet/handoff/reports``. The timing
 reports come from the final database with the sign-off parasitics of each corner. The excerpts
-come from run 31 (commit b4f326c).
+come from run 33 (commit bc3f05b).
 
 .. table:: Hand-off reports
 
@@ -264,30 +264,30 @@ come from run 31 (commit b4f326c).
 The worst slack at the slow and fast corners, from ``summary.rpt``, is shown below::
 
     mode   corner                  setup         hold     sign-off     sign-off
-    func   slow_1p08V_125C       -0.0256       0.3243       -0.024       +0.324
-    func   fast_1p32V_m40C        3.3600       0.0862       +3.360       +0.086
-    shift  slow_1p08V_125C        0.8347       0.3243       +0.835       +0.324
-    shift  fast_1p32V_m40C        4.6430       0.0862       +4.643       +0.086
+    func   slow_1p08V_125C        0.1345       0.3243       +0.136       +0.324
+    func   fast_1p32V_m40C        3.3600       0.0861       +3.360       +0.086
+    shift  slow_1p08V_125C        0.8308       0.3243       +0.831       +0.324
+    shift  fast_1p32V_m40C        4.6441       0.0861       +4.644       +0.086
 
 The worst setup path of the mode ``func`` at the slow corner, from the sign-off command's slack
-check, runs from the labeler's operation register into its entry cache, and misses by 24 ps::
+check, runs from the response station's read pointer into the region table's write data::
 
-    setup/func/slow_1p08V_125C: -0.024335 ns (at least 0),
-      u_core.u_region_path.u_labeler.op_kind[0]$_DFFE_PN0P_/Q to
-      u_core.u_region_path.u_labeler.cache[60]$_DFF_PN0_/D
+    setup/func/slow_1p08V_125C: 0.13586 ns (at least 0),
+      u_core.u_region_path.u_station.read_pointer$_DFFE_PN0P_/Q to
+      u_core.u_region_path.u_region_table.wdata_q[118]$_DFF_P_/D
 
 The record port at the slow corner, from ``ports.rpt``, is shown below::
 
     interface             mode   budget      corner             setup      hold  worst port
-    rec_data*,rec_valid   func   out -2/9    slow_1p08V_125C    +2.715    +3.888  rec_data[6] / rec_valid
+    rec_data*,rec_valid   func   out -2/9    slow_1p08V_125C    +2.720    +3.883  rec_data[6] / rec_valid
 
 The clock arrival in the mode ``func``, from ``clock_report_func.rpt``, is shown below::
 
     clock      corner registers      min     mean      max off mean
     pix_clk    slow         22    2.862    2.988    3.537    0.550
-    rec_div    slow          9    5.799    5.809    5.815    0.009
+    rec_div    slow          9    5.798    5.807    5.814    0.010
     spi_sclk   slow         83    1.857    1.924    1.929    0.066
-    Design area 4036510 um^2 56% utilization.
+    Design area 4036542 um^2 56% utilization.
 
 The report counts every register of a port path. The sign-off command counts 16 pixel port
 registers and finds them within 0.448 ns of their mean, against 0.5 ns allowed.
@@ -295,7 +295,7 @@ registers and finds them within 0.448 ns of their mean, against 0.5 ns allowed.
 The drop of the VSS rail, from ``ir_power.rpt``, is shown below::
 
     drop/VSS   PASS  0.55867 % (at most 3), 6.7 mV at clkbuf_leaf_133__001092_ (2179.08, 1296.16)
-    VSS: worst 6.70 mV, average 5.02 mV, 282441 pins
+    VSS: worst 6.70 mV, average 5.02 mV, 282339 pins
 
 The clock report counts the scan enable tree only where ``scan_en`` is not held by case
 analysis, so its line reads 0 in ``func`` and 2,119 buffers and inverters with a largest fanout
@@ -349,6 +349,16 @@ The runs behind these notes are listed below.
    own checks of run 31                         both equivalence proofs, reset, scan, bus plan 20
                                                 of 20, hand-off check 16 of 16 passed; floorplan
                                                 check open on its listed utilization
+   run 32, tries on run 31's database           the close stage: sign-off slack +0.136 ns and
+                                                electrical passed; the Metal2 fill of the free
+                                                area: sign-off drc passed on run 31's layout
+   run 33, ``make signoff`` of commit bc3f05b   release 1.4: SIGNOFF OPEN, 29 checks passed, the
+   with ``--record``                            goals check open on the three listed area goals;
+                                                slack (+0.136 ns), electrical, drc and the setup
+                                                goal passed
+   own checks of run 33                         both equivalence proofs, reset, scan, bus plan 20
+                                                of 20, hand-off check 16 of 16 passed; floorplan
+                                                check open on its listed utilization
    ============================================ ======================================================
 
 The kit's extra rule deck, a timing analysis with crosstalk and a board-level simulation were not
@@ -357,10 +367,8 @@ run. The power and the drop rest on one simulated workload at the typical corner
 10 Open items and weaknesses
 ============================
 
-Release 1.3 (run 31) is not signed off: the sign-off command failed the slack check by 24 ps on
-one endpoint, the electrical check on two loads 1.7 and 1.9 fF over their 300 fF limit, the
-Metal2 fill density in one 800 um window at (2800, 1200) um, and the setup goal of +0.10 ns; the
-three area goals are listed misses (``signoff/pending``). The items below are limits of the
+Release 1.4 (run 33) is not signed off: the sign-off command's verdict is SIGNOFF OPEN on the
+three area goals that ``signoff/pending`` lists, and every other check passed. The items below are limits of the
 design or of the views that the team that mounts the die should know.
 
 .. table:: Open items
@@ -369,13 +377,13 @@ design or of the views that the team that mounts the die should know.
    Item                                            Status
    =============================================== ===================================================
    Cell count                                      50,454 logic cells after synthesis against
-                                                   about 30,000 planned, 71,958 placed cells and
-                                                   56.3% utilization after routing (run 31)
+                                                   about 30,000 planned, 71,959 placed cells and
+                                                   56.3% utilization after routing (run 33)
    Clock margins                                   pixel port registers within 0.448 ns of their
                                                    mean against 0.5, shift port skew 0.914 ns
                                                    against 1.2 with the kernel lane registers
                                                    listed as clocked apart, clock slew 114 ps
-                                                   against 150 (run 31)
+                                                   against 150 (run 33)
    Record latency in dense fields                  in random fields no pixel is lost and every
                                                    record leaves within 63 cycles up to a
                                                    foreground density of 0.30; at 0.35 one field

@@ -859,8 +859,8 @@ table gives the offsets that release 1.0 used and what removed the need for each
 
 Release 1.2 is release 1.1's final database with the tail-term change of section 3.2 taken in
 by a scripted ECO stage, built from the RTL, constraints and flow of release 1.1. The stages and
-their patches stay in ``eco/`` and run at commit c8f96af. Release 1.3 carries the change in its
-RTL and was laid out anew. The
+their patches stay in ``eco/`` and run at commit c8f96af. Releases 1.3 and 1.4 carry the change in
+their RTL, laid out anew. The
 change adds one term to one condition, so its gate-level form is one two-input gate in front of
 the loads of one net of the tail-term logic, fed by that net and by the column-valid signal. The
 stage finds that net by function, not by name. It simulates the netlist of the final database
