@@ -8,9 +8,10 @@ minimum coverage of the kit's fill rules.
 Metal1, Metal3, Metal4 and Metal5 take squares on a fixed pitch. Metal2,
 whose short routing leaves narrow gaps of every length between the
 memories, takes the free area itself, cut by a grid of cells no wider than
-the kit's largest fill shape and opened to its smallest width. There the
-squares left a window of Metal2 at 24.4% coverage (run 31), and the cut
-free area gives 33%. On Metal3 to Metal5 it took the windows over the pad
+the kit's largest fill shape and opened to its smallest width. Where the
+opening leaves a neck or a gap under the kit's fill width or space, that
+part is cut out again. There the squares left a window of Metal2 at 24.4%
+coverage (run 31), and the cut free area gives 33%. On Metal3 to Metal5 it took the windows over the pad
 ring past the 75% maximum, so they keep the squares."""
 
 import argparse
@@ -29,11 +30,14 @@ NO_METAL_FILL = (160, 0)
 
 # Fill rules of the kit (um): width 1 to 5, 0.42 to metal, 0.42 between
 # fill shapes. Each distance gets a margin.
+FILL_WIDTH_RULE = 1.0
+FILL_SPACE_RULE = 0.42
 METAL_SPACE = 0.5
 FILL_SPACE = 0.5
 SQUARES = (2.0, 1.0)
 MIN_WIDTH = 1.1
 CELL = 5.0
+CLEAN_ROUNDS = 10
 
 # Layers filled with squares; the others take the cut free area
 SQUARE_LAYERS = ("Metal1", "Metal3", "Metal4", "Metal5")
@@ -155,7 +159,38 @@ def cut_pieces(area, tile, units):
     half = units(MIN_WIDTH) // 2
     free = area & cells
     found = free.sized(-half, -half, 5).sized(half, half, 5) & free
-    return found.merged()
+    return clean_pieces(found, half, units)
+
+
+def fill_faults(pieces, units):
+    """Width and space faults of fill pieces against the kit's fill rules,
+    with Euclidean distances, so corner to corner as well. Pieces that
+    touch at a corner only are separate polygons here, so that the space
+    check finds them."""
+    metric = db.Metrics.Euclidian
+    return (pieces.width_check(units(FILL_WIDTH_RULE), False, metric)
+            + pieces.space_check(units(FILL_SPACE_RULE), False, metric))
+
+
+def clean_pieces(found, half, units):
+    """The pieces without the faults that the opening leaves: where two
+    parts of the free area meet only across a corner, the opening joins
+    them by a neck narrower than the fill width, or leaves them closer
+    than the fill space. Each fault's box is cut out with FILL_SPACE around
+    it, which keeps the pieces' edges upright, and the pieces are opened
+    again, until none is left."""
+    pieces = found.merged(True, 0)
+    for _ in range(CLEAN_ROUNDS):
+        faults = fill_faults(pieces, units)
+        if faults.is_empty():
+            return pieces
+        cut = db.Region()
+        for fault in faults.each():
+            cut.insert(fault.bbox().enlarged(units(FILL_SPACE), units(FILL_SPACE)))
+        found = found - cut
+        found = found.sized(-half, -half, 5).sized(half, half, 5) & found
+        pieces = found.merged(True, 0)
+    raise RuntimeError(f"fill: {faults.count()} faults left after {CLEAN_ROUNDS} rounds")
 
 
 def main():
