@@ -241,9 +241,9 @@ KIT_SCRIPTS      = $(KLAYOUT_TECH_DIR)/tech/scripts
 KLAYOUT_RUN      = PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH_DIR) \
                    klayout -n sg13g2 -zz
 
-FINISH_INPUTS    = $(BUILD)/close/$(DESIGN_TOP).odb flow/finish.tcl flow/final_picture.tcl \
+FINISH_INPUTS    = $(BUILD)/close/$(DESIGN_TOP).odb flow/finish.tcl flow/top_metal2_gap.tcl flow/final_picture.tcl \
                    scripts/stream_gds.py scripts/fill_metal.py scripts/fill_activ.py $(CELL_GDS) $(LAYER_MAP)
-FINISH_SETTINGS  = CELL_LEFS CELL_GDS LAYER_MAP KLAYOUT_TECH_DIR MAX_ROUTING_LAYER
+FINISH_SETTINGS  = CELL_LEFS CELL_GDS LAYER_MAP KLAYOUT_TECH_DIR MAX_ROUTING_LAYER TOP_SUPPLY_SPACING
 # Arguments: final folder, routed database.
 finish_steps     = STAGE_DIR=$(1) STAGE_INPUT=$(2) \
                    STAGE_THREADS=$(CTS_THREADS) $(LAYOUT_RUN) flow/finish.tcl && \

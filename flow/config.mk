@@ -60,6 +60,9 @@ export RING_SPACING     = 4
 export RING_OFFSET      = 6
 export STRAP_WIDTH      = 4
 export STRAP_PITCH      = 100
+# TopMetal2 lines of different supplies, in the final stage
+# (flow/top_metal2_gap.tcl): the kit's wide-line space of 5.0 um and a margin
+export TOP_SUPPLY_SPACING = 6
 export MACRO_STRAP_WIDTH   = 3
 export MACRO_STRAP_PITCH   = 30
 

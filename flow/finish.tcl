@@ -13,6 +13,10 @@ read_db $::env(STAGE_INPUT)
 # Fillers, diodes and repair buffers of the last stages join the grid.
 global_connect
 
+# The supplies' TopMetal2 lines keep the kit's wide-line space.
+source [file join [file dirname [info script]] top_metal2_gap.tcl]
+widen_top_metal2_gap [ord::microns_to_dbu $::env(TOP_SUPPLY_SPACING)]
+
 # ----------------------------------------------------------------------
 # Signal port pins
 # ----------------------------------------------------------------------
