@@ -87,6 +87,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------
 .PHONY: all synth pads floorplan pdn place picture cts route eco close finish signoff handoff layout-check bus-plan floorplan-check \
+        kit-drc top-metal2-check \
         ci ci-flow tool-versions clean
 
 all: place
@@ -278,7 +279,7 @@ finish: close
 # OWN_CHECKS lists the make targets of the project's own checks, which
 # run after the sign-off command whatever its verdict.
 # SIGNOFF_FLAGS takes more options of the command, such as --record.
-OWN_CHECKS      ?= checks floorplan-check bus-plan handoff-check handoff-reports
+OWN_CHECKS      ?= checks floorplan-check bus-plan top-metal2-check kit-drc handoff-check handoff-reports
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS   ?=
 
@@ -403,6 +404,22 @@ handoff-reports:
 floorplan-check: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN_TOP).def \
 	  --chains $(BUILD)/place/scan_chains.rpt
+
+# The kit's rules that the sign-off command leaves out on this chip: the
+# main deck's recommended rules and the extra deck, on windows of the GDS
+# (about an hour at 7 x 2 threads), and the wide-line space of TopMetal2
+# on the whole GDS, which the kit's deck does not find between two wide
+# lines. The window check reads the known issues.
+KIT_DRC_GRID    ?= 6
+KIT_DRC_JOBS    ?= 7
+KIT_DRC_THREADS ?= 2
+kit-drc: finish
+	$(PYTHON_EXE) scripts/kit_drc_windows.py --gds $(FINAL_DIR)/$(DESIGN_TOP).gds --top $(DESIGN_TOP) \
+	  --out $(BUILD)/kit_drc --grid $(KIT_DRC_GRID) --jobs $(KIT_DRC_JOBS) --threads $(KIT_DRC_THREADS) \
+	  --known known_issues
+
+top-metal2-check: finish
+	$(PYTHON_EXE) scripts/check_top_metal2.py --gds $(FINAL_DIR)/$(DESIGN_TOP).gds --top $(DESIGN_TOP)
 
 # Stations and layers of the long buses on the final DEF
 bus-plan: finish
