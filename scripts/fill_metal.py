@@ -38,6 +38,7 @@ SQUARES = (2.0, 1.0)
 MIN_WIDTH = 1.1
 CELL = 5.0
 CLEAN_ROUNDS = 10
+GRID = 0.005
 
 # Layers filled with squares; the others take the cut free area
 SQUARE_LAYERS = ("Metal1", "Metal3", "Metal4", "Metal5")
@@ -177,16 +178,21 @@ def clean_pieces(found, half, units):
     parts of the free area meet only across a corner, the opening joins
     them by a neck narrower than the fill width, or leaves them closer
     than the fill space. Each fault's box is cut out with FILL_SPACE around
-    it, which keeps the pieces' edges upright, and the pieces are opened
-    again, until none is left."""
+    it, widened to the drawing grid, which keeps the pieces' edges upright
+    and on the grid, and the pieces are opened again, until none is left."""
     pieces = found.merged(True, 0)
     for _ in range(CLEAN_ROUNDS):
         faults = fill_faults(pieces, units)
         if faults.is_empty():
             return pieces
         cut = db.Region()
+        grid = units(GRID)
         for fault in faults.each():
-            cut.insert(fault.bbox().enlarged(units(FILL_SPACE), units(FILL_SPACE)))
+            # A fault's edges can end off the drawing grid, where a check
+            # projects one edge onto another: the box is widened to it.
+            box = fault.bbox().enlarged(units(FILL_SPACE), units(FILL_SPACE))
+            cut.insert(db.Box(box.left // grid * grid, box.bottom // grid * grid,
+                              -(-box.right // grid) * grid, -(-box.top // grid) * grid))
         found = found - cut
         found = found.sized(-half, -half, 5).sized(half, half, 5) & found
         pieces = found.merged(True, 0)
