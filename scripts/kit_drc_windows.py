@@ -23,7 +23,10 @@ does a listed rule without markers after a run of every window, since the
 list must say what is true. Seal.n is not judged in windows: it asks for an
 unbroken ring of passivation around the seal ring, which every window cuts,
 and the sign-off command's main-rule run checks it on the whole die. Its
-markers are printed and not counted.
+markers are printed and not counted. So are markers that the decks report
+inside the kit's own memory, pad, bond pad, corner and filler layouts,
+which the sign-off command reads as black boxes; a marker between them and
+the chip's own shapes counts.
 
 Exit status: 0 when no window has a marker, 1 when an unlisted rule has
 markers or a listed one has none, 3 when the listed rules alone have
@@ -43,6 +46,9 @@ from pathlib import Path
 import klayout.db as db
 
 MARGIN = 10.0
+# The kit's own layouts, which the sign-off command reads as black boxes:
+# memories, pad cells, bond pads, corner and pad-ring fillers
+KIT_CELLS = ("RM_IHPSG13_", "bondpad_", "sg13g2_Corner", "sg13g2_Filler", "sg13g2_IOPad")
 ITEM = "minivet:drc:rule/"
 NOT_JUDGED = {"Seal.n": "needs the whole passivation ring, which a window cuts; "
                         "the sign-off command's main rules check it on the whole die"}
@@ -65,32 +71,85 @@ def cut_window(gds, top_name, box, path):
     if top is None:
         raise RuntimeError(f"no cell {top_name} in {gds}")
     clipped = layout.clip(top.cell_index(), db.DBox(*box))
-    layout.cell(clipped).name = top_name + "_window"
+    window = layout.cell(clipped)
+    window.name = top_name + "_window"
     options = db.SaveLayoutOptions()
     options.add_cell(clipped)
     layout.write(str(path), options)
-    return top_name + "_window"
+    # Cells of the kit's layouts in the window, their cut copies and every
+    # cell below them
+    kit = set()
+    for instance in window.each_inst():
+        cell = layout.cell(instance.cell_index)
+        if cell.name.startswith(KIT_CELLS):
+            kit.add(cell.name)
+            kit.update(layout.cell(index).name for index in cell.called_cells())
+    return top_name + "_window", kit
 
 
-def markers(report):
-    """(rule, x0, y0, x1, y1) of each marker of a report, in um. The
-    runner's merged report can hold a marker twice, from two parts of a
+def cell_transforms(root):
+    """Transformations from each cell of a report into its top cell. In deep
+    mode a deck reports a marker in the cell that holds its shapes, in that
+    cell's coordinates, and the report names the places of each cell."""
+    references = {}
+    for cell in root.find("cells") or []:
+        name = cell.findtext("name")
+        variant = (cell.findtext("variant") or "").strip()
+        if variant:
+            name = f"{name}:{variant}"
+        refs = []
+        for ref in cell.find("references") or []:
+            refs.append((ref.findtext("parent"), db.DCplxTrans.from_s(ref.findtext("trans"))))
+        references[name] = refs
+
+    resolved = {}
+
+    def resolve(name, depth=0):
+        if name in resolved:
+            return resolved[name]
+        if depth > 50:
+            raise RuntimeError(f"cell {name}: references nest too deep")
+        refs = references.get(name)
+        if refs is None:
+            raise RuntimeError(f"marker in cell {name}, which the report does not place")
+        if not refs:
+            found = [db.DCplxTrans()]
+        else:
+            found = [outer * trans for parent, trans in refs for outer in resolve(parent, depth + 1)]
+        resolved[name] = found
+        return found
+
+    return resolve
+
+
+def markers(report, kit=frozenset()):
+    """(rule, inside, x0, y0, x1, y1) of each marker of a report, in um of
+    the top cell, where inside tells that the marker lies in a cell of the
+    kit's layouts; a marker in a cell placed several times gives one for
+    each place.
+    The runner's merged report can hold a marker twice, from two parts of a
     deck: each counts once."""
     tree = ElementTree.parse(report)
     root = tree.getroot()
+    transforms = cell_transforms(root)
     found = []
     items = root.find("items")
     if items is None:
         raise RuntimeError(f"{report}: no items section")
     for item in items.findall("item"):
         rule = (item.findtext("category") or "").strip().strip("'")
+        cell = (item.findtext("cell") or "").strip()
         values = item.find("values")
         text = " ".join(value.text or "" for value in values.findall("value")) if values is not None else ""
         numbers = [float(n) for n in NUMBER.findall(text.split(":", 1)[-1])]
-        if not rule or len(numbers) < 2:
-            raise RuntimeError(f"{report}: marker without a rule or a place: {rule!r} {text!r}")
-        xs, ys = numbers[0::2], numbers[1::2]
-        found.append((rule, min(xs), min(ys), max(xs), max(ys)))
+        if not rule or not cell or len(numbers) < 2 or len(numbers) % 2:
+            raise RuntimeError(f"{report}: marker without a rule, a cell or a place: {rule!r} {cell!r} {text!r}")
+        inside = cell.split(":")[0] in kit
+        for trans in transforms(cell):
+            points = [trans * db.DPoint(x, y) for x, y in zip(numbers[0::2], numbers[1::2])]
+            xs = [round(point.x, 4) for point in points]
+            ys = [round(point.y, 4) for point in points]
+            found.append((rule, inside, min(xs), min(ys), max(xs), max(ys)))
     return sorted(set(found))
 
 
@@ -101,7 +160,7 @@ def run_window(job):
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     window_gds = folder / f"{name}.gds"
-    cell = cut_window(gds, top_name, box, window_gds)
+    cell, kit = cut_window(gds, top_name, box, window_gds)
     command = [sys.executable, str(RUNNER), f"--path={window_gds}", f"--topcell={cell}",
                f"--run_dir={folder}", f"--mp={threads}", f"--density_thr={threads}", "--no_density"]
     with open(folder / "run.log", "w") as log:
@@ -121,13 +180,13 @@ def run_window(job):
     counted = []
     for report in reports:
         try:
-            found = markers(report)
+            found = markers(report, kit)
         except (RuntimeError, ElementTree.ParseError) as error:
             return name, None, str(error)
-        for rule, x0, y0, x1, y1 in found:
+        for rule, inside, x0, y0, x1, y1 in found:
             cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
             if own[0] <= cx < own[2] and own[1] <= cy < own[3]:
-                counted.append((rule, cx, cy))
+                counted.append((rule, inside, cx, cy))
     return name, counted, None
 
 
@@ -185,12 +244,15 @@ def main():
             print(f"kit drc: {name}: {len(found)} markers", flush=True)
 
     rules = {}
+    kit_rules = {}
     for name, found in counted.items():
-        for rule, x, y in found:
-            rules.setdefault(rule, []).append((x, y, name))
+        for rule, inside, x, y in found:
+            (kit_rules if inside else rules).setdefault(rule, []).append((x, y, name))
     summary = {"gds": args.gds, "windows_run": sorted(counted), "windows_failed": failed,
                "windows_not_run": args.grid * args.grid - len(jobs),
-               "rules": {rule: {"markers": len(places), "first": places[:5]} for rule, places in sorted(rules.items())}}
+               "rules": {rule: {"markers": len(places), "first": places[:5]} for rule, places in sorted(rules.items())},
+               "inside_kit_cells": {rule: {"markers": len(places), "first": places[:5]}
+                                    for rule, places in sorted(kit_rules.items())}}
     Path(args.out, "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
     not_run = args.grid * args.grid - len(jobs)
     scope = f"{len(counted)} of {args.grid * args.grid} windows run" + (f", {not_run} not run" if not_run else "")
@@ -207,6 +269,12 @@ def main():
             state = "FAIL"
             unlisted.append(rule)
         print(f"{state:<10} {ITEM}{rule}: {len(places)} markers, at {shown}")
+    for rule, places in sorted(kit_rules.items()):
+        shown = "; ".join(f"({x:.2f}, {y:.2f})" for x, y, _ in places[:3])
+        print(f"{'KIT CELL':<10} {ITEM}{rule}: {len(places)} markers inside the kit's layouts, at {shown}")
+    if kit_rules:
+        print("kit drc: markers inside the kit's memory, pad, bond pad, corner and filler layouts are printed "
+              "and not counted: the sign-off command reads these layouts as black boxes")
     for rule, reason in NOT_JUDGED.items():
         print(f"kit drc: {rule} is not judged in windows: {reason}")
     stale = [rule for rule in known if rule not in rules] if not not_run and not failed else []
