@@ -52,6 +52,9 @@ area without fill.
    32    ``032_close_stage``        partial      +0.136    0.00        +0.086    n/a        0         1.209 mm2    b71de18 to
                                                                                                                    6b22845
    33    ``033_release_1_4``        sign-off     +0.136    0.00        +0.086    1,241      0         1.209 mm2    bc3f05b
+   34    ``034_layout_rules``       sign-off     +0.136    0.00        +0.086    n/a        1,278     1.209 mm2    a048eef to
+                                                                                          (grid)                   a76a497
+   35    ``035_release_1_5``        sign-off     +0.136    0.00        +0.086    1,241      0         1.209 mm2    b74d14d
    ===== ========================== ============ ========= =========== ========= ========== ========= ============ ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was given

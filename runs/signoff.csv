@@ -10,11 +10,11 @@ minivet,die_area_um2,1.16281e+07
 minivet,die_aspect,0
 minivet,excepted_endpoints,732
 minivet,exceptions,13
-minivet,hold_slack_ns,0.08617
+minivet,hold_slack_ns,0.086169
 minivet,max_delays_ns,10
 minivet,period_ns,10
 minivet,power_mw,69.8416
-minivet,setup_slack_ns,0.135855
+minivet,setup_slack_ns,0.135969
 minivet,synth_cells,52485
 minivet,timed_endpoints,57282
 minivet,wire_length_um,4.99459e+06
