@@ -11,8 +11,11 @@ SG13G2, with 72 pads for the 72-lead ceramic quad flat pack of the previous dete
 give what the team that mounts and bonds the die needs beyond the Minivet-SDP interface
 description, which remains the reference for the pins, registers and records. Unless a section
 names another run, the figures come from run 33, a clean build of commit bc3f05b (release 1.4)
-with ``make signoff``, and from the hand-off reports that it wrote from its database. Release 1.4
-is not signed off (section 10).
+with ``make signoff``, and from the hand-off reports that it wrote from its database. The current
+release, 1.5 (run 35, commit b74d14d), has release 1.4's layout with the supplies' TopMetal2
+lines 6 um apart and a mended Metal2 fill; its sign-off figures agree with run 33's within
+1 ps (setup +0.136 ns, shift port setup +0.830 against +0.831 ns, hold +0.086 ns). Neither
+release is signed off (section 10).
 
 1 Die and bonding
 =================
@@ -359,16 +362,34 @@ The runs behind these notes are listed below.
    own checks of run 33                         both equivalence proofs, reset, scan, bus plan 20
                                                 of 20, hand-off check 16 of 16 passed; floorplan
                                                 check open on its listed utilization
+   run 34, the kit's extra deck and recommended release 1.4's GDS breaks the fill rules M2Fil.a1 and
+   rules on release 1.4, tries of the mends     M2Fil.b and, 29 times, the wide-line space TM2.bR;
+                                                the gap widened in the power stage changed the
+                                                layout, in the final stage it did not; a first
+                                                fill mend put vertices off the grid (sign-off drc
+                                                failed, 1,278 markers)
+   run 35, ``make signoff`` of commit b74d14d   release 1.5: SIGNOFF OPEN, 29 checks passed, the
+   with ``--record``                            goals check open on the three listed area goals
+   own checks of run 35                         both equivalence proofs, reset, scan, bus plan 20
+                                                of 20, TopMetal2 wide-line space, hand-off check
+                                                16 of 16 passed; floorplan check open on its
+                                                listed utilization; the kit's rules on 36
+                                                windows open on the pad cells' recommended
+                                                rules that ``known_issues`` lists
    ============================================ ======================================================
 
-The kit's extra rule deck, a timing analysis with crosstalk and a board-level simulation were not
-run. The power and the drop rest on one simulated workload at the typical corner.
+The kit's extra deck and recommended rules run on 36 windows of the GDS, not on the whole die; the
+misses that they leave are in the project's ``known_issues``. A timing analysis with crosstalk and
+a board-level simulation were not run. The power and the drop rest on one simulated workload at the typical corner.
 
 10 Open items and weaknesses
 ============================
 
-Release 1.4 (run 33) is not signed off: the sign-off command's verdict is SIGNOFF OPEN on the
-three area goals that ``signoff/pending`` lists, and every other check passed. The items below are limits of the
+Release 1.5 (run 35), like release 1.4 (run 33), is not signed off: the sign-off command's
+verdict is SIGNOFF OPEN on the three area goals that ``signoff/pending`` lists, and every other
+check passed. The kit's recommended rules for the bond pads' exit length and their distance to
+Activ (Pad.fR, Pad.d1R) are not met where the kit's bond pad meets its I/O cell; the project's
+``known_issues`` lists them. The items below are limits of the
 design or of the views that the team that mounts the die should know.
 
 .. table:: Open items

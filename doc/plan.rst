@@ -621,8 +621,10 @@ The core ring on TopMetal1 and TopMetal2 is fed from the 20 core supply pads. To
 horizontal straps and TopMetal1 vertical straps over the whole core, and Metal1 follows the rows.
 Every macro gets Metal5 straps across its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``),
 connected up to TopMetal1. Signals use Metal1 to Metal5, and TopMetal1 only in the tracks that the
-straps leave. TopMetal2 carries power only. Static drop is held within 3% on each rail, fed at the
-supply pads alone. The level is flat, so the whole 3% belongs to it.
+straps leave. TopMetal2 carries power only. Lines of the two supplies on TopMetal2, the ring's
+and the straps', keep 6 um apart, so that the kit's rule of 5.0 um beside a line wider than 5.0
+um holds. Static drop is held within 3% on each rail, fed at the supply pads alone. The level is
+flat, so the whole 3% belongs to it.
 
 8 Bus plan
 ==========
