@@ -407,9 +407,10 @@ floorplan-check: place
 
 # The kit's rules that the sign-off command leaves out on this chip: the
 # main deck's recommended rules and the extra deck, on windows of the GDS
-# (about an hour at 7 x 2 threads), and the wide-line space of TopMetal2
-# on the whole GDS, which the kit's deck does not find between two wide
-# lines. The window check reads the known issues.
+# (2 h 13 min in run 35 at 6 windows of one thread, beside the sign-off
+# command), and the wide-line space of TopMetal2 on the whole GDS, which
+# the kit's deck does not find between two wide lines. The window check
+# reads the known issues.
 KIT_DRC_GRID    ?= 6
 KIT_DRC_JOBS    ?= 7
 KIT_DRC_THREADS ?= 2

@@ -139,7 +139,7 @@ Open and weak:
   a bound on the backlog of holds in front of a closure pixel (doc/design_review.rst, finding
   7.7).
 - The kit's extra deck and recommended rules run on 36 windows of the GDS, not on the whole die
-  (`make kit-drc`, about an hour and a half at 6 x 1 threads beside the sign-off command). There,
+  (`make kit-drc`, 2 h 13 min in run 35 at 6 windows of one thread, beside the sign-off command and CI). There,
   Seal.n, which needs the whole passivation ring, is not judged, the density rules are left to the
   sign-off command, and markers inside the kit's own memory, pad, bond pad, corner and filler
   layouts are printed and not counted, as the sign-off command reads those as black boxes.
